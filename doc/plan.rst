@@ -1,0 +1,519 @@
+.. =============================================================================
+.. plan.rst : MTWARA-ACL specification and physical plan
+.. =============================================================================
+
+=============================
+MTWARA-ACL design specification
+=============================
+
+1 Design
+========
+
+MTWARA-ACL classifies the ingress traffic of one pipe of a switch ASIC
+against ternary rules. Every core cycle it can take a 128-bit key with a
+4-bit tag, and exactly 14 cycles later it returns the action index and
+priority of the highest-priority matching rule. It is built in ASAP7 for
+1.125 GHz at the slow corner (SS, 0.63 V, 100 C) and is held for hold at the
+fast corner as well.
+
+The design has two levels. The top ``mtwara_acl`` holds key distribution, a
+ternary overflow array in flip-flops, the nine-way priority merge, the
+sequence tag check, the update controller and an AXI4-Lite slave. Eight
+copies of one hardened partition ``acl_partition`` (``u_part0`` to
+``u_part7``) each hold one care mask, 1,024 rule slots in four SRAM ways and
+a Bloom filter of the rules that they have spilled to the overflow array.
+
+The planned sizes are given in the table below. The top's cell count is set
+by ``OVERFLOW_ENTRIES``, which may lie between 8 and 16.
+
+.. table:: Planned sizes
+
+   ================  =================  ======  ====================
+   Level             Cells (estimate)   SRAMs   Cell ceiling
+   ================  =================  ======  ====================
+   acl_partition     21,000             9       42,000
+   mtwara_acl        18,000             0       36,000
+   whole design      186,000            72
+   ================  =================  ======  ====================
+
+RTL freeze has not been declared. Section 11 lists what is verified and
+how.
+
+2 Rules and lookups
+===================
+
+2.1 Rule set
+------------
+
+A rule belongs to one partition and is a ternary pattern of that
+partition's care mask ``M`` and a value ``V``, with a 12-bit priority and a
+12-bit action index. A rule is stored as its masked value ``V & M``. Two
+rules of one partition never have the same masked value, so an insert of a
+masked value that is already present replaces the priority and action of
+the stored rule.
+
+A key ``K`` matches a rule of partition ``p`` when ``(K & M[p]) == V & M[p]``.
+The result of a lookup is the matching rule that is first in the order
+below, or a miss when no rule matches.
+
+1. A larger priority comes first.
+2. At equal priority, the rule of the lower partition number comes first.
+3. A partition holds at most one rule that matches a key, because its rules
+   share one mask and each masked value is stored once. The result therefore
+   depends on the rule set alone and not on where a rule is stored.
+
+A miss returns ``res_hit`` low with zero priority and zero action. A hit with
+priority 0 is a hit and wins over every miss.
+
+2.2 Storage
+-----------
+
+Each partition stores its rules in a cuckoo hash of two sub-tables with two
+ways each, 256 rows deep. Ways 0 and 1 are read at row ``h0`` and ways 2
+and 3 at row ``h1``, so every rule has exactly two candidate buckets of two
+slots each. A slot is addressed by a 10-bit entry address, ``{way[1:0],
+row[7:0]}``.
+
+Each way is one 256x128 SRAM for the masked value and one 256x34 SRAM for
+the rest of the entry. The fields of the 34-bit word are listed below.
+
+.. table:: Entry word of the 256x34 SRAM
+
+   =======  ===========================================================
+   Bits     Field
+   =======  ===========================================================
+   11:0     priority (larger wins)
+   23:12    action index
+   24       valid
+   33:25    SEC-DED check bits c0 to c8 (bit 25 is c0)
+   =======  ===========================================================
+
+2.3 SEC-DED code
+----------------
+
+The code is an extended Hamming (162,153) code over the 153 data bits
+``d[152:0] = {entry[24:0], value[127:0]}``. Data bit ``d[i]`` is given the
+Hamming position ``p(i)``, the (i+1)-th integer from 3 upwards that is not a
+power of two (``p(0) = 3``, ``p(1) = 5``, ``p(2) = 6``, ``p(3) = 7``,
+``p(4) = 9`` and so on, up to ``p(152) = 161``). Check bit ``c[j]`` for j
+from 0 to 7 is the XOR of every data bit whose position has bit j set.
+Check bit ``c[8]`` is the XOR of all 153 data bits and ``c[7:0]``. The
+all-zero word is a codeword, so a cleared row reads as an empty,
+error-free entry.
+
+The decoder recomputes the checks from the read word and forms the 8-bit
+syndrome ``s`` and the overall parity ``q`` of all 162 bits. The cases are
+given in the table below.
+
+.. table:: Decoder outcomes
+
+   =====================  ======  ==============================================
+   Syndrome and parity     Flag    Action
+   =====================  ======  ==============================================
+   s = 0, q = 0            none    word used as read
+   s = 0, q = 1            corr    c8 was wrong, data used as read
+   s a power of 2, q = 1   corr    that check bit was wrong, data used as read
+   s = p(i), q = 1         corr    data bit d[i] inverted
+   other s, q = 1          uncorr  no correction (s above 161)
+   s != 0, q = 0           uncorr  no correction (double error)
+   =====================  ======  ==============================================
+
+Every read is corrected before the compare. The corrected word, with the
+check bits set to those of the corrected data, is what readback returns,
+with its two flags. In the base design a way flagged uncorrectable still
+takes part in the compare.
+
+2.4 Hashes
+----------
+
+The three hashes are H3 functions of the masked key ``X = K & M``. Output
+bit b of a hash is the parity of ``X & C[b]`` for a fixed 128-bit constant
+``C[b]``. ``h0`` and ``h1`` are 8 bits each. ``h2`` is 14 bits: the Bloom
+block ``h2[5:0]``, the first counter number ``h2[9:6]`` and the second
+counter number ``h2[13:10]``. The constants are the same in every
+partition and are listed below. They come from a splitmix64 sequence
+seeded with ``0x4D54574152412D41``, two words a constant, high word first,
+in the order h0 bit 0 to 7, h1 bit 0 to 7, h2 bit 0 to 13.
+
+.. include:: hash_constants.rst
+
+2.5 Bloom filter
+----------------
+
+Each partition keeps a blocked counting Bloom filter of the rules that it
+has spilled to the overflow array. It has 64 blocks of sixteen 4-bit
+counters in one 64x64 two-port SRAM, counter n of a block in bits
+``4n+3:4n``. A key is a possible member when counters ``h2[9:6]`` and
+``h2[13:10]`` of block ``h2[5:0]`` are both non-zero. When the two counter
+numbers are equal the same counter is meant twice, and it is counted once.
+
+Every lookup reads the filter through the read port. Writes use the write
+port only in an idle slot, in which no lookup reads the SRAM, because a
+two-port SRAM returns undefined data when one row is read and written in
+the same cycle. The project's model of this SRAM returns X in that case.
+
+2.6 Overflow array
+------------------
+
+The top holds ``OVERFLOW_ENTRIES`` ternary entries in flip-flops, 12 as
+built. An entry holds valid, owner partition (3 bits), masked value (128
+bits), care mask (128 bits, the owner's mask when the entry was written),
+priority and action. Entry e matches a key when it is valid, the Bloom
+filter of its owner answered yes for that key, and ``(K & care[e]) ==
+value[e]``. Among matching entries the overflow result is the one with the
+larger priority, then the lower owner, then the lower entry number.
+
+Only the 128-bit probe key register is clock-gated, so the compare toggles
+only when some Bloom filter answers yes. The slot's valid, its tag code
+word and the eight Bloom answers travel beside it in registers that are not
+gated, because they must be right in every slot.
+
+2.7 Merge
+---------
+
+The nine-way merge takes the eight partition results and the overflow
+result. Every result carries its hit bit, its priority and its owner (the
+partition number, or the overflow entry's owner). The merge orders by hit,
+then the larger priority, then the lower owner. On a full tie a partition
+result wins over the overflow result, which can only arise from raw writes.
+
+3 Lookup pipeline
+=================
+
+The latency is 14 cycles for every lookup. A key on the ports in cycle 1 is
+captured by the ingress registers at the end of that cycle, and its result,
+written into the output registers at the end of cycle 14, is on the ports in
+cycle 15. The stages are listed below, each row naming the register written
+at the end of that cycle.
+
+.. table:: Lookup stages
+
+   =====  =========  ============  =====================================================
+   Cycle  Level      Stage         Work
+   =====  =========  ============  =====================================================
+   1      top        ingress       port registers at the west edge, Berger encoding of
+                                   the tag, idle-slot detection
+   2      top        distribution  register banks in the strip, one per partition
+                                   column, update injection in idle slots, sequence
+                                   error injection
+   3      partition  P0            pin registers
+   4      partition  P1            care mask applied, h0, h1 and h2 registered near the
+                                   pin edge
+   5      partition  P2            address into all nine SRAMs
+   6      partition  P3            read data registered in the channel beside each way,
+                                   Bloom block registered
+   7      partition  P4            syndromes per way, Bloom answer registered at its pin
+   8      partition  P5            correction and compare per way, top captures the
+                                   Bloom answers and loads the gated probe register
+   9      partition  P6            four-way priority select into the output registers,
+                                   top compares the overflow entries
+   10     top        capture       result registers beside each partition, overflow
+                                   match select
+   11     top        merge 1       north and south partition of each column merged
+   12     top        merge 2       west and east column pairs merged, overflow result
+                                   aligned
+   13     top        merge 3       final three-way merge and sequence check
+   14     top        egress        output registers at the west edge
+   =====  =========  ============  =====================================================
+
+The masked key travels with the lookup down the partition's central spine
+and into both way channels, because each way is compared beside its own
+SRAMs. Per way, only hit, priority and action return to the spine for the
+lookup. Each channel also returns the corrected entry of one selected way
+(162 bits with its two flags) to the spine one stage after P5, for the
+insert engine and readback. The lane that carries the masked key into the
+channels also carries the SRAM write data. The top keeps its own 128-bit
+delay line of the key from cycle 1 to cycle 8 for the overflow probe.
+
+Within a partition, the way hits are resolved by the larger priority and
+then the lower way number. Only one way can hit, except while a rule is
+being moved (both copies are equal) or after raw writes.
+
+4 Updates
+=========
+
+4.1 Commands
+------------
+
+Rules are changed through the AXI4-Lite slave on the control clock.
+Software loads staging registers and writes a command. One command runs at
+a time. The commands and their outcomes are specified in the interface
+specification, section 3. The command itself lives in the core domain. The
+update controller copies the staging registers when it takes a command, and
+it alone reports busy, the outcome and the command's cycle count.
+
+The update controller uses a lookup slot only when ``key_valid`` was low.
+In such an idle slot it can drive a command and the rule value on the key
+bus of one partition (cycle 2), or use the overflow probe for its own
+search. A partition's insert engine uses the idle slots that reach its pins
+with no command. The parser leaves at least one idle cycle in every 16
+consecutive cycles, and every bound in this section rests on that.
+
+4.2 Insert
+----------
+
+An insert of value ``V`` with priority ``P`` and action ``A`` into partition
+``p`` runs as follows. ``X`` is ``V & M[p]``.
+
+1. The controller searches the overflow array for a valid entry owned by
+   ``p`` whose masked value equals ``V & care``. A hit updates that entry's
+   priority and action in place, and the insert ends as updated.
+2. It reserves the lowest free overflow entry, if there is one, and tells
+   the partition whether a spill is allowed.
+3. The partition reads both buckets of ``X`` (slots ``(0,h0)``, ``(1,h0)``,
+   ``(2,h1)`` and ``(3,h1)``). A valid slot whose corrected value equals
+   ``X`` is rewritten with the new priority and action, even if it is
+   flagged uncorrectable, and the insert ends as updated. The lowest such
+   way is taken. Otherwise the lowest-numbered free way takes the rule and
+   the insert ends as inserted. A free way is one whose valid bit is low and
+   which is not flagged uncorrectable.
+4. Otherwise the partition walks. Let ``r`` be ``h0(X)[0] XOR h1(X)[0]``. At
+   move k (k = 0 to 3) a victim is chosen in the current bucket: the way of
+   offset ``r XOR (k mod 2)`` in the bucket if it is eligible, else the
+   other way. At move 0 the current bucket is sub-table ``r``'s bucket of
+   ``X`` (ways 0 and 1 at ``h0`` when r is 0, ways 2 and 3 at ``h1`` when r
+   is 1), and if neither of its ways is eligible, the other bucket of ``X``.
+   A way is eligible when it is not flagged uncorrectable and its slot is
+   not already on the path. The victim's other bucket is read in the next
+   idle slot and becomes the current bucket. If it has a free way, the
+   lowest free way ends the path. If neither way of a bucket is eligible,
+   the walk fails. The walk also fails after four moves.
+5. When the walk ends at a free way, the moves are written from the far end
+   back, one write per idle slot, each rule written to its new place before
+   its old place is reused, and the new rule last. Every installed rule is
+   then in at least one place at every SRAM read. The insert ends as
+   inserted.
+6. When the walk fails and a spill is allowed, the partition increments the
+   new rule's two Bloom counters (read in one idle slot, written in the
+   next) and only then answers spilled. The controller then writes the
+   reserved overflow entry and sets it valid, and the insert ends as
+   spilled. Without a reserved entry, or when a counter would pass 15, the
+   insert ends as full and nothing changes.
+
+Only reads happen during the walk, so the table does not change between a
+read and the writes that follow it. A way whose read was flagged
+uncorrectable is never a victim and never rewritten by a move, so check
+bits are never computed afresh over a corrupted word.
+
+The worst insert uses one search, five probes and five writes, which is
+eleven idle slots. With one idle slot in 16 cycles and a probe round trip
+of 8 cycles, the bound is 11 x 16 + 5 x 8 + 16 = 232 cycles plus the
+command handshake, against the requirement of 512 cycles from the command
+write to done. A spill uses one search, five probes and two Bloom slots.
+
+4.3 Delete
+----------
+
+A delete searches the partition first. A valid slot in either bucket whose
+corrected value equals ``X`` is cleared (written with the all-zero word) in
+an idle slot, and the delete ends as deleted. Otherwise the controller
+searches the overflow array. A matching entry is invalidated, and the
+partition then decrements the rule's Bloom counters (read in one idle slot,
+written in the next). Otherwise the delete ends as not found.
+
+4.4 Other commands
+------------------
+
+Read entry returns the corrected word of one slot and its flags. Write raw
+entry writes the value and the 34-bit word exactly as given, check bits
+included, and serves error-injection tests. Write care mask is accepted only
+while the partition holds no resident rule and the overflow array holds no
+entry of that partition; otherwise it is refused. Read partition status
+returns the partition's resident rule count and its uncorrectable error
+count, which reads zero in the base design.
+
+The resident rule count rises with every insert that ends as inserted and
+falls with every delete of a resident rule. Raw writes do not change it.
+
+5 Sequence tag check
+====================
+
+The tag is protected on its way through the datapath and checked at the
+output, following *Berger codes for array processors* and *Concurrent error
+detection by execution-time prediction*. The ingress stage appends a Berger
+check symbol, the count of zeros in the 4-bit tag, so the code word is
+``{zeros[2:0], tag[3:0]}`` (7 bits). The code word travels with the key
+through every partition and through the overflow path.
+
+The sequence checker keeps a prediction: the ingress register's valid and
+tag, delayed by 11 registers so that they are present in cycle 13, the
+cycle of the check. This is the predicted completion of each lookup in the
+sense of the execution-time prediction document. In every slot, each of the
+nine sources' valid must equal the predicted valid. In every slot whose
+predicted valid is high, each returned code word must be a Berger code word
+and equal the code word of the predicted tag. A mismatch raises
+``res_seq_error`` with that slot's result and adds one to the error count.
+``res_tag`` is the predicted tag.
+
+An error-injection control inverts bit 0 of the travelling code word of the
+next valid lookup, at the distribution stage, after the encoder and after
+the prediction's tap. That lookup returns its normal result with
+``res_seq_error`` high, and the count rises by one.
+
+6 Clocks, resets and test
+=========================
+
+6.1 Clocks
+----------
+
+The clocks and modes are listed below.
+
+.. table:: Clocks
+
+   ===========  ========================================  ==============  ====================
+   Name         Source                                    Func mode       Shift mode
+   ===========  ========================================  ==============  ====================
+   ``clk``      port                                      888.8 ps        10 ns
+   ``ctl_clk``  output of clock gate ``u_ctl_clock``,     1,777.6 ps,     as ``clk``, gate
+                enabled by ``ctl_clk_en``                 edges 1 2 5     held open by
+                                                          of ``clk``      ``scan_en``
+   ===========  ========================================  ==============  ====================
+
+The control clock is derived by gating, so both domains hang on one balanced
+tree, and every crossing between them is synchronous and timed at one core
+period. The port ``ctl_clk_en`` carries the phase of the system's 562.5 MHz
+control clock: it is high in the core cycle that ends at each rising edge of
+the control clock. It drives the gate's enable directly, without a
+register, so that ``ctl_clk`` rises on the same core edges as the AXI
+master's clock. This is the one top port that does not end on a register.
+
+Handshakes between the domains are level-held until acknowledged, because a
+one-cycle pulse in ``clk`` can fall between two ``ctl_clk`` edges.
+
+6.2 Resets
+----------
+
+Both resets are synchronous and active low, and each is registered once at
+the strip's mouth before it is distributed. The behaviour of each is given
+below.
+
+``rst_n`` resets the core domain: the partitions, overflow valids, the
+update controller and the sequence checker. ``key_valid`` is qualified with
+the port's ``rst_n`` at ingress, so keys presented while ``rst_n`` is low
+return no result, and a key presented in the first cycle that ``rst_n`` is
+high returns its result 14 cycles later. The lookup pipeline's valid
+registers are not reset, and they are flushed by the qualified ingress
+valid. A lookup accepted before ``rst_n`` falls returns a result, which is
+either its correct result or a miss.
+
+The start of the core reset is delayed three cycles behind the mouth
+register, and its end is not delayed. The core's reset and clear state reach
+the AXI slave through a ``ctl_clk`` register, so the AXI ready outputs fall
+at a ``ctl_clk`` edge before any core logic enters reset.
+
+When the core reset ends, every partition clears all its SRAM rows and its
+Bloom filter in 256 cycles. Lookups return misses and the Bloom answers are
+held low meanwhile. The controller takes no command until the clear ends,
+and the AXI ready outputs stay low until then. A command that was accepted
+and had not ended when the core reset began ends with the outcome reset,
+exactly once, and is never run. After ``rst_n`` the outcome reads reset and
+the tables are empty.
+
+``s_axi_aresetn`` resets the AXI slave and the control registers: staging
+registers, the injection control and the read and write channels.
+Lookups, the tables, the outcome and a running command are untouched.
+
+While either reset or the clear is active, the AXI slave holds its ready
+outputs low. The minimum lengths are given below.
+
+.. table:: Minimum reset lengths
+
+   =================  ===================  ===============================================
+   Reset              Minimum              Why
+   =================  ===================  ===============================================
+   ``rst_n``          16 ``clk`` cycles    flushes the 14-stage valid pipeline and covers
+                                           the mouth register, the 3-cycle delay and
+                                           two ``ctl_clk`` edges
+   ``s_axi_aresetn``  4 ``ctl_clk`` edges  covers the mouth register and the slave's
+                                           channel registers
+   =================  ===================  ===============================================
+
+6.3 Scan and clock gating
+-------------------------
+
+The modes are ``func`` and ``shift``. Every flip-flop is a scan flop (ASAP7
+SDFH, QN only, so chains invert) with no asynchronous reset. The scan ports
+stand in the RTL, with the outputs tied low until the chains are stitched.
+Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top
+has four chains of its own and the sixteen partition chains, on
+``scan_in[19:0]`` and ``scan_out[19:0]``. Each partition chain begins and
+ends on a top scan flop at the strip's mouth.
+
+Clock gates are behind the wrapper ``acl_clock_gate`` (an ICG cell whose
+test pin is ``scan_en``). The SRAMs are behind the ``acl_sram_*``
+wrappers. While ``test_mode`` is high the partitions hold every SRAM enable
+low, so scan capture leaves the memories unchanged.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition's outline is derived from 7,352 um2 of SRAM and about 2,650
+um2 of cells (21,000 cells) at a starting utilization of 53%, which gives
+18,870 um2, and a width to height ratio of 0.6, which gives about 106 um by
+177 um. Its pin edge is the north edge in its own frame. The columns run
+from west to east as listed in the integration notes, section 4.
+
+7.2 Top
+-------
+
+The partitions form two rows of four with channels of at most 10 um, the
+north row (``u_part0`` to ``u_part3``, west to east) placed MX and the south
+row (``u_part4`` to ``u_part7``) R0, so one pin order serves both rows. The
+strip between the rows is about 30 um tall and holds all top logic. The
+ports fill the west edge across the strip's mouth, key bit 0 northmost, then
+the result and control ports. The die is about 458 um by 393 um.
+
+The partition routes on M1 to M6, with power on M1 and M2 rails and M5 and
+M6 straps, its M6 straps being its power pins. The top routes signals up to
+M7 and carries power on M7, M8 and M9. Power enters through 16 um bump pads
+on a 40 um grid for each rail.
+
+The top's clock enters at the middle of the strip's mouth and runs east as a
+trunk with one tap per column. Each tap feeds the north and south partition
+clock pins and the local top registers. Inside the partition the clock pin
+sits at the middle of the pin edge, and the SRAM clock pins hang on the
+register tree.
+
+8 Budgets
+=========
+
+The budgets that the sign-off command does not measure are held by the
+project's own scripts, as listed below.
+
+.. table:: Project budgets
+
+   ==============================  ================================================
+   Budget                          Value
+   ==============================  ================================================
+   Partition port budget           60% of the period outside, 40% inside, from the
+                                   mean clock arrival, each direction
+   Static IR drop per rail         1.0% in the partition plus 2.0% at the top
+   SLVT cells per level            at most 32%
+   Cells                           the estimates of section 1, reported at every
+                                   synthesis
+   Channels between partitions     at most 10 um
+   Partition outline               width to height 0.6, pins on the north edge,
+                                   53% utilization at floorplan
+   ==============================  ================================================
+
+9 Late change
+=============
+
+The late change removes a way with an uncorrectable error from that
+lookup's compare, and counts such errors in each partition. The base design
+already computes the uncorrectable flag per way and reserves a 16-bit
+counter field in the partition status word, which reads zero.
+
+10 Verification
+===============
+
+A SystemVerilog reference model of the rule set and the commands comes
+before the RTL and is the testbench's scoreboard. The self-checking
+top-level testbench is written from this specification and the interface
+specification. The partitions are tested where they stand, by the top's
+testbench. Its workload run sends keys in 15 of every 16 cycles with
+inserts in the idle slots and prints ``FIGURE lookup_rate_pct``, ``FIGURE
+latency_cycles`` and ``FIGURE insert_cycles``.
