@@ -261,7 +261,8 @@ An insert of value ``V`` with priority ``P`` and action ``A`` into partition
 2. It reserves the lowest free overflow entry, if there is one, and tells
    the partition whether a spill is allowed.
 3. The partition reads both buckets of ``X`` (slots ``(0,h0)``, ``(1,h0)``,
-   ``(2,h1)`` and ``(3,h1)``). A valid slot whose corrected value equals
+   ``(2,h1)`` and ``(3,h1)``) and the Bloom block of ``X`` in the command's
+   own slot. A valid slot whose corrected value equals
    ``X`` is rewritten with the new priority and action, even if it is
    flagged uncorrectable, and the insert ends as updated. The lowest such
    way is taken. Otherwise the lowest-numbered free way takes the rule and
@@ -284,8 +285,8 @@ An insert of value ``V`` with priority ``P`` and action ``A`` into partition
    then in at least one place at every SRAM read. The insert ends as
    inserted.
 6. When the walk fails and a spill is allowed, the partition increments the
-   new rule's two Bloom counters (read in one idle slot, written in the
-   next) and only then answers spilled. The controller then writes the
+   new rule's two Bloom counters (read in the command slot, written in an
+   idle slot) and only then answers spilled. The controller then writes the
    reserved overflow entry and sets it valid, and the insert ends as
    spilled. Without a reserved entry, or when a counter would pass 15, the
    insert ends as full and nothing changes.
@@ -304,12 +305,13 @@ write to done. A spill uses one search, five probes and two Bloom slots.
 4.3 Delete
 ----------
 
-A delete searches the partition first. A valid slot in either bucket whose
-corrected value equals ``X`` is cleared (written with the all-zero word) in
-an idle slot, and the delete ends as deleted. Otherwise the controller
-searches the overflow array. A matching entry is invalidated, and the
-partition then decrements the rule's Bloom counters (read in one idle slot,
-written in the next). Otherwise the delete ends as not found.
+A delete searches the partition first, in the command's own slot. Every
+valid slot of either bucket whose corrected value equals ``X`` is cleared
+(written with the all-zero word) in one idle slot, and the delete ends as
+deleted. Otherwise the controller searches the overflow array. A matching
+entry is invalidated, and the partition then decrements the rule's Bloom
+counters (read in the command slot, written in an idle slot). A counter at
+zero stays at zero. Otherwise the delete ends as not found.
 
 4.4 Other commands
 ------------------
@@ -323,7 +325,11 @@ returns the partition's resident rule count and its uncorrectable error
 count, which reads zero in the base design.
 
 The resident rule count rises with every insert that ends as inserted and
-falls with every delete of a resident rule. Raw writes do not change it.
+falls with every delete of a resident rule, never below zero. Raw writes do
+not change it. A partition refuses a care mask write while its count is not
+zero, and the controller refuses it while an overflow entry is owned by that
+partition. A moved rule is written as it was read after correction, so only
+the new rule's check bits are computed.
 
 5 Sequence tag check
 ====================
@@ -375,7 +381,7 @@ period. The port ``ctl_clk_en`` carries the phase of the system's 562.5 MHz
 control clock: it is high in the core cycle that ends at each rising edge of
 the control clock. It drives the gate's enable directly, without a
 register, so that ``ctl_clk`` rises on the same core edges as the AXI
-master's clock. This is the one top port that does not end on a register.
+master's clock. Section 6.3 lists the other ports that do not end on a register.
 
 Handshakes between the domains are level-held until acknowledged, because a
 one-cycle pulse in ``clk`` can fall between two ``ctl_clk`` edges.
@@ -443,6 +449,12 @@ Clock gates are behind the wrapper ``acl_clock_gate`` (an ICG cell whose
 test pin is ``scan_en``). The SRAMs are behind the ``acl_sram_*``
 wrappers. While ``test_mode`` is high the partitions hold every SRAM enable
 low, so scan capture leaves the memories unchanged.
+
+``scan_en`` and ``test_mode`` are static test controls, and they reach the
+clock gates, the scan flops and the SRAM enables without a register at
+either level. A scan flop on their path would take shifted data and toggle
+them during shift. They are, with ``ctl_clk_en``, the exceptions to the rule
+that every port ends on a register.
 
 7 Floorplan
 ===========
