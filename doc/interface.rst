@@ -259,7 +259,8 @@ edge.
    ``rs_priority``  out  12
    ``rs_action``    out  12
    ``rs_tag``       out  7      the lookup's code word
-   ``rs_bloom_hit`` out  1      Bloom answer of the lookup, one cycle ahead of its result
+   ``rs_bloom_hit`` out  1      Bloom answer of the lookup (P4 register), two cycles ahead
+                                of its result
    ``ur_valid``     out  1      response beat
    ``ur_status``    out  4      outcome code, on every beat of a response
    ``ur_data``      out  32     response data
@@ -275,8 +276,10 @@ edge.
 ----------------------
 
 The top sends a command with ``up_valid`` high for one cycle, in a slot with
-``kb_valid`` low, and sends no other command to that partition until the
-response has ended. A response is one or more consecutive cycles with
+``kb_valid`` low, and sends no other command until the response has ended.
+The two partitions of a column share ``kb_*``, ``up_op``, ``up_addr`` and
+``up_data``, and each has its own ``up_valid``. A response ends when
+``ur_valid`` falls. A response is one or more consecutive cycles with
 ``ur_valid`` high. The partition's commands are listed below. The outcome
 codes are those of section 2.2.
 

@@ -163,10 +163,18 @@ filter of its owner answered yes for that key, and ``(K & care[e]) ==
 value[e]``. Among matching entries the overflow result is the one with the
 larger priority, then the lower owner, then the lower entry number.
 
-Only the 128-bit probe key register is clock-gated, so the compare toggles
-only when some Bloom filter answers yes. The slot's valid, its tag code
-word and the eight Bloom answers travel beside it in registers that are not
-gated, because they must be right in every slot.
+In the lookup path only the 128-bit probe key register is clock-gated, so
+the compare toggles only when some Bloom filter answers yes. The slot's
+valid, its tag code word and the eight Bloom answers travel beside it in
+registers that are not gated, because they must be right in every slot.
+The entries themselves change only on commands and are written through
+clock gates, two for each entry (pattern and rule). An entry keeps its
+pattern as a must-be-one and a must-be-zero bit for each key bit, so the
+compare is one gate for each bit. The match of cycle 9 is selected in two
+steps, in groups of four in cycle 10 and finally in cycle 11, and cycle 12
+aligns it with the partition results. The priority, owner and action of an
+entry are read together in cycle 10, so a lookup sees an entry updated in
+place either old or new, never mixed.
 
 2.7 Merge
 ---------
@@ -384,7 +392,10 @@ register, so that ``ctl_clk`` rises on the same core edges as the AXI
 master's clock. Section 6.3 lists the other ports that do not end on a register.
 
 Handshakes between the domains are level-held until acknowledged, because a
-one-cycle pulse in ``clk`` can fall between two ``ctl_clk`` edges.
+one-cycle pulse in ``clk`` can fall between two ``ctl_clk`` edges. A command
+is passed as a toggle of a request register in the control domain, answered
+by a toggle of an acknowledge register in the core domain. Software sees
+busy while the two differ or the controller runs a command.
 
 6.2 Resets
 ----------
@@ -408,7 +419,9 @@ the AXI slave through a ``ctl_clk`` register, so the AXI ready outputs fall
 at a ``ctl_clk`` edge before any core logic enters reset.
 
 When the core reset ends, every partition clears all its SRAM rows and its
-Bloom filter in 256 cycles. Lookups return misses and the Bloom answers are
+Bloom filter in 256 cycles. The top counts 264 cycles from the end of the
+core reset, which covers the partitions' clear and the registers between
+them, and ends its own clear state there. Lookups return misses and the Bloom answers are
 held low meanwhile. The controller takes no command until the clear ends,
 and the AXI ready outputs stay low until then. A command that was accepted
 and had not ended when the core reset began ends with the outcome reset,

@@ -1,0 +1,82 @@
+{
+  "top": "acl_partition",
+  "files": [
+    "rtl/acl_hash_pkg.sv",
+    "rtl/acl_secded_pkg.sv",
+    "rtl/acl_partition_pkg.sv",
+    "rtl/acl_partition.sv",
+    "rtl/acl_secded_encode.sv",
+    "rtl/acl_secded_syndrome.sv",
+    "rtl/acl_secded_correct.sv",
+    "rtl/acl_hash.sv",
+    "rtl/acl_way.sv",
+    "rtl/acl_channel.sv",
+    "rtl/acl_bloom.sv",
+    "rtl/acl_insert_engine.sv",
+    "rtl/acl_sram_value.sv",
+    "rtl/acl_sram_meta.sv",
+    "rtl/acl_sram_bloom.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mtwara_acl_tb",
+    "files": [
+      "rtl/acl_axi_slave.sv",
+      "rtl/acl_clock_gate.sv",
+      "rtl/acl_control_registers.sv",
+      "rtl/acl_distribution.sv",
+      "rtl/acl_egress.sv",
+      "rtl/acl_ingress.sv",
+      "rtl/acl_merge.sv",
+      "rtl/acl_overflow.sv",
+      "rtl/acl_reset_control.sv",
+      "rtl/acl_sequence_check.sv",
+      "rtl/acl_test_ports.sv",
+      "rtl/acl_update_controller.sv",
+      "rtl/mtwara_acl.sv",
+      "model/acl_model_pkg.sv",
+      "tb/mtwara_acl_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/acl_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/acl_partition/config.mk",
+    "sdc": [
+      "constraints/acl_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

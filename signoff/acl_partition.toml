@@ -1,0 +1,50 @@
+# ==============================================================================
+# acl_partition.toml : sign-off configuration of the partition
+# ==============================================================================
+
+include = "signoff/acl_partition.limits.toml"
+design  = "designs/acl_partition.json"
+
+[files]
+synth = "build/flow/acl_partition/results/asap7/acl_partition/base/1_synth.v"
+odb   = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.odb"
+gds   = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acl_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acl_partition.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+# The kit's model of this register file has other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement"

@@ -1,0 +1,57 @@
+# ==============================================================================
+# mtwara_acl.toml : sign-off configuration of the top level
+# ==============================================================================
+
+include  = "signoff/mtwara_acl.limits.toml"
+design   = "designs/mtwara_acl.json"
+patience = 4
+
+[files]
+synth = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/1_synth.v"
+odb   = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.odb"
+gds   = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mtwara_acl.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mtwara_acl.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+# The kit's model of this register file has other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "acl_partition"
+lef  = "build/flow/acl_partition/results/asap7/acl_partition/base/acl_partition.lef"
+gds  = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
+lib  = { slow = "build/flow/acl_partition/results/asap7/acl_partition/base/acl_partition_slow.lib", fast = "build/flow/acl_partition/results/asap7/acl_partition/base/acl_partition_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement"
