@@ -128,7 +128,7 @@ honoured on the read-write registers. The map is given below.
    =======  ================  ====  ======================================================
 
 Every register resets to zero, except that STATUS reads outcome reset after
-``rst_n``. ``s_axi_aresetn`` resets CONTROL and the staging registers
+``rst_n``, with busy and the last command code zero. ``s_axi_aresetn`` resets CONTROL and the staging registers
 (0x0020 to 0x003C). ``rst_n`` resets STATUS, CYCLES, SEQ_ERRORS and the read
 result registers (0x0050 to 0x0068).
 

@@ -36,6 +36,25 @@ by ``OVERFLOW_ENTRIES``, which may lie between 8 and 16.
    whole design      186,000            72
    ================  =================  ======  ====================
 
+1.1 Overflow sizing
+-------------------
+
+``OVERFLOW_ENTRIES`` was set once, after the first synthesis of the top, to
+the value that brings the top's own logic nearest its estimate of 18,000
+cells. The counts below are of the flow's synthesis (Yosys, ASAP7, slow
+corner), without the eight partitions.
+
+.. table:: Top cells against OVERFLOW_ENTRIES
+
+   ===================  ===========  ===================
+   OVERFLOW_ENTRIES     Top cells    From the estimate
+   ===================  ===========  ===================
+   10                   17,249       -4.2%
+   11 (set)             17,907       -0.5%
+   12 (planned)         18,765       +4.3%
+   16                   21,600       +20.0%
+   ===================  ===========  ===================
+
 RTL freeze has not been declared. Section 11 lists what is verified and
 how.
 
@@ -118,9 +137,9 @@ given in the table below.
    s != 0, q = 0           uncorr  no correction (double error)
    =====================  ======  ==============================================
 
-Every read is corrected before the compare. The corrected word, with the
-check bits set to those of the corrected data, is what readback returns,
-with its two flags. In the base design a way flagged uncorrectable still
+Every read is corrected before the compare. Readback returns the corrected
+word (the one bit in error inverted, check bit or data bit) with its two
+flags, and a word flagged uncorrectable as it was read. In the base design a way flagged uncorrectable still
 takes part in the compare.
 
 2.4 Hashes
@@ -155,8 +174,8 @@ the same cycle. The project's model of this SRAM returns X in that case.
 2.6 Overflow array
 ------------------
 
-The top holds ``OVERFLOW_ENTRIES`` ternary entries in flip-flops, 12 as
-built. An entry holds valid, owner partition (3 bits), masked value (128
+The top holds ``OVERFLOW_ENTRIES`` ternary entries in flip-flops, 11 as
+built (section 1.1). An entry holds valid, owner partition (3 bits), masked value (128
 bits), care mask (128 bits, the owner's mask when the entry was written),
 priority and action. Entry e matches a key when it is valid, the Bloom
 filter of its owner answered yes for that key, and ``(K & care[e]) ==
@@ -324,7 +343,8 @@ zero stays at zero. Otherwise the delete ends as not found.
 4.4 Other commands
 ------------------
 
-Read entry returns the corrected word of one slot and its flags. Write raw
+The care mask of every partition is all ones after ``rst_n``. Read entry
+returns the corrected word of one slot and its flags. Write raw
 entry writes the value and the 34-bit word exactly as given, check bits
 included, and serves error-injection tests. Write care mask is accepted only
 while the partition holds no resident rule and the overflow array holds no

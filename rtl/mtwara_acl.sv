@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module mtwara_acl #(
-  parameter int unsigned OVERFLOW_ENTRIES = 12
+  parameter int unsigned OVERFLOW_ENTRIES = 11
 ) (
   input  logic [127:0] key_data,
   input  logic         key_valid,
