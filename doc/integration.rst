@@ -62,15 +62,22 @@ partition's own frame with the pin edge at the north.
    ======  ==========  =====================================================
    Column  Width (um)  Contents
    ======  ==========  =====================================================
-   A       16.7        value SRAMs of ways 0 (north) and 1 (south)
-   L       TBD         read registers, SEC-DED and compare of ways 0 and 1
-   B       8.9         meta SRAMs of ways 0 and 1
-   spine   TBD         pin registers, mask, hashes, Bloom SRAM, way select,
+   A       16.72       value SRAMs of ways 0 (north) and 1 (south), MY, pins
+                       east
+   L       18.00       read registers, SEC-DED and compare of ways 0 and 1
+   B       8.93        meta SRAMs of ways 0 and 1, R0, pins west
+   spine   22.212      pin registers, mask, hashes, Bloom SRAM, way select,
                        insert engine, readback
-   C       8.9         meta SRAMs of ways 2 and 3
-   R       TBD         read registers, SEC-DED and compare of ways 2 and 3
-   D       16.7        value SRAMs of ways 2 (north) and 3 (south)
+   C       8.93        meta SRAMs of ways 2 and 3, MY, pins east
+   R       18.00       read registers, SEC-DED and compare of ways 2 and 3
+   D       16.72       value SRAMs of ways 2 (north) and 3 (south), R0, pins
+                       west
    ======  ==========  =====================================================
+
+The partition is 109.512 um by 182.25 um. The top places the south row
+(``u_part4`` to ``u_part7``) R0 at y 0 and the north row (``u_part0`` to
+``u_part3``) MX above the 39.96 um strip, on a pitch of 117.558 um, in a die
+of 462.186 um by 404.46 um.
 
 The pin orders are in ``pins/``, one file per level. The subsystem's ports
 lie on its west edge, key bit 0 northmost, then the result and the control

@@ -495,21 +495,33 @@ that every port ends on a register.
 7.1 Partition
 -------------
 
-The partition's outline is derived from 7,352 um2 of SRAM and about 2,650
-um2 of cells (21,000 cells) at a starting utilization of 53%, which gives
-18,870 um2, and a width to height ratio of 0.6, which gives about 106 um by
-177 um. Its pin edge is the north edge in its own frame. The columns run
-from west to east as listed in the integration notes, section 4.
+The partition's outline is derived from 7,352 um2 of SRAM and 3,220 um2 of
+cells at a starting utilization of 53%, which gives 19,950 um2. The cell
+area is that of the first placement (21,228 cells with scan flops and
+taps), which came out 22% above the planned 2,650 um2. A width to height
+ratio of 0.6 then gives 109.512 um (2,028 sites) by 182.25 um (675 rows).
+Its pin edge is the north edge in its own frame. The columns run from west
+to east as listed in the integration notes, section 4.
+
+Rows shorter than 14 um get no well taps, so every channel between two
+SRAMs holds at least 14 um of rows beside the 2 um macro halos. The
+channels L and R are therefore 18 um wide instead of a bare 12 um, and the
+spine gives up the difference. The near ways (0 and 2) are flush with the
+pin edge and the far ways (1 and 3) with the south edge, which leaves 14.25
+um of rows between them. Shorter row pieces are removed, so no cell can be
+placed there.
 
 7.2 Top
 -------
 
-The partitions form two rows of four with channels of at most 10 um, the
-north row (``u_part0`` to ``u_part3``, west to east) placed MX and the south
+The partitions form two rows of four with channels of 8.046 um (149
+sites, against at most 10 um), the north row (``u_part0`` to ``u_part3``, west to east) placed MX and the south
 row (``u_part4`` to ``u_part7``) R0, so one pin order serves both rows. The
-strip between the rows is about 30 um tall and holds all top logic. The
-ports fill the west edge across the strip's mouth, key bit 0 northmost, then
-the result and control ports. The die is about 458 um by 393 um.
+strip between the rows is 39.96 um tall (148 rows) and holds all top logic.
+It is taller than the planned 30 um so that the 324 ports fit across its
+mouth on the west edge, on alternating M4 and M6 tracks, key bit 0
+northmost, then the result and control ports. The die is 462.186 um by
+404.46 um.
 
 The partition routes on M1 to M6, with power on M1 and M2 rails and M5 and
 M6 straps, its M6 straps being its power pins. The top routes signals up to

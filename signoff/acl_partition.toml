@@ -48,3 +48,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# ------------------------------------------------------------------------------
+# Partition port budgets
+# ------------------------------------------------------------------------------
+
+# The top keeps 60% of the period outside each partition pin, counted from
+# the mean clock arrival, and the partition's register at the pin has 40%.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0

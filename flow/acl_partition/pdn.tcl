@@ -1,0 +1,42 @@
+# ==============================================================================
+# pdn.tcl : partition power grid, M1 to M6
+# ==============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==============================================================================
+# Core grid
+# ==============================================================================
+
+# The M6 straps are the partition's power pins. The top joins them from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ==============================================================================
+# SRAMs
+# ==============================================================================
+
+# SRAM supply pins are horizontal M4 bars. The core M5 straps cross them.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+  -cells [lsort -unique $srams] -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+

@@ -1,0 +1,77 @@
+# ==============================================================================
+# config.mk : ORFS settings for mtwara_acl
+# ==============================================================================
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+export DESIGN_NAME        = mtwara_acl
+export DESIGN_NICKNAME    = mtwara_acl
+export PLATFORM           = asap7
+
+export VERILOG_FILES      = $(DESIGN_FILES)
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc
+export FLOW_SDC           = $(SDC_FILE)
+export FLOW_SCAN_FREE     = 1
+
+# The partition enters as its placed abstract. The SRAM views are loaded as
+# well, so that the SRAM derates in the constraints name real cells.
+PARTITION_VIEWS           = $(FLOW_BUILD)/acl_partition/abstract
+SRAMS                     = fakeram_256x128 fakeram7_256x34 fakeregfile_64x64
+SRAM_LIBS                 = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS    = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+                            $(PARTITION_VIEWS)/acl_partition.lef
+export ADDITIONAL_LIBS    = $(SRAM_LIBS) $(PARTITION_VIEWS)/acl_partition_slow.lib
+export GDS_ALLOW_EMPTY    = fake.*
+
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/acl_partition_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/acl_partition_fast.lib
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Two rows of four 109.512 x 182.25 um partitions, 8.046 um apart, around a
+# 39.96 um strip (148 rows) that holds all top logic. The channels are 149
+# sites wide, so every partition starts on a site and the die is 8,559 sites.
+export DIE_AREA           = 0 0 462.186 404.46
+export CORE_AREA          = 0 0 462.186 404.46
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+export PIN_ORDER          = $(PROJECT_ROOT)/pins/mtwara_acl.pins
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pin_order.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mtwara_acl/macros.tcl
+export MACRO_PLACE_HALO   = 2.0 2.0
+export MACRO_ROWS_HALO_X  = 2.0
+export MACRO_ROWS_HALO_Y  = 2.0
+export TAPCELL_TCL        = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/mtwara_acl/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/supply_pins.tcl
+export SUPPLY_PIN_LAYER   = M9
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY      = 0.55
+export HOLD_SLACK_MARGIN  = 10
+export SKIP_REPORT_METRICS = 1
