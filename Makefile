@@ -17,7 +17,7 @@ include tb/bench.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-check: lock-design-bench mutants partition-place floorplan-check floorplan-check-bad early
+check: lock-design-bench bench-icarus mutants partition-place floorplan-check floorplan-check-bad early
 
 lock-design-bench:
 	signoff run signoff/acl_partition.toml --only lock,design,bench

@@ -68,7 +68,9 @@
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
       "+test=both_resets +seed=9",
-      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=partitions_low +seed=11",
+      "+test=partitions_high +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -103,7 +103,8 @@ partition-abstract: partition-place
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/abstract.tcl, \
 	  , \
 	  $(orfs_partition) run CORNERS=slow TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow && \
-	  $(orfs_partition) run CORNERS=fast TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast)
+	  $(orfs_partition) run CORNERS=fast TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast && \
+	  $(orfs_partition) run CORNERS=typical TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typical)
 
 # ==============================================================================
 # Top

@@ -42,9 +42,9 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "acl_partition"
-lef  = "build/flow/acl_partition/results/asap7/acl_partition/base/acl_partition.lef"
+lef  = "build/flow/acl_partition/abstract/acl_partition.lef"
 gds  = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
-lib  = { slow = "build/flow/acl_partition/results/asap7/acl_partition/base/acl_partition_slow.lib", fast = "build/flow/acl_partition/results/asap7/acl_partition/base/acl_partition_fast.lib" }
+lib  = { slow = "build/flow/acl_partition/abstract/acl_partition_slow.lib", fast = "build/flow/acl_partition/abstract/acl_partition_fast.lib", typical = "build/flow/acl_partition/abstract/acl_partition_typical.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -27,6 +27,8 @@ export GDS_ALLOW_EMPTY    = fake.*
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical view serves only the partition's own timing model.
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ==============================================================================
 # Synthesis
