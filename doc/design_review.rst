@@ -2,9 +2,9 @@
 .. design_review.rst : faults found in the plan and their cover
 .. =============================================================================
 
-=======================
+======================
 MTWARA-ACL plan review
-=======================
+======================
 
 1 Findings
 ==========
@@ -17,51 +17,75 @@ the fix now in the specification, and the test or run that covers it. The
 run names are those of the testbench (``+test=NAME``) and of the sign-off
 configurations.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 9 30 30 25
 
-   ====  ========  ===========================================  ==========================================  ============================================
-   Id    Severity  Failing case                                 Fix or reason for none                      Covered by
-   ====  ========  ===========================================  ==========================================  ============================================
-   R1    critical  A cuckoo walk that revisits a slot writes    The slots of a path are distinct; a bucket  bench ``directed`` (revisit forced from the
-                   over the only copy of a moved rule.          with both ways on the path ends the walk    hash constants), insert-engine assertion on
-                                                                as a failure (specification 4.2).           distinct slots, every installed rule looked
-                                                                                                            up after every insert in ``fill``
-   R2    critical  The gated probe register leaves the          Only the 128-bit probe key is gated;        bench ``workload`` (spilled rules among
-                   overflow source's tag and valid stale, so    valid, code word and Bloom answers travel   misses, zero sequence errors), four-state
-                   the sequence check fails on healthy          ungated; Bloom answers held low during the  Icarus run
-                   lookups.                                     clear (specification 2.6, 6.2).
-   R3    major     A merge by priority alone loses a            Order by hit, then priority, then owner     bench ``directed`` (priority-0 match,
-                   priority-0 match and depends on placement.   partition (specification 2.1, 2.7).         equal priorities in partitions 4 and 1,
-                                                                                                            spilled against resident)
-   R4    major     No path brings a resident entry back to the  Each channel returns one corrected entry    bench ``directed`` (insert with moves,
-                   spine for moves and readback.                with flags one stage after P5               lookup of the moved rule, read of its new
-                                                                (specification 3).                          slot); global-route congestion in the
-                                                                                                            channel gaps
-   R5    major     The prediction is misaligned, and an         The prediction is tapped at ingress and     bench ``workload`` (counting tags, no
-                   injected tag error at ingress is invisible.  aligned to cycle 13; injection is after     error), bench ``directed`` (one injection,
-                                                                the encoder and the tap (specification 5).  exactly one error)
-   R6    critical  A reset of one domain alone leaves a         Command state in the core domain, copied    bench ``resets`` (each reset alone, in
-                   command half done or run twice.              at acceptance; SLVERR while busy; rst_n     every cycle of a transfer, both together,
-                                                                ends a command as reset; the core's reset   at minimum length, random start)
-                                                                reaches the slave first (specification
-                                                                6.2, interface 3).
-   R7    major     A move re-encodes a word with an             A way flagged uncorrectable is never a      bench ``directed`` (double error by raw
-                   uncorrectable error.                         victim and never rewritten by a move        write, then a walk); assertion on SRAM
-                                                                (specification 4.2).                        write data
-   R8    major     A Bloom write meets a lookup read of the     Bloom writes only in idle slots; the        bench ``directed`` (same-block spill among
-                   same row in the two-port SRAM.               SRAM model returns X on a same-row read     lookups); assertion on the SRAM's rows
-                                                                and write (specification 2.5).
-   R9    major     One feed point per bump does not hold the    16 um bump pads on a 40 um grid, each as    ``signoff run`` of the top, ``--only ir``,
-                   top's 2.0% IR share.                         feed points on the M9 straps under it.      and the sum with the partition's figure
-   R10   major     Ports fanning straight to far registers      Every top port ends on a register at the    ``signoff run`` of the top, ``--only
-                   spread the port clock arrivals.              strip's mouth; partition chains begin and   timing`` (clocks items of ``rst_n``,
-                                                                end on top scan flops there.                ``scan_*``); flat timing of the chain ends
-   R11   minor     An AXI budget longer than a core period      Every ``s_axi`` port meets only             ``signoff run`` of the top, ``--only
-                   leaves no time for a path into ``clk``.      ``ctl_clk`` registers.                      timing``, ``s_axi_*`` port items
-   R12   n/a       Locked cell ceilings are twice the           Not adopted: the ceiling is set at twice    the project's cell report at every
-                   estimates.                                   each estimate; the estimates are held by    synthesis
-                                                                the project's cell report.
-   ====  ========  ===========================================  ==========================================  ============================================
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - critical
+     - A cuckoo walk that revisits a slot writes over the only copy of a moved rule.
+     - The slots of a path are distinct; a bucket with both ways on the path ends the walk as a failure (specification 4.2).
+     - bench ``cuckoo`` and ``partitions_*`` (revisit forced from the hash constants, every rule looked up after every insert); insert-engine assertion on distinct slots
+   * - R2
+     - critical
+     - The gated probe register leaves the overflow source's tag and valid stale, so the sequence check fails on healthy lookups.
+     - Only the 128-bit probe key is gated in the lookup path; valid, code word and Bloom answers travel ungated; Bloom answers are held low during the clear (specification 2.6, 6.2).
+     - bench ``workload`` (spilled rules among misses, no sequence error); four-state Icarus run
+   * - R3
+     - major
+     - A merge by priority alone loses a priority-0 match and depends on placement.
+     - Order by hit, then priority, then owner partition (specification 2.1, 2.7).
+     - bench ``merge`` (priority-0 match, equal priorities in partitions 4 and 1, spilled against resident)
+   * - R4
+     - major
+     - No path brings a resident entry back to the spine for moves and readback.
+     - Each channel returns one corrected entry with its flags one stage after P5 (specification 3).
+     - bench ``cuckoo`` and ``partitions_*`` (moves, lookup of the moved rule, read of its new slot); global-route congestion in the channel gaps, not run yet
+   * - R5
+     - major
+     - The prediction is misaligned, and an injected tag error at ingress is invisible.
+     - The prediction is tapped at ingress and present in cycle 13; injection is after the encoder and the tap (specification 5).
+     - bench ``workload`` (counting tags, no error); bench ``registers`` (one injection, exactly one error)
+   * - R6
+     - critical
+     - A reset of one domain alone leaves a command half done or run twice.
+     - Command state in the core domain, copied at acceptance; SLVERR while busy; ``rst_n`` ends a command as reset; the core's reset reaches the slave first (specification 6.2, interface 3).
+     - bench ``core_reset``, ``axi_reset``, ``both_resets`` and ``random_start`` (each alone, in every cycle of a transfer, both together, at minimum length)
+   * - R7
+     - major
+     - A move re-encodes a word with an uncorrectable error.
+     - A way flagged uncorrectable is never a victim and never rewritten by a move (specification 4.2).
+     - bench ``cuckoo`` (double error by raw write, then a walk); assertion on SRAM write data
+   * - R8
+     - major
+     - A Bloom write meets a lookup read of the same row in the two-port SRAM.
+     - Bloom writes only in idle slots; the SRAM model returns X on a same-row read and write (specification 2.5).
+     - bench ``merge`` (same-block spill among lookups); assertion on the SRAM's rows
+   * - R9
+     - major
+     - One feed point per bump does not hold the top's 2.0% IR share.
+     - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
+     - ``signoff run`` of the top with ``--only ir``, and the sum with the partition's figure; not run yet
+   * - R10
+     - major
+     - Ports fanning straight to far registers spread the port clock arrivals.
+     - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
+     - ``signoff run`` of the top with ``--only timing`` (clocks items of ``rst_n`` and ``scan_*``); flat timing of the chain ends; not run yet
+   * - R11
+     - minor
+     - An AXI budget longer than a core period leaves no time for a path into ``clk``.
+     - Every ``s_axi`` port meets only ``ctl_clk`` registers.
+     - ``signoff run`` of the top with ``--only timing`` (``s_axi_*`` port items); placed timing of run 6 meets them
+   * - R12
+     - none
+     - Locked cell ceilings are twice the estimates.
+     - Not adopted: the ceiling is set at twice each estimate, and the estimates are held by the project's cell report.
+     - cell counts at every synthesis, ``runs/index.rst``
 
 2 Second reading
 ================
@@ -69,27 +93,37 @@ configurations.
 A second reading of the plan found the cases below. Each is given with the
 rule now in the specification and its cover.
 
-.. table:: Cases of the second reading
+.. list-table:: Cases of the second reading
+   :header-rows: 1
+   :widths: 6 9 30 30 25
 
-   ====  ========  ===========================================  ==========================================  ============================================
-   Id    Severity  Failing case                                 Fix or reason for none                      Covered by
-   ====  ========  ===========================================  ==========================================  ============================================
-   S1    major     Rows of 12 um between macros in the SEC-DED  Channels between macros are at least       the project's floorplan check (row length
-                   channels get no well taps.                   14 um clear, halos included; narrower       and tap distance), ``signoff run --early``
-                                                                rows are blocked (integration notes 4).     tap rule
-   S2    major     The phase of ``ctl_clk_en`` is not defined,  ``ctl_clk_en`` is high in the core cycle   bench (every run drives the stated phase);
-                   so ``ctl_clk`` can run one core cycle off    ending at each control-clock edge, and      constraints time it as an input of the gate
-                   the AXI master.                              drives the gate without a register
-                                                                (specification 6.1).
-   S3    critical  A command held across ``rst_n`` runs after   During reset and clear the controller       bench ``resets`` (reset started in every
-                   the clear on the emptied tables.             acknowledges and discards a held request,   cycle of a COMMAND transfer)
-                                                                and the outcome reads reset
-                                                                (specification 6.2).
-   S4    major     Reinserting a rule whose stored copy has an  Insert and delete rewrite a flagged slot   bench ``directed`` (R7 case, reinsert of the
-                   uncorrectable error makes a second copy.     whose corrected value matches; moves never  flagged rule)
-                                                                pick it (specification 4.2, 4.3).
-   S5    major     Keys sent in the first cycles after          ``key_valid`` is qualified with the port's  bench ``resets`` (a key in the first cycle
-                   ``rst_n`` ends are lost.                     ``rst_n`` at ingress; the core reset's      after ``rst_n`` rises returns its result)
-                                                                start is delayed, its end is not
-                                                                (specification 6.2).
-   ====  ========  ===========================================  ==========================================  ============================================
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - major
+     - Rows of 12 um between macros in the SEC-DED channels get no well taps.
+     - Channels between SRAMs hold at least 14 um of rows beside the 2 um halos (18 um columns), and shorter rows are removed (specification 7.1).
+     - the floorplan check (rows and taps); ``signoff run --early`` tap rule
+   * - S2
+     - major
+     - The phase of ``ctl_clk_en`` is not defined, so ``ctl_clk`` can run one core cycle off the AXI master.
+     - ``ctl_clk_en`` is high in the core cycle that ends at each control-clock edge and drives the gate without a register (specification 6.1).
+     - every bench run drives the stated phase; the constraints time it as an input of the gate
+   * - S3
+     - critical
+     - A command held across ``rst_n`` runs after the clear on the emptied tables.
+     - During reset and clear the controller acknowledges and discards a held request, and the outcome reads reset (specification 6.2).
+     - bench ``core_reset`` (reset started in every cycle of a COMMAND transfer)
+   * - S4
+     - major
+     - Reinserting a rule whose stored copy has an uncorrectable error makes a second copy.
+     - Insert and delete rewrite a flagged slot whose corrected value matches; moves never pick it (specification 4.2, 4.3).
+     - bench ``cuckoo`` (reinsert of the flagged rule updates it in place)
+   * - S5
+     - major
+     - Keys sent in the first cycles after ``rst_n`` ends are lost.
+     - ``key_valid`` is qualified with the port's ``rst_n`` at ingress; the core reset's start is delayed, its end is not (specification 6.2).
+     - bench ``core_reset`` (keys in the cycles after ``rst_n`` rises return results)

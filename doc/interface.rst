@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and commands of MTWARA-ACL
 .. =============================================================================
 
-==============================
+==================================
 MTWARA-ACL interface specification
-==============================
+==================================
 
 1 Ports
 =======
@@ -243,34 +243,34 @@ edge.
 
 .. table:: Partition ports
 
-   ===============  ===  =====  =============================================================
-   Port             Dir  Width  Description
-   ===============  ===  =====  =============================================================
-   ``kb_valid``     in   1      lookup in this slot
-   ``kb_data``      in   128    key, or the rule value or mask of a command
-   ``kb_tag``       in   7      tag code word; bits 1:0 carry entry word bits 33:32 of a raw
-                                write
-   ``up_valid``     in   1      command in this slot
-   ``up_op``        in   4      command code (table below)
-   ``up_addr``      in   10     entry address {way, row}
-   ``up_data``      in   32     command data
-   ``rs_valid``     out  1      result of a lookup (P6 register)
-   ``rs_hit``       out  1
-   ``rs_priority``  out  12
-   ``rs_action``    out  12
-   ``rs_tag``       out  7      the lookup's code word
-   ``rs_bloom_hit`` out  1      Bloom answer of the lookup (P4 register), two cycles ahead
-                                of its result
-   ``ur_valid``     out  1      response beat
-   ``ur_status``    out  4      outcome code, on every beat of a response
-   ``ur_data``      out  32     response data
-   ``clk``          in   1
-   ``rst_n``        in   1      partition reset, synchronous, active low
-   ``scan_en``      in   1
-   ``test_mode``    in   1
-   ``scan_in``      in   2
-   ``scan_out``     out  2
-   ===============  ===  =====  =============================================================
+   ================  ===  =====  =============================================================
+   Port              Dir  Width  Description
+   ================  ===  =====  =============================================================
+   ``kb_valid``      in   1      lookup in this slot
+   ``kb_data``       in   128    key, or the rule value or mask of a command
+   ``kb_tag``        in   7      tag code word; bits 1:0 carry entry word bits 33:32 of a raw
+                                 write
+   ``up_valid``      in   1      command in this slot
+   ``up_op``         in   4      command code (table below)
+   ``up_addr``       in   10     entry address {way, row}
+   ``up_data``       in   32     command data
+   ``rs_valid``      out  1      result of a lookup (P6 register)
+   ``rs_hit``        out  1
+   ``rs_priority``   out  12
+   ``rs_action``     out  12
+   ``rs_tag``        out  7      the lookup's code word
+   ``rs_bloom_hit``  out  1      Bloom answer of the lookup (P4 register), two cycles ahead
+                                 of its result
+   ``ur_valid``      out  1      response beat
+   ``ur_status``     out  4      outcome code, on every beat of a response
+   ``ur_data``       out  32     response data
+   ``clk``           in   1
+   ``rst_n``         in   1      partition reset, synchronous, active low
+   ``scan_en``       in   1
+   ``test_mode``     in   1
+   ``scan_in``       in   2
+   ``scan_out``      out  2
+   ================  ===  =====  =============================================================
 
 4.2 Partition commands
 ----------------------
@@ -279,7 +279,7 @@ The top sends a command with ``up_valid`` high for one cycle, in a slot with
 ``kb_valid`` low, and sends no other command until the response has ended.
 The two partitions of a column share ``kb_*``, ``up_op``, ``up_addr`` and
 ``up_data``, and each has its own ``up_valid``. A response ends when
-``ur_valid`` falls. A response is one or more consecutive cycles with
+``ur_valid`` falls, so a response is one or more consecutive cycles with
 ``ur_valid`` high. The partition's commands are listed below. The outcome
 codes are those of section 2.2.
 
@@ -301,7 +301,8 @@ codes are those of section 2.2.
    5     write mask      ``kb_data`` mask                                     one beat: done or refused
    6     status          none                                                 one beat: ``ur_data`` is the
                                                                               partition status word
-   7     Bloom decrement ``kb_data`` value                                    one beat: done
+   7     Bloom           ``kb_data`` value                                    one beat: done
+         decrement
    ====  ==============  ===================================================  ====================================
 
 The partition uses every later slot that reaches its pins with both

@@ -2,9 +2,9 @@
 .. plan.rst : MTWARA-ACL specification and physical plan
 .. =============================================================================
 
-=============================
+===============================
 MTWARA-ACL design specification
-=============================
+===============================
 
 1 Design
 ========
@@ -126,16 +126,16 @@ given in the table below.
 
 .. table:: Decoder outcomes
 
-   =====================  ======  ==============================================
+   ======================  ======  ==============================================
    Syndrome and parity     Flag    Action
-   =====================  ======  ==============================================
+   ======================  ======  ==============================================
    s = 0, q = 0            none    word used as read
    s = 0, q = 1            corr    c8 was wrong, data used as read
    s a power of 2, q = 1   corr    that check bit was wrong, data used as read
    s = p(i), q = 1         corr    data bit d[i] inverted
    other s, q = 1          uncorr  no correction (s above 161)
    s != 0, q = 0           uncorr  no correction (double error)
-   =====================  ======  ==============================================
+   ======================  ======  ==============================================
 
 Every read is corrected before the compare. Readback returns the corrected
 word (the one bit in error inverted, check bit or data bit) with its two

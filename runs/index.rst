@@ -2,9 +2,9 @@
 .. index.rst : table of the runs
 .. =============================================================================
 
-=====================
+====================
 MTWARA-ACL run table
-=====================
+====================
 
 Every run below was made with ORFS on 8 threads, at the SS corner for setup
 and FF for hold, with 5% OCV, 27 ps and 8 ps of uncertainty, ideal clocks

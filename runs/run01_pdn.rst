@@ -2,9 +2,9 @@
 .. run01_pdn.rst : partition power grid run time
 .. =============================================================================
 
-=========================================
+==========================================
 Run 1: partition power grid did not finish
-=========================================
+==========================================
 
 The first partition floorplan stopped in the power-grid step. After 37
 minutes ``pdngen`` was still running at full load and had grown to 18 GB.

@@ -2,9 +2,9 @@
 .. run02_outline.rst : partition outline from the placed cell area
 .. =============================================================================
 
-=======================================
+========================================
 Run 2 to 5: partition outline re-derived
-=======================================
+========================================
 
 The first placement of the partition at the planned outline of 106.002 um
 by 177.12 um met setup but missed the starting utilization. The floorplan
@@ -23,15 +23,15 @@ every partition starts on a site.
 
 .. table:: Partition placement before and after
 
-   ========================  ===============  ===============
-   Figure                    Run 2            Run 5
-   ========================  ===============  ===============
-   Outline (um)              106.002 x 177.12 109.512 x 182.25
-   Utilization at floorplan  56.3%            52.9%
-   Setup WNS at SS (ps)      +41.1            +71.6
-   Cells                     21,228           21,250
-   SLVT share                11.9%            11.9%
-   ========================  ===============  ===============
+   ========================  ================  ================
+   Figure                    Run 2             Run 5
+   ========================  ================  ================
+   Outline (um)              106.002 x 177.12  109.512 x 182.25
+   Utilization at floorplan  56.3%             52.9%
+   Setup WNS at SS (ps)      +41.1             +71.6
+   Cells                     21,228            21,250
+   SLVT share                11.9%             11.9%
+   ========================  ================  ================
 
 The layout picture of run 5 shows the far ways' compare logic placed near
 the middle of the channels rather than beside the far SRAMs, because the

@@ -2,9 +2,9 @@
 .. run03_overflow_sizing.rst : OVERFLOW_ENTRIES against the top's estimate
 .. =============================================================================
 
-================================
+============================
 Run 3: overflow array sizing
-================================
+============================
 
 The first synthesis of the top with the planned 12 overflow entries gave
 18,765 cells of its own logic, 4.3% over the estimate of 18,000. The top was
