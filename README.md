@@ -31,10 +31,11 @@ of the sign-off command is still open. RTL freeze has not been declared.
 
 Closed so far: the specification and interface, the RTL of both levels at
 full size, the reference model and the self-checking bench (ten runs, all
-passing), coverage above 90%, constraints for both levels and modes that
-pass `signoff run --early`, and the floorplan check. Open: mutants (see
-`signoff/pending`), scan stitching, clock trees, routing, the hand-off
-views, IR drop, flat timing and the project's own sign-off scripts.
+passing), coverage above 90%, every drawn mutant caught, constraints for
+both levels and modes that pass `signoff run --early`, and the floorplan
+check. Open, as listed in `signoff/pending`: scan stitching, clock trees,
+routing, GDS and the hand-off views, power and IR drop, flat timing, and
+the project's own scan-shift, skew and IR-sum scripts.
 
 ## Targets and results
 
@@ -49,9 +50,9 @@ every slack is an estimate.
 | Core clock at SS, partition | 888.8 ps, WNS >= 0 | WNS +71.6 ps (placed, estimate) | run 5 |
 | Core clock at SS, top | 888.8 ps, WNS >= 0 | WNS +11.5 ps (placed, estimate) | run 6 |
 | Hold at FF | >= 0 | not measured (no clock tree) | |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload` |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, all runs |
-| Insert, command to done | <= 512 cycles | 146 worst | bench, all runs |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload` (commit 18bc055) |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, all runs (commit 18bc055) |
+| Insert, command to done | <= 512 cycles | 178 worst, 118 in the workload | bench, all runs (commit 18bc055) |
 | Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 5 |
 | Partition starting utilization | 53% | 52.9% | floorplan check, run 5 |
 | Partition pins | one short edge | north edge, in order | floorplan check, run 5 |
@@ -60,7 +61,7 @@ every slack is an estimate.
 | Cells, partition | about 21,000 | 20,771 synthesized | run 5 |
 | Cells, top own logic | about 18,000 | 17,907 synthesized | run 6 |
 | Coverage | >= 90% lines and branches | passed | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 22 of 30, control passed | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | Static IR drop | 3% per rail | not run | |
 | Routing layers | M1 to M6, top M7 | set in the flow, not routed | |
 
