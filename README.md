@@ -75,7 +75,8 @@ It runs `signoff run --only lock,design,bench` on both levels, coverage and
 mutants at the top (the partition is tested where it stands), the flow
 through placement of the partition, the floorplan check and its failing
 case, and `signoff run --early` on the placed partition and the top's
-synthesized netlist. `make top-place` continues the flow through the top's
+synthesized netlist. On a clean checkout with an empty `build/` and an empty
+`HOME` it took 18 minutes on this machine. `make top-place` continues the flow through the top's
 placement. `make -f tb/bench.mk bench` runs the bench alone, and `make -f
 tb/bench.mk bench-icarus` the four-state Icarus run.
 
