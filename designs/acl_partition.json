@@ -53,7 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=fill +seed=2",
+      "+test=cuckoo +seed=3",
+      "+test=merge +seed=4",
+      "+test=errors +seed=5",
+      "+test=registers +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=both_resets +seed=9",
+      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=partitions_low +seed=11",
+      "+test=partitions_high +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,8 +76,8 @@ partition's own frame with the pin edge at the north.
 
 The partition is 109.512 um by 182.25 um. The top places the south row
 (``u_part4`` to ``u_part7``) R0 at y 0 and the north row (``u_part0`` to
-``u_part3``) MX above the 39.96 um strip, on a pitch of 117.558 um, in a die
-of 462.186 um by 404.46 um.
+``u_part3``) MX above the 39.96 um strip, on a pitch of 117.936 um, in a die
+of 463.32 um by 404.46 um.
 
 The pin orders are in ``pins/``, one file per level. The subsystem's ports
 lie on its west edge, key bit 0 northmost, then the result and the control

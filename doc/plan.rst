@@ -472,11 +472,20 @@ outputs low. The minimum lengths are given below.
 
 The modes are ``func`` and ``shift``. Every flip-flop is a scan flop (ASAP7
 SDFH, QN only, so chains invert) with no asynchronous reset. The scan ports
-stand in the RTL, with the outputs tied low until the chains are stitched.
-Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top
-has four chains of its own and the sixteen partition chains, on
-``scan_in[19:0]`` and ``scan_out[19:0]``. Each partition chain begins and
-ends on a top scan flop at the strip's mouth.
+stand in the RTL, with the outputs tied low there. Each partition has two
+chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has four chains of its
+own and the sixteen partition chains, on ``scan_in[19:0]`` and
+``scan_out[19:0]``. Chain ``4 + 2p + c`` is chain ``c`` of ``u_part<p>``,
+and it begins and ends on a top scan flop at the strip's mouth.
+
+The chains are stitched after global placement, by location. The flops of
+a level are cut into twice as many bands as it has chains, each band
+running away from the pin edge (north in the partition, west at the top).
+Chain ``k`` runs out along band ``2k`` and back along band ``2k + 1``, so
+both of its ends lie at the pin edge, beside its ports. The mouth flops are
+left out of the top's own chains. Their SI is tied to their D, so they pass
+a partition chain in both modes. The stitching writes each chain's ports,
+length and end flops to a report, which the scan shift simulation reads.
 
 Clock gates are behind the wrapper ``acl_clock_gate`` (an ICG cell whose
 test pin is ``scan_en``). The SRAMs are behind the ``acl_sram_*``
@@ -511,17 +520,32 @@ pin edge and the far ways (1 and 3) with the south edge, which leaves 14.25
 um of rows between them. Shorter row pieces are removed, so no cell can be
 placed there.
 
+SRAM pins are M4 bars 24 nm high, and the router finds no access point on a
+pin that lies off the M4 tracks (48 nm pitch). Each SRAM is therefore moved
+down by less than one track pitch from its planned place until its pins lie
+on tracks, which moves the near ways and the Bloom SRAM down by 42 nm.
+
+The partition's clock tree is built on M5 wiring (about 19 ohm/um, against
+the platform's 51) from LVT buffers. The SRAM clock pins are taken off the
+clock before the tree is built and joined to the nearest register leaf net
+afterwards, so each SRAM is clocked with the registers beside it. The
+constraints are then read again against the built tree, because the port
+delays count from its mean arrival, and setup and hold are repaired at SS
+and FF together.
+
 7.2 Top
 -------
 
-The partitions form two rows of four with channels of 8.046 um (149
+The partitions form two rows of four with channels of 8.424 um (156
 sites, against at most 10 um), the north row (``u_part0`` to ``u_part3``, west to east) placed MX and the south
 row (``u_part4`` to ``u_part7``) R0, so one pin order serves both rows. The
 strip between the rows is 39.96 um tall (148 rows) and holds all top logic.
 It is taller than the planned 30 um so that the 324 ports fit across its
 mouth on the west edge, on alternating M4 and M6 tracks, key bit 0
-northmost, then the result and control ports. The die is 462.186 um by
-404.46 um.
+northmost, then the result and control ports. The partition pitch of
+117.936 um is a multiple of the site (0.054 um) and of the M5 track pitch
+(0.048 um), so the partition pins, which are M5 bars, lie on the top's
+tracks. The die is 463.32 um by 404.46 um.
 
 The partition routes on M1 to M6, with power on M1 and M2 rails and M5 and
 M6 straps, its M6 straps being its power pins. The top routes signals up to

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : synthesis, floorplan, placement and abstract targets
+# flow.mk : flow settings shared by both levels
 # ==============================================================================
 
 FLOW_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -62,83 +62,8 @@ endef
 
 STAMPS = $(FLOW_BUILD)/stamps
 
-# ==============================================================================
-# Partition
-# ==============================================================================
-
-PARTITION_CONFIG = $(FLOW_DIR)/acl_partition/config.mk
-
-.PHONY: partition-synth partition-floorplan partition-place partition-abstract
-
-partition-synth:
-	$(call stage,$(STAMPS)/acl_partition.synth, \
-	  $(call design_files,$(PARTITION_JSON)) $(PARTITION_JSON) \
-	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(PARTITION_CONFIG), \
-	  $(FLOW_DONT_USE), \
-	  $(orfs_partition) do-yosys-canonicalize do-yosys do-1_synth)
-
-partition-floorplan: partition-synth
-	$(call stage,$(STAMPS)/acl_partition.floorplan, \
-	  $(STAMPS)/acl_partition.synth $(PARTITION_CONFIG) \
-	  $(PROJECT_ROOT)/pins/acl_partition.pins $(FLOW_DIR)/scripts/pin_order.tcl \
-	  $(FLOW_DIR)/scripts/scan_flops.tcl $(FLOW_DIR)/scripts/tapcell.tcl \
-	  $(FLOW_DIR)/acl_partition/macros.tcl $(FLOW_DIR)/acl_partition/pdn.tcl \
-	  $(FLOW_DIR)/scripts/supply_pins.tcl, \
-	  , \
-	  $(orfs_partition) do-floorplan)
-
-partition-place: partition-floorplan
-	$(call stage,$(STAMPS)/acl_partition.place, \
-	  $(STAMPS)/acl_partition.floorplan $(PARTITION_CONFIG) \
-	  $(FLOW_DIR)/scripts/place_report.tcl, \
-	  , \
-	  $(orfs_partition) do-place && \
-	  $(orfs_partition) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report)
-
-# Each corner is written in a session of its own, because with both loaded
-# the fast view takes the slow clock-to-output.
-partition-abstract: partition-place
-	$(call stage,$(STAMPS)/acl_partition.abstract, \
-	  $(STAMPS)/acl_partition.place $(PARTITION_CONFIG) \
-	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/abstract.tcl, \
-	  , \
-	  $(orfs_partition) run CORNERS=slow TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow && \
-	  $(orfs_partition) run CORNERS=fast TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast && \
-	  $(orfs_partition) run CORNERS=typical TIMING_VIEW=1 RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typical)
-
-# ==============================================================================
-# Top
-# ==============================================================================
-
-TOP_CONFIG = $(FLOW_DIR)/mtwara_acl/config.mk
-
-.PHONY: top-synth top-floorplan top-place
-
-top-synth: partition-abstract
-	$(call stage,$(STAMPS)/mtwara_acl.synth, \
-	  $(STAMPS)/acl_partition.abstract \
-	  $(call design_files,$(TOP_JSON)) $(TOP_JSON) \
-	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_CONFIG), \
-	  $(FLOW_DONT_USE), \
-	  $(orfs_top) do-yosys-canonicalize do-yosys do-1_synth)
-
-top-floorplan: top-synth
-	$(call stage,$(STAMPS)/mtwara_acl.floorplan, \
-	  $(STAMPS)/mtwara_acl.synth $(TOP_CONFIG) \
-	  $(PROJECT_ROOT)/pins/mtwara_acl.pins $(FLOW_DIR)/scripts/pin_order.tcl \
-	  $(FLOW_DIR)/scripts/scan_flops.tcl $(FLOW_DIR)/scripts/tapcell.tcl \
-	  $(FLOW_DIR)/mtwara_acl/macros.tcl $(FLOW_DIR)/mtwara_acl/pdn.tcl \
-	  $(FLOW_DIR)/scripts/supply_pins.tcl, \
-	  , \
-	  $(orfs_top) do-floorplan)
-
-top-place: top-floorplan
-	$(call stage,$(STAMPS)/mtwara_acl.place, \
-	  $(STAMPS)/mtwara_acl.floorplan $(TOP_CONFIG) \
-	  $(FLOW_DIR)/scripts/place_report.tcl, \
-	  , \
-	  $(orfs_top) do-place && \
-	  $(orfs_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report)
+include $(FLOW_DIR)/partition.mk
+include $(FLOW_DIR)/top.mk
 
 # ==============================================================================
 # Floorplan checks

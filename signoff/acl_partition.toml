@@ -6,7 +6,7 @@ include = "signoff/acl_partition.limits.toml"
 design  = "designs/acl_partition.json"
 
 [files]
-synth = "build/flow/acl_partition/results/asap7/acl_partition/base/1_synth.v"
+synth = "build/flow/acl_partition/results/asap7/acl_partition/base/1_2_yosys.v"
 odb   = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.odb"
 gds   = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
 

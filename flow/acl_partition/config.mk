@@ -69,3 +69,11 @@ export SUPPLY_PIN_LAYER   = M6
 export PLACE_DENSITY      = 0.62
 export HOLD_SLACK_MARGIN  = 10
 export SKIP_REPORT_METRICS = 1
+
+# Two chains, each running south from the pin edge and back north.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS        = 2
+export SCAN_EDGE          = north
+
+# Clock tree, routing and final stages
+include $(FLOW_DIR)/acl_partition/backend.mk

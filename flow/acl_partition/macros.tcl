@@ -43,10 +43,30 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
+# An SRAM's pins are M4 bars, and a pin off the M4 track grid has no
+# access point (DRT-0255). Each SRAM is therefore moved down by less than
+# one track pitch, until its pins sit on tracks.
 proc put_macro {inst x y orient} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+  set layer [[ord::get_db_tech] findLayer M4]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set pin_y ""
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {$pin_y eq "" && [$shape getTechLayer] eq $layer} {
+          set box   [$iterm getBBox]
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set shift [expr {($pin_y - $origin) % $step}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) - $shift}]
   $inst setPlacementStatus FIRM
 }
 
