@@ -10,11 +10,19 @@ source /opt/signoff/sdc.tcl
 
 create_clock -name clk -period 888.8 [get_ports clk]
 
-set ctl_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_ctl_clock*]
-# ctl_clk is clk gated every other cycle by the control clock gate, whose
-# enable (ctl_clk_en) is high in the core cycle that ends at each ctl_clk edge.
-create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} \
-  [get_pins -of_objects $ctl_gate -filter "direction == output"]
+set ctl_gate   [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_ctl_clock*]
+set ctl_output [get_pins -of_objects $ctl_gate -filter "direction == output"]
+
+# With both corners in one session, the timer gives a generated clock the
+# slow corner's latency up to its source at the fast corner too, which
+# would make the flow repair false hold misses into the control registers
+# and hide real ones out of them. The flow therefore times the control
+# registers on clk through the gate, with the multicycle paths below.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # ctl_clk is clk gated every other cycle by the control clock gate, whose
+  # enable (ctl_clk_en) is high in the core cycle that ends at each ctl_clk edge.
+  create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} $ctl_output
+}
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -84,7 +92,44 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
 
 set axi_inputs  [get_ports -filter "direction == input"  s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set mean        [at_mean_arrival ctl_clk]
+
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set mean [at_mean_arrival ctl_clk]
+} else {
+  set mean [at_mean_arrival clk]
+
+  # The control registers are the scan flops below the gate, found through
+  # the clock buffers. The tree builder's dummy loads drive no net.
+  set ctl_registers {}
+  set nets [get_nets -of_objects $ctl_output]
+  while {[llength $nets]} {
+    set loads [get_pins -of_objects $nets -filter "direction == input"]
+    set nets  {}
+    foreach cell [get_cells -of_objects $loads] {
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$net ne "NULL"} {
+          lappend nets $net
+        }
+      } elseif {[string match SDF* $master]} {
+        lappend ctl_registers $cell
+      }
+    }
+  }
+
+  # Flow only: the control registers and the AXI ports take every other clk
+  # edge, as ctl_clk does, so their paths get two core cycles.
+  set_multicycle_path -setup -end 2 -from $axi_inputs
+  set_multicycle_path -hold  -end 1 -from $axi_inputs
+  # Flow only: AXI outputs leave control registers, which ctl_clk clocks
+  # every other core cycle.
+  set_multicycle_path -setup -end 2 -to $axi_outputs
+  set_multicycle_path -hold  -end 1 -to $axi_outputs
+  # Flow only: paths between control registers span one ctl_clk period.
+  set_multicycle_path -setup -end 2 -from $ctl_registers -to $ctl_registers
+  set_multicycle_path -hold  -end 1 -from $ctl_registers -to $ctl_registers
+}
 
 set_input_delay  {*}$mean -max 980 $axi_inputs
 set_input_delay  {*}$mean -min 0   $axi_inputs

@@ -2,12 +2,12 @@
 # mtwara_acl.toml : sign-off configuration of the top level
 # ==============================================================================
 
-include  = "signoff/mtwara_acl.limits.toml"
+include  = ["signoff/mtwara_acl.limits.toml", "signoff/mtwara_acl.bumps.toml"]
 design   = "designs/mtwara_acl.json"
 patience = 4
 
 [files]
-synth = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/1_synth.v"
+synth = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
 odb   = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.odb"
 gds   = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.gds"
 

@@ -23,7 +23,6 @@ SRAM_LIBS                 = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(s
 export ADDITIONAL_LEFS    = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
                             $(PARTITION_VIEWS)/acl_partition.lef
 export ADDITIONAL_LIBS    = $(SRAM_LIBS) $(PARTITION_VIEWS)/acl_partition_slow.lib
-export GDS_ALLOW_EMPTY    = fake.*
 
 # ==============================================================================
 # Corners
@@ -48,11 +47,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.8
 # Floorplan
 # ==============================================================================
 
-# Two rows of four 109.512 x 182.25 um partitions, 8.046 um apart, around a
-# 39.96 um strip (148 rows) that holds all top logic. The channels are 149
-# sites wide, so every partition starts on a site and the die is 8,559 sites.
-export DIE_AREA           = 0 0 462.186 404.46
-export CORE_AREA          = 0 0 462.186 404.46
+# Two rows of four 109.512 x 182.25 um partitions, 8.424 um apart, around a
+# 39.96 um strip (148 rows) that holds all top logic. The partition pitch
+# of 117.936 um is a multiple of both the site (0.054 um) and the M5 track
+# pitch (0.048 um), so every partition starts on a site and its M5 pins sit
+# on the top's tracks. The die is 8,580 sites wide.
+export DIE_AREA           = 0 0 463.32 404.46
+export CORE_AREA          = 0 0 463.32 404.46
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
@@ -75,3 +76,11 @@ export SUPPLY_PIN_LAYER   = M9
 export PLACE_DENSITY      = 0.55
 export HOLD_SLACK_MARGIN  = 10
 export SKIP_REPORT_METRICS = 1
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mtwara_acl/global_place.tcl
+export SCAN_CHAINS        = 4
+export SCAN_EDGE          = west
+
+# Clock tree, routing and final settings stand apart, so that changing them
+# reruns only the stages after placement.
+include $(FLOW_DIR)/mtwara_acl/backend.mk

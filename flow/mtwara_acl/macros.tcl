@@ -2,7 +2,8 @@
 # macros.tcl : partition placement at the top
 # ==============================================================================
 
-# Partitions stand 8.046 um apart, their size taken from the abstract.
+# Partitions stand 8.424 um apart, their size taken from the abstract. The
+# pitch is a multiple of the M5 track pitch, so the pins stay on track.
 # The south row (u_part4 to u_part7) stands R0 on the south edge with its
 # pin edge facing north. The north row (u_part0 to u_part3) is mirrored (MX)
 # on the north edge, so its pin edge faces south and the same west-to-east
@@ -23,7 +24,7 @@ proc find_macro {master pattern} {
 
 set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster acl_partition]
-set pitch  [expr {[$master getWidth] / double($dbu) + 8.046}]
+set pitch  [expr {[$master getWidth] / double($dbu) + 8.424}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set strip  39.96
 
@@ -40,3 +41,4 @@ for {set column 0} {$column < 4} {incr column} {
   $south setLocation $x 0
   $south setPlacementStatus FIRM
 }
+

@@ -1,0 +1,71 @@
+# ==============================================================================
+# top.mk : flow stages of mtwara_acl
+# ==============================================================================
+
+TOP_CONFIG = $(FLOW_DIR)/mtwara_acl/config.mk
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps
+
+top-synth: partition-abstract
+	$(call stage,$(STAMPS)/mtwara_acl.synth, \
+	  $(STAMPS)/acl_partition.abstract \
+	  $(call design_files,$(TOP_JSON)) $(TOP_JSON) \
+	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_CONFIG), \
+	  $(FLOW_DONT_USE), \
+	  $(orfs_top) do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	$(call stage,$(STAMPS)/mtwara_acl.floorplan, \
+	  $(STAMPS)/mtwara_acl.synth $(TOP_CONFIG) \
+	  $(PROJECT_ROOT)/pins/mtwara_acl.pins $(FLOW_DIR)/scripts/pin_order.tcl \
+	  $(FLOW_DIR)/scripts/scan_flops.tcl $(FLOW_DIR)/scripts/tapcell.tcl \
+	  $(FLOW_DIR)/mtwara_acl/macros.tcl $(FLOW_DIR)/mtwara_acl/pdn.tcl \
+	  $(FLOW_DIR)/scripts/supply_pins.tcl, \
+	  , \
+	  $(orfs_top) do-floorplan)
+
+top-place: top-floorplan
+	$(call stage,$(STAMPS)/mtwara_acl.place, \
+	  $(STAMPS)/mtwara_acl.floorplan $(TOP_CONFIG) \
+	  $(FLOW_DIR)/scripts/place_report.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+	  $(FLOW_DIR)/mtwara_acl/global_place.tcl $(FLOW_DIR)/mtwara_acl/mouth.tcl, \
+	  , \
+	  $(orfs_top) do-place && \
+	  $(orfs_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report)
+
+
+# ==============================================================================
+# Clock tree, routing and layout
+# ==============================================================================
+
+TOP_BACKEND   = $(FLOW_DIR)/mtwara_acl/backend.mk
+TOP_REPORT    = $(FLOW_DIR)/scripts/top_stage_report.tcl
+PARTITION_GDS ?= $(call results,acl_partition)/6_final.gds
+
+top_report = $(orfs_top) run REPORT_STAGE=$(1) RUN_SCRIPT=$(TOP_REPORT) RUN_LOG_NAME_STEM=$(1)_report
+
+top-cts: top-place
+	$(call stage,$(STAMPS)/mtwara_acl.cts, \
+	  $(STAMPS)/mtwara_acl.place $(TOP_BACKEND) \
+	  $(FLOW_DIR)/mtwara_acl/clock.tcl $(FLOW_DIR)/mtwara_acl/post_cts.tcl \
+	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_REPORT), \
+	  , \
+	  $(orfs_top) do-cts && $(call top_report,4_cts))
+
+top-route: top-cts
+	$(call stage,$(STAMPS)/mtwara_acl.route, \
+	  $(STAMPS)/mtwara_acl.cts $(TOP_BACKEND) $(TOP_REPORT), \
+	  , \
+	  $(orfs_top) do-route && $(call top_report,5_route))
+
+top-final: top-route
+	$(call stage,$(STAMPS)/mtwara_acl.final, \
+	  $(STAMPS)/mtwara_acl.route $(TOP_BACKEND) $(FLOW_DIR)/mtwara_acl/final_rc.tcl \
+	  $(PARTITION_GDS) $(TOP_REPORT), \
+	  , \
+	  $(orfs_top) do-final && $(orfs_top) do-gds && $(call top_report,6_final))
+
+# Sign-off feeds each rail at the M9 straps under its bump pads.
+top-bumps: top-floorplan
+	cd $(PROJECT_ROOT) && BUMP_DATABASE=$(call results,mtwara_acl)/2_floorplan.odb \
+	  openroad -no_splash -threads 1 -exit scripts/gen_bump_sources.tcl
