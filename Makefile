@@ -6,30 +6,39 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 BUILD       := build
 
-.PHONY: all check lock-design-bench mutants early floorplan-check floorplan-check-bad clean
+.PHONY: all check lock-design-bench mutants early floorplan-check floorplan-check-bad views clean
 
 all: views
 
+# Continuous integration stops at placement, so the top is built against the
+# placed partition's views there, and against the routed one's otherwise.
+PARTITION_VIEW_STAGE ?= $(if $(filter check early,$(MAKECMDGOALS)),place,final)
+
 include flow/flow.mk
 include tb/bench.mk
+include scripts/scan.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-check: lock-design-bench bench-icarus mutants partition-place floorplan-check floorplan-check-bad early
+check: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small mutants partition-place \
+       floorplan-check floorplan-check-bad early
 
+# Runs with --only or --early keep folders of their own, because a run
+# empties its folder and the levels check reads the full runs.
 lock-design-bench:
-	signoff run signoff/acl_partition.toml --only lock,design,bench
-	signoff run signoff/mtwara_acl.toml --only lock,design,bench
+	signoff run signoff/acl_partition.toml --only lock,design,bench --out $(BUILD)/signoff/acl_partition.bench
+	signoff run signoff/mtwara_acl.toml --only lock,design,bench --out $(BUILD)/signoff/mtwara_acl.bench
 
 # The partition is tested where it stands, so its mutants are drawn at the top.
 mutants:
 	signoff run signoff/mtwara_acl.toml --only coverage,mutants -j 8 --out $(BUILD)/signoff/mtwara_acl.mutants
 
 early: partition-place top-synth
-	signoff run signoff/acl_partition.toml --early $(PARTITION_PLACED_ODB)
-	signoff run signoff/mtwara_acl.toml --early $(TOP_SYNTH_NETLIST)
+	signoff run signoff/acl_partition.toml --early $(PARTITION_PLACED_ODB) --out $(BUILD)/signoff/acl_partition.early
+	signoff run signoff/mtwara_acl.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/mtwara_acl.early
 
 floorplan-check: partition-place
 	openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -41,6 +50,25 @@ floorplan-check-bad: partition-place
 	   openroad -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "floorplan check passed a broken placement"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS = $(BUILD)/views
+
+views: partition-abstract top-final
+	mkdir -p $(VIEWS)/acl_partition $(VIEWS)/mtwara_acl
+	cp $(call results,acl_partition)/6_final.gds $(VIEWS)/acl_partition/acl_partition.gds
+	cp $(call results,acl_partition)/6_final.v $(VIEWS)/acl_partition/acl_partition.v
+	cp $(call results,acl_partition)/6_final.spef $(VIEWS)/acl_partition/acl_partition.spef
+	cp $(FLOW_BUILD)/acl_partition/abstract/acl_partition.lef $(VIEWS)/acl_partition/
+	cp $(FLOW_BUILD)/acl_partition/abstract/acl_partition_*.lib $(VIEWS)/acl_partition/
+	cp constraints/acl_partition.*.sdc pins/acl_partition.pins $(VIEWS)/acl_partition/
+	cp $(call results,mtwara_acl)/6_final.gds $(VIEWS)/mtwara_acl/mtwara_acl.gds
+	cp $(call results,mtwara_acl)/6_final.v $(VIEWS)/mtwara_acl/mtwara_acl.v
+	cp $(call results,mtwara_acl)/6_final.spef $(VIEWS)/mtwara_acl/mtwara_acl.spef
+	cp constraints/mtwara_acl.*.sdc pins/mtwara_acl.pins $(VIEWS)/mtwara_acl/
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,11 +3,13 @@
 # ==============================================================================
 
 # Run from the project root: openroad -no_splash -exit scripts/check_floorplan.tcl
-# FLOORPLAN_LEVELS names the levels (default acl_partition). FLOORPLAN_ODB
-# replaces the placed database of a single level.
+# FLOORPLAN_LEVELS names the levels (default acl_partition). FLOORPLAN_STAGE
+# picks the database (default 3_place, 6_final for the routed layout).
+# FLOORPLAN_ODB replaces the database of a single level.
 
 set levels [expr {[info exists ::env(FLOORPLAN_LEVELS)] ? $::env(FLOORPLAN_LEVELS) : "acl_partition"}]
 set build  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set stage  [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "3_place"}]
 
 # ==============================================================================
 # Targets
@@ -31,6 +33,7 @@ set row_min    14.0
 set halo       2.0
 set place_util 70.0
 set channel    10.0
+set slvt_share 32.0
 
 # ==============================================================================
 # Helpers
@@ -105,6 +108,11 @@ proc inst_box {inst {margin 0.0}} {
                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 
+# Fill, decap and taps carry no logic
+proc physical {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}}]
+}
+
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -117,7 +125,7 @@ proc overlaps {a b} {
 
 foreach level $levels {
   set results "$build/$level/results/asap7/$level/base"
-  set placed_file [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$results/3_place.odb"}]
+  set placed_file [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$results/$stage.odb"}]
   set placed [load_block $placed_file]
   set start  [load_block "$results/2_floorplan.odb"]
   if {$placed eq "" || $start eq ""} {
@@ -155,7 +163,7 @@ foreach level $levels {
   set cells 0.0
   foreach inst [$placed getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
       set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
@@ -166,7 +174,24 @@ foreach level $levels {
   }
   set percent [expr {$rows > 0 ? 100.0 * $cells / $rows : 1000.0}]
   result $level row_util [expr {$percent <= $place_util}] \
-    [format "%.1f%% of the rows after placement, limit %.0f%%" $percent $place_util]
+    [format "%.1f%% of the rows (cells and taps, no fill), limit %.0f%%" $percent $place_util]
+
+  # ---- threshold voltage mix ----
+  set logic 0
+  set slvt  0
+  foreach inst [$placed getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical $master]} {
+      continue
+    }
+    incr logic
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set percent [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+  result $level slvt_share [expr {$logic > 0 && $percent <= $slvt_share}] \
+    [format "%.1f%% of %d logic cells are SLVT, limit %.0f%%" $percent $logic $slvt_share]
 
   # ---- unplaced cells ----
   set unplaced 0

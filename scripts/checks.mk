@@ -1,0 +1,169 @@
+# ==============================================================================
+# checks.mk : project checks beside the sign-off command
+# ==============================================================================
+
+CHECKS     ?= $(or $(BUILD),build)/checks
+CHECK_JOBS ?= 3
+
+# Parts run in a make of their own, from the makefile that was invoked.
+ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+sub_make       = $(MAKE) --no-print-directory -f $(ROOT_MAKEFILE)
+
+.PHONY: signoff flat-timing ir-sum clock-report clock-report-level floorplan-final checks-bad
+
+# ==============================================================================
+# Sessions
+# ==============================================================================
+
+# One tool session per name in $(2), at most CHECK_JOBS at once. Each writes
+# $(1)/NAME.txt ending in a PASS or FAIL line, and $(3) gets the name in
+# $$session. A session that ends without that line has crashed.
+define sessions
+	@mkdir -p $(1)
+	@rm -f $(foreach name,$(2),$(1)/$(name).txt $(1)/$(name).log)
+	@printf '%s\n' $(2) | xargs -P $(CHECK_JOBS) -I{} bash -c \
+	  'session={}; $(3) > $(1)/$$session.log 2>&1' || true
+	@status=0; \
+	for session in $(2); do \
+	  if ! tail -n 1 $(1)/$$session.txt 2>/dev/null | grep -q ': PASS$$'; then \
+	    status=1; \
+	    tail -n 1 $(1)/$$session.txt 2>/dev/null | grep -q ': FAIL' || \
+	      echo "$$session: FAIL (no verdict, see $(1)/$$session.log)" >> $(1)/$$session.txt; \
+	  fi; \
+	done; \
+	cat $(foreach name,$(2),$(1)/$(name).txt) > $(1)/summary.txt; \
+	grep -h -e '^FAIL' -e ': PASS$$' -e ': FAIL' $(1)/summary.txt; \
+	exit $$status
+endef
+
+# ==============================================================================
+# Flat timing
+# ==============================================================================
+
+FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
+
+flat-timing:
+	$(call sessions,$(CHECKS)/flat_timing,$(FLAT_SESSIONS), \
+	  FLAT_OUT=$(CHECKS)/flat_timing FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} \
+	  sta -no_splash -exit scripts/flat_timing.tcl)
+
+# ==============================================================================
+# IR drop of both levels
+# ==============================================================================
+
+ir-sum:
+	tclsh scripts/ir_sum.tcl
+
+# ==============================================================================
+# Clock arrival and slew
+# ==============================================================================
+
+CLOCK_CORNERS  = SS TT FF
+CLOCK_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(mode)_$(corner)))
+
+# The top's sessions read the partition's pin registers, so they come second.
+clock-report:
+	@status=0; \
+	$(sub_make) clock-report-level CLOCK_REPORT_LEVEL=acl_partition || status=1; \
+	$(sub_make) clock-report-level CLOCK_REPORT_LEVEL=mtwara_acl || status=1; \
+	cat $(CHECKS)/clock_report/acl_partition/summary.txt $(CHECKS)/clock_report/mtwara_acl/summary.txt \
+	  > $(CHECKS)/clock_report/summary.txt; \
+	exit $$status
+
+clock-report-level:
+	$(call sessions,$(CHECKS)/clock_report/$(CLOCK_REPORT_LEVEL),$(CLOCK_SESSIONS), \
+	  CLOCK_OUT=$(CHECKS)/clock_report/$(CLOCK_REPORT_LEVEL) CLOCK_LEVEL=$(CLOCK_REPORT_LEVEL) \
+	  CLOCK_MODE=$${session%_*} CLOCK_CORNER=$${session#*_} \
+	  openroad -threads 1 -no_splash -exit scripts/clock_report.tcl)
+
+# ==============================================================================
+# Floorplan targets on the routed databases
+# ==============================================================================
+
+floorplan-final:
+	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Sign-off of every level
+# ==============================================================================
+
+# One part of the sign-off run: $(1) name, $(2) command. Its log goes to
+# $(CHECKS)/signoff/NAME.log and its result to the table, and a failure never
+# stops the parts after it.
+define part
+	@echo "==== $(1)"
+	@if ( $(2) ) > $(CHECKS)/signoff/$(1).log 2>&1; then \
+	  printf '%-24s %s\n' $(1) PASS >> $(CHECKS)/signoff/parts.txt; \
+	else \
+	  printf '%-24s %s\n' $(1) FAIL >> $(CHECKS)/signoff/parts.txt; \
+	fi; \
+	tail -n 40 $(CHECKS)/signoff/$(1).log
+endef
+
+# The sign-off command exits 0 on OPEN too, so its last line decides.
+define verdict
+	@echo "==== $(1)"
+	@signoff run signoff/$(1).toml 2>&1 | tee $(CHECKS)/signoff/$(1).log || true
+	@printf '%-24s %s\n' signoff-$(1) \
+	  "$$(tail -n 1 $(CHECKS)/signoff/$(1).log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' | grep . || echo 'FAIL (no verdict)')" \
+	  >> $(CHECKS)/signoff/parts.txt
+endef
+
+signoff: partition-abstract top-final
+	@mkdir -p $(CHECKS)/signoff
+	@rm -f $(CHECKS)/signoff/parts.txt
+	$(call verdict,acl_partition)
+	$(call verdict,mtwara_acl)
+	$(call part,scan-shift,$(sub_make) scan-shift)
+	$(call part,bench-icarus,$(sub_make) bench-icarus)
+	$(call part,floorplan-final,$(sub_make) floorplan-final)
+	$(call part,flat-timing,$(sub_make) flat-timing)
+	$(call part,ir-sum,$(sub_make) ir-sum)
+	$(call part,clock-report,$(sub_make) clock-report)
+	@echo "==== sign-off parts"
+	@cat $(CHECKS)/signoff/parts.txt
+	@! grep -v ' PASS$$' $(CHECKS)/signoff/parts.txt > /dev/null
+
+# ==============================================================================
+# Each check on its bad input
+# ==============================================================================
+
+# $(1) case, $(2) command that must fail, $(3) text its output must hold
+define bad_case
+	@echo "==== $(1)"
+	@mkdir -p $(CHECKS)/bad
+	@if ( $(2) ) > $(CHECKS)/bad/$(1).log 2>&1; then \
+	  printf '%-24s %s\n' $(1) "FAIL (the check passed a bad input)" >> $(CHECKS)/bad/cases.txt; \
+	elif grep -q -e '$(strip $(3))' $(CHECKS)/bad/$(1).log; then \
+	  printf '%-24s %s\n' $(1) "PASS (failed as it must: $(strip $(3)))" >> $(CHECKS)/bad/cases.txt; \
+	else \
+	  printf '%-24s %s\n' $(1) "FAIL (failed for another reason, see $(CHECKS)/bad/$(1).log)" >> $(CHECKS)/bad/cases.txt; \
+	fi
+endef
+
+checks-bad: partition-place
+	@mkdir -p $(CHECKS)/bad
+	@rm -f $(CHECKS)/bad/cases.txt
+	$(call bad_case,floorplan_slvt_bad, \
+	  openroad -threads 1 -no_splash -exit tests/cases/floorplan_slvt_bad/break.tcl && \
+	  FLOORPLAN_ODB=build/checks/bad/floorplan_slvt/3_place.odb \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl, \
+	  FAIL.*slvt_share)
+	$(call bad_case,ir_sum_bad, \
+	  IR_PARTITION_REPORT=tests/cases/ir_sum_bad/acl_partition.json \
+	  IR_TOP_REPORT=tests/cases/ir_sum_bad/mtwara_acl.json \
+	  IR_OUT=$(CHECKS)/bad/ir_sum tclsh scripts/ir_sum.tcl, \
+	  VDD: 3.19% over 3.0%)
+	$(call bad_case,flat_timing_bad, \
+	  tclsh tests/cases/flat_timing_bad/break.tcl && \
+	  FLAT_PARTITION=build/checks/bad/flat_timing/acl_partition FLAT_OUT=$(CHECKS)/bad/flat_timing \
+	  FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl, \
+	  drivers lack parasitics)
+	$(call bad_case,clock_report_bad, \
+	  CLOCK_SDC=tests/cases/clock_report_bad/acl_partition.func.sdc CLOCK_OUT=$(CHECKS)/bad/clock_report \
+	  CLOCK_LEVEL=acl_partition CLOCK_MODE=func CLOCK_CORNER=SS \
+	  openroad -threads 1 -no_splash -exit scripts/clock_report.tcl, \
+	  clock-tree pins over)
+	@cat $(CHECKS)/bad/cases.txt
+	@! grep -v ' PASS (' $(CHECKS)/bad/cases.txt > /dev/null
