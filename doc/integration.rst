@@ -90,3 +90,11 @@ interface specification, section 4.1.
 The partition's power pins are its M6 straps (``VDD`` and ``VSS``). The top
 carries power on M7, M8 and M9 and joins the partitions' M6 straps from M7.
 Power enters through 16 um bump pads on a 40 um grid for each rail.
+
+Each rail has its own 40 um grid of 110 bump pads. A pad is centred
+between two M9 straps of its rail, so it covers two of them. The VSS grid
+lies 20 um north of the VDD grid and 15 um east of it, the nearest place
+between two VSS straps. Sign-off feeds each pad at three points on each
+strap under it: the pad's middle and 3 um inside its north and south
+edges. ``make top-bumps`` writes these points from the top's grid into
+``signoff/mtwara_acl.bumps.toml``.

@@ -417,6 +417,14 @@ is passed as a toggle of a request register in the control domain, answered
 by a toggle of an acknowledge register in the core domain. Software sees
 busy while the two differ or the controller runs a command.
 
+The flow times both corners in one session, where the timer gives a
+generated clock the slow corner's latency up to its source at the fast
+corner too. The flow therefore times the control registers on ``clk``
+through the gate, with two core cycles between control registers and from
+and to the AXI ports, which holds because those registers are clocked only
+on ``ctl_clk`` edges two core cycles apart. Sign-off times ``ctl_clk`` as a
+generated clock, one corner at a time, with no such exception.
+
 6.2 Resets
 ----------
 
@@ -552,11 +560,26 @@ M6 straps, its M6 straps being its power pins. The top routes signals up to
 M7 and carries power on M7, M8 and M9. Power enters through 16 um bump pads
 on a 40 um grid for each rail.
 
-The top's clock enters at the middle of the strip's mouth and runs east as a
-trunk with one tap per column. Each tap feeds the north and south partition
-clock pins and the local top registers. Inside the partition the clock pin
-sits at the middle of the pin edge, and the SRAM clock pins hang on the
-register tree.
+The top's clock enters at the middle of the strip's mouth. A buffer there
+drives a trunk that runs east on the strip's centre line to the strip's
+middle, with a repeater every half column pitch, and splits into a west and
+an east half. Each half ends at two column taps at the x of the columns'
+partition clock pins, so every tap is reached through the same eight
+buffers and the same length of wire. Each tap drives three branches: the
+north and south partition clock pins, the column's clock gates
+(``u_ctl_clock`` among those of the first column) and the column's
+registers. The tree builder adds buffers below the register and gate
+branches only. Each branch is then delayed at its start until its mean
+clock arrival meets that of the latest branch. A partition branch counts
+with the partition's insertion delay, taken midway between the least and
+most clock tree path of its timing model, so the partition branches set
+the goal. Inside the partition the clock pin sits at the middle of the pin
+edge, and the SRAM clock pins hang on the register tree.
+
+The 253 port registers of the ingress, egress, AXI slave, reset and scan
+mouth logic are put on free sites in the west 30 um of the strip before
+global placement and held there, so that every port meets a register at
+the mouth and those registers share one clock arrival.
 
 8 Budgets
 =========
@@ -580,6 +603,43 @@ project's own scripts, as listed below.
                                    53% utilization at floorplan
    ==============================  ================================================
 
+8.1 Project checks
+------------------
+
+The sign-off command judges each level alone. The budgets that span both
+levels and the targets that it does not measure are held by the project's
+scripts, which ``make signoff`` runs after the command on both levels. Each
+script fails when an input is missing or cannot be read, and each is shown
+failing on a bad input kept in ``tests/cases`` (``make checks-bad``). They
+are listed below.
+
+.. table:: Project checks
+
+   ===============  ==========================================  ==========================
+   Make target      Measures                                    Limit
+   ===============  ==========================================  ==========================
+   flat-timing      setup and hold of the top with all eight    slack not negative
+                    partition copies, extracted, in func and
+                    shift mode at SS and FF
+   ir-sum           partition drop plus top drop, each rail     3.0% of the supply
+   clock-report     clock arrival at each partition's pin       44.4 ps around the top's
+                    registers, top arrival plus the             mean arrival
+                    partition's own insertion
+   floorplan-final  SLVT share of logic cells, each level       at most 32%
+   scan-shift       every chain at both levels                  section 10.1
+   bench-icarus     four-state run after both resets            no unknown control output
+   ===============  ==========================================  ==========================
+
+Flat timing reads one corner per session and the top's SDC of the mode.
+Its mean clock arrival therefore counts the partitions' registers as well.
+Hold inside each partition is reported beside the partition's own figure.
+
+The partition's pin registers are clocked through the top's tree and then
+the partition's own, so their flat arrival is held within max(5% of 888.8
+ps, 30 ps) = 44.4 ps of the top's mean arrival. This is the window that
+each level's port registers keep around their own mean, carried across
+the boundary.
+
 9 Late change
 =============
 
@@ -598,3 +658,42 @@ specification. The partitions are tested where they stand, by the top's
 testbench. Its workload run sends keys in 15 of every 16 cycles with
 inserts in the idle slots and prints ``FIGURE lookup_rate_pct``, ``FIGURE
 latency_cycles`` and ``FIGURE insert_cycles``.
+
+10.1 Scan shift and four-state runs
+-----------------------------------
+
+The sign-off command does not trace scan chains, so every chain is flushed
+in a gate-level simulation of each level's final netlist. The simulation is
+four-state, in Icarus, with the platform's cell models and the project's
+SRAM models. LVT and SLVT cells use the RVT models. Flop outputs are given
+10 ps of delay, because the clock tree has none in simulation. ``scan_en``
+and ``test_mode`` are held high, ``clk`` runs at the 10 ns shift period,
+and every other input takes new random values in each cycle. Each chain
+shifts its own random pattern, 256 bits longer than the longest chain.
+
+The chains and their lengths are taken from each level's stitch report. At
+the top, a partition chain is one mouth flop, the partition chain and a
+second mouth flop long. Before simulating, the number of scan flops in each
+netlist must equal the number that its chains hold. The top is simulated
+with the partition netlist in all eight places, in three runs that each
+keep some partitions active. The pass conditions are listed below.
+
+.. table:: Scan shift pass conditions
+
+   ==============  ================================================================
+   Item            Condition
+   ==============  ================================================================
+   Chain output    equal to the chain's input delayed by exactly its length in
+                   cycles, or to its inverse, in every compared cycle
+   Unknown values  no X or Z on ``scan_out`` after the chain is flushed
+   Coverage        every chain of the report compared
+   ==============  ================================================================
+
+A chain may be true or inverted, because each SDFH flop inverts. The check
+must fail when one scan input is moved to another chain, when one flop is
+bypassed, and when one scan input is left undriven.
+
+The four-state Icarus run checks that no control output is unknown after
+both resets. It must fail on a copy of the RTL in which the AXI write
+response register has no reset.
+

@@ -28,7 +28,7 @@ top-place: top-floorplan
 	$(call stage,$(STAMPS)/mtwara_acl.place, \
 	  $(STAMPS)/mtwara_acl.floorplan $(TOP_CONFIG) \
 	  $(FLOW_DIR)/scripts/place_report.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
-	  $(FLOW_DIR)/mtwara_acl/global_place.tcl $(FLOW_DIR)/mtwara_acl/mouth.tcl, \
+	  $(FLOW_DIR)/mtwara_acl/mouth.tcl, \
 	  , \
 	  $(orfs_top) do-place && \
 	  $(orfs_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report)

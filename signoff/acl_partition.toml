@@ -5,10 +5,14 @@
 include = "signoff/acl_partition.limits.toml"
 design  = "designs/acl_partition.json"
 
+# The flow build folder; another one is given with -D flow=PATH.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/acl_partition/results/asap7/acl_partition/base/1_2_yosys.v"
-odb   = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.odb"
-gds   = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
+synth = "$flow/acl_partition/results/asap7/acl_partition/base/1_2_yosys.v"
+odb   = "$flow/acl_partition/results/asap7/acl_partition/base/6_final.odb"
+gds   = "$flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

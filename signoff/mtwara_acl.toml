@@ -6,10 +6,14 @@ include  = ["signoff/mtwara_acl.limits.toml", "signoff/mtwara_acl.bumps.toml"]
 design   = "designs/mtwara_acl.json"
 patience = 4
 
+# The flow build folder; another one is given with -D flow=PATH.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
-odb   = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.odb"
-gds   = "build/flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.gds"
+synth = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
+odb   = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.odb"
+gds   = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -42,9 +46,9 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "acl_partition"
-lef  = "build/flow/acl_partition/abstract/acl_partition.lef"
-gds  = "build/flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
-lib  = { slow = "build/flow/acl_partition/abstract/acl_partition_slow.lib", fast = "build/flow/acl_partition/abstract/acl_partition_fast.lib", typical = "build/flow/acl_partition/abstract/acl_partition_typical.lib" }
+lef  = "$flow/acl_partition/abstract/acl_partition.lef"
+gds  = "$flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
+lib  = { slow = "$flow/acl_partition/abstract/acl_partition_slow.lib", fast = "$flow/acl_partition/abstract/acl_partition_fast.lib", typical = "$flow/acl_partition/abstract/acl_partition_typical.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -74,6 +74,7 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS        = 2
 export SCAN_EDGE          = north
+export SCAN_OUT_BUFFER    = BUFx2_ASAP7_75t_L
 
 # Clock tree, routing and final stages
 include $(FLOW_DIR)/acl_partition/backend.mk

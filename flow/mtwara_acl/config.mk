@@ -77,9 +77,11 @@ export PLACE_DENSITY      = 0.55
 export HOLD_SLACK_MARGIN  = 10
 export SKIP_REPORT_METRICS = 1
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mtwara_acl/global_place.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/mtwara_acl/mouth.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS        = 4
 export SCAN_EDGE          = west
+export SCAN_OUT_BUFFER    = BUFx2_ASAP7_75t_L
 
 # Clock tree, routing and final settings stand apart, so that changing them
 # reruns only the stages after placement.

@@ -28,4 +28,6 @@ file mkdir $views
 
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $views/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+# The abstract keeps the real obstructions. With whole layers obstructed
+# the top's router found no access point on the clock pin (DRT-0073).
+write_abstract_lef $views/$::env(DESIGN_NAME).lef

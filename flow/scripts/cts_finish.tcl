@@ -8,25 +8,25 @@ set block [ord::get_db_block]
 # SRAM clocks on the register tree
 # ==============================================================================
 
-# Each SRAM clock pin joins the leaf net whose buffer sits nearest to it, so
-# the SRAM is clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer that
+# sits nearest to it, driven from that leaf buffer's input. The SRAM is then
+# clocked with the registers around it, and its pin load stays off their
+# leaf net (the Bloom flops' clock slew read 84 ps at TT with it there).
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set net    [[$inst findITerm CLK] getNet]
-  set driver NULL
+  set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+      dict set leaves [$driver getName] [$driver getLocation]
     }
-  }
-  if {$driver ne "NULL"} {
-    dict set leaves [$net getName] [$driver getLocation]
   }
 }
 
+set count 0
 foreach pin $::sram_clock_pins {
   lassign $pin name mterm
   set iterm [[$block findInst $name] findITerm $mterm]
@@ -35,20 +35,45 @@ foreach pin $::sram_clock_pins {
   set y     [expr {([$box yMin] + [$box yMax]) / 2}]
   set best  ""
   set reach 0
-  dict for {net location} $leaves {
+  dict for {leaf location} $leaves {
     lassign $location bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $reach} {
-      set best  $net
+      set best  $leaf
       set reach $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 522 "no register leaf net for $name/$mterm"
+    utl::error FLW 522 "no register leaf for $name/$mterm"
   }
-  $iterm connect [$block findNet $best]
+
+  set leaf   [$block findInst $best]
+  set master [$leaf getMaster]
+  set input  [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master sram_clock_[incr count]_buffer]
+  set net    [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
 }
-utl::info FLW 523 "[llength $::sram_clock_pins] SRAM clock pins joined the register tree"
+utl::info FLW 523 "$count SRAM clock pins joined the register tree"
+
+# ==============================================================================
+# Clock port net
+# ==============================================================================
+
+# The tree gives its root net a double-width rule. On the net of the clock
+# port that wire would end in a 24 nm pin at the die edge, so the net
+# keeps the default rule.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # ==============================================================================
 # Constraints against the built tree

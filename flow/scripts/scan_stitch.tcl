@@ -156,10 +156,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # The RTL ties scan_out low until now, so its old net and tie cell go.
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old   [$bterm getNet]
+  # The port gets a buffer of its own, as every switching port does.
+  set bterm  [$block findBTerm "scan_out\[$chain\]"]
+  set old    [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_${chain}_buffer"]
+  set port   [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port
+  $buffer setLocation {*}[[lindex $order end 0] getLocation]
+  $buffer setPlacementStatus PLACED
   $bterm disconnect
-  $bterm connect $net
+  $bterm connect $port
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old getITerms] {

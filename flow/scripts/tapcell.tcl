@@ -6,6 +6,19 @@
 # cell within the kit's tap distance, so such segments are removed and no
 # cell can be placed in them (the top's channels between partitions).
 
+# A row on the die's south or north edge has its outer rail on the edge,
+# and the grid gives that rail no via, since half of it would lie outside
+# the die. Such rows are removed, which left the partition's VSS in one
+# piece and its VDD fed from the straps.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell \
   -distance        25 \
   -tapcell_master  $::env(TAP_CELL_NAME) \
