@@ -39,27 +39,8 @@ set port_window [expr {max(0.05 * $period, 30.0)}]
 # Reporting
 # ==============================================================================
 
-set failures {}
-
-proc line {text} {
-  puts $::summary $text
-  puts $text
-}
-
-proc fail {text} {
-  lappend ::failures $text
-  line "FAIL  $text"
-}
-
-proc finish {} {
-  if {[llength $::failures]} {
-    line "clock_report $::level $::session: FAIL ([llength $::failures] failures)"
-  } else {
-    line "clock_report $::level $::session: PASS"
-  }
-  close $::summary
-  exit [expr {[llength $::failures] ? 1 : 0}]
-}
+set check_title "clock_report $level $session"
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Clock arrival of a pin in ps, midway between early and late
 proc arrival {pin} {

@@ -29,27 +29,8 @@ unset -nocomplain ::env(FLOW_SCAN_FREE) ::env(TIMING_VIEW)
 # Reporting
 # ==============================================================================
 
-set failures {}
-
-proc line {text} {
-  puts $::summary $text
-  puts $text
-}
-
-proc fail {text} {
-  lappend ::failures $text
-  line "FAIL  $text"
-}
-
-proc finish {} {
-  if {[llength $::failures]} {
-    line "flat_timing $::session: FAIL ([llength $::failures] failures)"
-  } else {
-    line "flat_timing $::session: PASS"
-  }
-  close $::summary
-  exit [expr {[llength $::failures] ? 1 : 0}]
-}
+set check_title "flat_timing $session"
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc ps {seconds} {
   return [format "%.1f" [expr {$seconds * 1e12}]]
