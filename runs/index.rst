@@ -6,13 +6,14 @@
 MTWARA-ACL run table
 ====================
 
-Every run below was made with ORFS on 8 threads, at the SS corner for setup
-and FF for hold, with 5% OCV, 27 ps and 8 ps of uncertainty, ideal clocks
-and placement parasitics. No run has reached the clock tree or routing, so
-the overflow and DRC columns are empty. Hold before the clock tree is not
-a sign-off figure. Cell counts include scan flops, taps and repair buffers.
-The SRAM timing rests on typical-only views derated by 10%, so every slack
-here is an estimate.
+Every run below was made with ORFS on 6 or 8 threads, at the SS corner for
+setup and FF for hold, with 5% OCV and 27 ps and 8 ps of uncertainty. Up to
+run 6 and in the placement rows, clocks are ideal and parasitics are those
+of placement, so hold there is not a sign-off figure. The stage "sign-off"
+gives the sign-off command's own figures on the routed layout with
+extracted parasitics. Cell counts include scan flops, taps and repair
+buffers, not fill. The SRAM timing rests on typical-only views derated by
+10%, so every slack here is an estimate.
 
 .. table:: Runs
 
@@ -25,12 +26,23 @@ here is an estimate.
    4    mtwara_acl      placement  +78.0      0         -798.7       n/a       n/a    19,183    scan_en multicycle wrong
    5    acl_partition   placement  +71.6      0         -9.8         n/a       n/a    21,250    outline kept
    6    mtwara_acl      placement  +11.5      0         +0.7         n/a       n/a    19,265    floorplan kept
+   7    acl_partition   route      +21.8      0         +9.6         0         stop   23,239    SRAMs onto M4 tracks
+   8    acl_partition   sign-off   -17.8      -28.9     +6.5         0         0      23,261    grid, margins, SRAM clocks
+   9    mtwara_acl      placement  +137.3     0         -23.4        n/a       n/a    19,294    abstract, mouth registers
+   10   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    grid over SRAMs still short
+   11   mtwara_acl      global rt  +13.2      0         +8.8         0         n/a    n/a       detailed route unfinished
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
-Runs 5 and 6 are of commit 8d8a2d2. The records of the runs that decided
-something are ``run01_pdn.rst``, ``run02_outline.rst``,
-``run03_overflow_sizing.rst`` and ``run04_scan_enable.rst``. The layout
-pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png`` are of
-runs 5 and 6 (blue SRAMs and partitions, orange flops, green logic, red
-pins), drawn by ``scripts/layout_picture.tcl`` and
-``scripts/layout_picture.py``.
+Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
+of commit 2358936, and runs 9 and 11 of commit 2358936 with the views of the
+run 8 partition. In run 7 the router stopped at the SRAM pins ("stop"), and
+its hold figure is the flow's after the clock tree. Run 11 gives the flow's
+figures after the clock tree (hold) and global route (setup). The records of
+the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
+``run03_overflow_sizing.rst``, ``run04_scan_enable.rst``,
+``run07_sram_pin_access.rst``, ``run08_partition_signoff.rst``,
+``run09_top_assembly.rst`` and ``run10_partition_second_pass.rst``. The
+layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
+are of runs 5 and 6, and ``acl_partition_routed.png`` is of run 10 (blue
+SRAMs and partitions, orange flops, green logic, red pins), drawn by
+``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -17,53 +17,66 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/integration.rst`. The faults found in the plan, and the test or run
 that covers each, are in `doc/design_review.rst`.
 
-![Placed partition](runs/acl_partition_placed.png)
+![Routed partition](runs/acl_partition_routed.png)
 
-The placed partition (run 5): SRAMs in blue, flops in orange, logic in
+The routed partition (run 10): SRAMs in blue, flops in orange, logic in
 green, pins on the north edge in red.
 
 ## Status
 
-Not signed off. Both levels are placed, with setup met at the slow corner
-before the clock tree. No level has a clock tree, routing or GDS, and no
-full `signoff run` has been made, so every layout, timing and power check
-of the sign-off command is still open. RTL freeze has not been declared.
+Not signed off. The partition is routed to GDS and has had two full runs of
+the sign-off command. The second (run 10) passes timing at both corners,
+DRC, LVS, the grid, gate simulation, equivalence and the electrical checks,
+and misses only the partition's 1.0% drop share, the mutant score of its
+own draw, the register match against the RTL and the record of figures.
+The top is placed, its clock tree built and globally routed, with setup
+and hold met in the flow, but its detailed routing had not finished when
+these figures were taken, so it has no GDS and no sign-off run yet. RTL
+freeze has not been declared. Every open item stands in `signoff/pending`
+with its figure.
 
-Closed so far: the specification and interface, the RTL of both levels at
-full size, the reference model and the self-checking bench (ten runs, all
-passing), coverage above 90%, every drawn mutant caught, constraints for
-both levels and modes that pass `signoff run --early`, and the floorplan
-check. Open, as listed in `signoff/pending`: scan stitching, clock trees,
-routing, GDS and the hand-off views, power and IR drop, flat timing, and
-the project's own scan-shift, skew and IR-sum scripts.
+Closed: the specification and interface, the RTL of both levels at full
+size, the reference model and self-checking bench (twelve runs), coverage
+above 90% (also in CI), scan chains stitched at both levels and flushed in
+simulation, the partition's clock tree with the SRAMs on the register tree,
+the top's clock trunk balanced against the partition's insertion delay, the
+bump feed points, constraints for both levels and modes, and the project's
+own checks (scan shift, four-state run, flat timing, IR sum, clock report,
+floorplan and SLVT share), each shown failing on a bad input. Open: the
+top's routing, GDS and sign-off run, flat timing and the IR sum on final
+files, the partition drop and mutant score, and RTL freeze.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. Placement figures come from runs
-5 and 6 of `runs/index.rst`, on commit 8d8a2d2, before the clock tree and
-with placement parasitics. The SRAMs have typical-only timing views, so
-every slack is an estimate.
+measured figure and the run that made it (`runs/index.rst`). The partition
+figures come from the sign-off command on run 10 (commit 2358936); the top
+figures are the flow's, from run 11 (commit 2358936, built on the views of
+the run 8 partition). The SRAMs have typical-only timing views and
+estimated power, so every slack and drop is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, WNS >= 0 | WNS +71.6 ps (placed, estimate) | run 5 |
-| Core clock at SS, top | 888.8 ps, WNS >= 0 | WNS +11.5 ps (placed, estimate) | run 6 |
-| Hold at FF | >= 0 | not measured (no clock tree) | |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload` (commit 18bc055) |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, all runs (commit 18bc055) |
-| Insert, command to done | <= 512 cycles | 178 worst, 118 in the workload | bench, all runs (commit 18bc055) |
-| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 5 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +15.5 ps | sign-off, run 10 |
+| Hold at FF, partition | >= 0 | +4.4 ps | sign-off, run 10 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.2 ps after global route (flow) | run 11 |
+| Hold at FF, top | >= 0 | +8.8 ps after the clock tree (flow) | run 11 |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 10 |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 10 |
+| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 10 and commit 18bc055 |
+| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 10 |
 | Partition starting utilization | 53% | 52.9% | floorplan check, run 5 |
-| Partition pins | one short edge | north edge, in order | floorplan check, run 5 |
-| Channels between partitions | <= 10 um | 8.046 um | floorplan check, run 6 |
-| SLVT share | <= 32% per level | 11.9% partition, 8.2% top | runs 5 and 6 |
-| Cells, partition | about 21,000 | 20,771 synthesized | run 5 |
-| Cells, top own logic | about 18,000 | 17,907 synthesized | run 6 |
-| Coverage | >= 90% lines and branches | passed | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| Static IR drop | 3% per rail | not run | |
-| Routing layers | M1 to M6, top M7 | set in the flow, not routed | |
+| Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
+| Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 9 |
+| SLVT share | <= 32% per level | 11.0% partition, 8.2% top | floorplan check, runs 8 and 9 |
+| Cells, partition | about 21,000 | 20,762 synthesized, 23,169 placed | sign-off, run 10 |
+| Cells, top own logic | about 18,000 | 19,294 placed | run 9 |
+| Coverage | >= 90% lines and branches | 99.2% and 98.9% | sign-off, run 10 |
+| Mutants, partition draw | 85% and 70% | 70% and 75% | sign-off, run 10 |
+| Static IR drop, partition share | 1.0% per rail | VDD 1.65%, VSS 2.61% | sign-off, run 10 |
+| Static IR drop, sum | 3% per rail | not measured (top not routed) | |
+| Routing layers | M1 to M6, top M7 | partition M2 to M6; top not routed | sign-off, run 10 |
+| DRC and LVS, partition | clean | clean | sign-off, run 10 |
 
 ## Build and test
 
@@ -72,15 +85,26 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run --only lock,design,bench` on both levels, coverage and
-mutants at the top (the partition is tested where it stands), the flow
-through placement of the partition, the floorplan check and its failing
-case, and `signoff run --early` on the placed partition and the top's
-synthesized netlist. On a clean checkout with an empty `build/` and an empty
-`HOME` it took 18 minutes on this machine. `make top-place` continues the flow through the top's
-placement. `make -f tb/bench.mk bench` runs the bench alone, and `make -f
-tb/bench.mk bench-icarus` the four-state Icarus run.
+mutants at the top (the partition is tested where it stands), the
+four-state Icarus run and its failing case, the scan shift check on small
+netlists and their broken copies, the flow through placement of the
+partition (with scan chains), the floorplan check and its failing case, and
+`signoff run --early` on the placed partition and the top's synthesized
+netlist. On a clean checkout with an empty `build/` and an empty `HOME` it
+took 25 minutes on this machine (commit 9321db0), beside other runs.
 
-The build needs the `signoff` command (version 1.6d), OpenROAD with
+`make signoff` builds both levels to GDS, runs the sign-off command on the
+partition and then the top, and runs the project's own checks (scan shift,
+four-state run, floorplan on the routed databases, flat timing, IR sum and
+clock report), printing one line per part. `make views` copies the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders) into
+`build/views`. `make checks-bad` shows each own check failing on its bad
+input. `make partition-abstract` and `make top-final` build the levels
+stage by stage; a stage reruns only when the content of one of its inputs
+changes.
+
+The build needs the `signoff` command (version 1.6d), the project's
+sign-off, and OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
 Icarus Verilog and the ASAP7 platform as installed with the flow. `build/`
 holds every result.
