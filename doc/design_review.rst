@@ -70,12 +70,12 @@ configurations.
      - major
      - One feed point per bump does not hold the top's 2.0% IR share.
      - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
-     - ``signoff run`` of the top with ``--only ir``, and the sum with the partition's figure; not run yet
+     - ``signoff run`` of the top with ``--only ir`` on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure (run 10: VDD 1.65%, VSS 2.61% in the partition alone); the top's run not made yet
    * - R10
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.
      - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
-     - ``signoff run`` of the top with ``--only timing`` (clocks items of ``rst_n`` and ``scan_*``); flat timing of the chain ends; not run yet
+     - The 253 port registers are fixed at the mouth before placement (run 9); ``signoff run`` of the top with ``--only timing`` (clocks items of ``rst_n`` and ``scan_*``) and ``make flat-timing`` for the chain ends; the top's run not made yet
    * - R11
      - minor
      - An AXI budget longer than a core period leaves no time for a path into ``clk``.
