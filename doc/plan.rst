@@ -659,6 +659,22 @@ testbench. Its workload run sends keys in 15 of every 16 cycles with
 inserts in the idle slots and prints ``FIGURE lookup_rate_pct``, ``FIGURE
 latency_cycles`` and ``FIGURE insert_cycles``.
 
+The partition's single-error correction is checked at every one of the
+162 codeword positions in each of the four ways of one row pair. A lookup
+checks each data-bit correction, and readback of the word checks the
+check-bit corrections. The cuckoo walk is checked with both ways of the
+new rule's first bucket flagged uncorrectable, for both values of ``r``,
+so that move 0 falls back to the other bucket, where the preferred way is
+uncorrectable and the way beside it must be the victim.
+
+Some partition behaviour cannot be seen at the top's ports, which is where
+the partition is tested. A Bloom counter never passes the number of
+overflow entries (11), so counter saturation and the choice of counter are
+not observable, and Bloom false positives are masked by the overflow
+array's full key compare. The top holds commands until the partitions'
+clear has ended, and no lookup result is defined while ``test_mode`` is
+high.
+
 10.1 Scan shift and four-state runs
 -----------------------------------
 
