@@ -30,19 +30,21 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    8    acl_partition   sign-off   -17.8      -28.9     +6.5         0         0      23,261    grid, margins, SRAM clocks
    9    mtwara_acl      placement  +137.3     0         -23.4        n/a       n/a    19,294    abstract, mouth registers
    10   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    grid over SRAMs still short
-   11   mtwara_acl      global rt  +13.2      0         +8.8         0         n/a    n/a       detailed route unfinished
+   11   mtwara_acl      final      +13.2      0         -2.9         0         1      n/a       strip grid blocks ports
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
 of commit 2358936, and runs 9 and 11 of commit 2358936 with the views of the
 run 8 partition. In run 7 the router stopped at the SRAM pins ("stop"), and
 its hold figure is the flow's after the clock tree. Run 11 gives the flow's
-figures after the clock tree (hold) and global route (setup). The records of
+figures on the routed top, with one router violation left. The records of
 the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run03_overflow_sizing.rst``, ``run04_scan_enable.rst``,
 ``run07_sram_pin_access.rst``, ``run08_partition_signoff.rst``,
-``run09_top_assembly.rst`` and ``run10_partition_second_pass.rst``. The
+``run09_top_assembly.rst``, ``run10_partition_second_pass.rst`` and
+``run11_top_routed.rst``. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
-are of runs 5 and 6, and ``acl_partition_routed.png`` is of run 10 (blue
+are of runs 5 and 6, ``acl_partition_routed.png`` is of run 10 and ``mtwara_acl_routed.png`` of
+run 11 (blue
 SRAMs and partitions, orange flops, green logic, red pins), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

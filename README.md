@@ -20,7 +20,8 @@ that covers each, are in `doc/design_review.rst`.
 ![Routed partition](runs/acl_partition_routed.png)
 
 The routed partition (run 10): SRAMs in blue, flops in orange, logic in
-green, pins on the north edge in red.
+green, pins on the north edge in red. The routed top of run 11 is in
+`runs/mtwara_acl_routed.png`.
 
 ## Status
 
@@ -29,9 +30,10 @@ the sign-off command. The second (run 10) passes timing at both corners,
 DRC, LVS, the grid, gate simulation, equivalence and the electrical checks,
 and misses only the partition's 1.0% drop share, the mutant score of its
 own draw, the register match against the RTL and the record of figures.
-The top is placed, its clock tree built and globally routed, with setup
-and hold met in the flow, but its detailed routing had not finished when
-these figures were taken, so it has no GDS and no sign-off run yet. RTL
+The top is routed to GDS (run 11) on the views of the first routed
+partition (run 8), with +13.2 ps of setup and -2.9 ps of hold in the flow
+and one router violation left. Its sign-off run was started at the end of
+the session, and what it reported is in the pending list. RTL
 freeze has not been declared. Every open item stands in `signoff/pending`
 with its figure.
 
@@ -43,8 +45,9 @@ the top's clock trunk balanced against the partition's insertion delay, the
 bump feed points, constraints for both levels and modes, and the project's
 own checks (scan shift, four-state run, flat timing, IR sum, clock report,
 floorplan and SLVT share), each shown failing on a bad input. Open: the
-top's routing, GDS and sign-off run, flat timing and the IR sum on final
-files, the partition drop and mutant score, and RTL freeze.
+top's sign-off run and its reassembly on the run 10 partition, the top's
+strip grid, which blocks the west-edge ports, flat timing and the IR sum on
+final files, the partition drop and mutant score, and RTL freeze.
 
 ## Targets and results
 
@@ -52,15 +55,15 @@ The table gives each target of the specification against the latest
 measured figure and the run that made it (`runs/index.rst`). The partition
 figures come from the sign-off command on run 10 (commit 2358936); the top
 figures are the flow's, from run 11 (commit 2358936, built on the views of
-the run 8 partition). The SRAMs have typical-only timing views and
+the run 8 partition). Bench and mutant figures are of commit 97d454e. The SRAMs have typical-only timing views and
 estimated power, so every slack and drop is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +15.5 ps | sign-off, run 10 |
 | Hold at FF, partition | >= 0 | +4.4 ps | sign-off, run 10 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.2 ps after global route (flow) | run 11 |
-| Hold at FF, top | >= 0 | +8.8 ps after the clock tree (flow) | run 11 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.2 ps, routed (flow) | run 11 |
+| Hold at FF, top | >= 0 | -2.9 ps, routed (flow) | run 11 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 10 |
 | Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 10 |
 | Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 10 and commit 18bc055 |
@@ -71,11 +74,12 @@ estimated power, so every slack and drop is an estimate.
 | SLVT share | <= 32% per level | 11.0% partition, 8.2% top | floorplan check, runs 8 and 9 |
 | Cells, partition | about 21,000 | 20,762 synthesized, 23,169 placed | sign-off, run 10 |
 | Cells, top own logic | about 18,000 | 19,294 placed | run 9 |
-| Coverage | >= 90% lines and branches | 99.2% and 98.9% | sign-off, run 10 |
-| Mutants, partition draw | 85% and 70% | 70% and 75% | sign-off, run 10 |
+| Coverage | >= 90% lines and branches | 99.1% and 97.1% | `signoff --only coverage`, commit 97d454e |
+| Mutants, partition draw | 85% and 70% | 83% and 85% (25 of 30, 17 of 20) | `signoff --only mutants`, commit 97d454e |
+| Mutants, top draw | 85% and 70% | 100% and 100% | `signoff --only mutants`, commit 97d454e |
 | Static IR drop, partition share | 1.0% per rail | VDD 1.65%, VSS 2.61% | sign-off, run 10 |
-| Static IR drop, sum | 3% per rail | not measured (top not routed) | |
-| Routing layers | M1 to M6, top M7 | partition M2 to M6; top not routed | sign-off, run 10 |
+| Static IR drop, sum | 3% per rail | not measured (top sign-off run not finished) | |
+| Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off run 10, flow run 11 |
 | DRC and LVS, partition | clean | clean | sign-off, run 10 |
 
 ## Build and test
