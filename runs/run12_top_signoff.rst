@@ -1,0 +1,56 @@
+.. =============================================================================
+.. run12_top_signoff.rst : first sign-off run of the routed top
+.. =============================================================================
+
+======================================
+Run 12: first sign-off run of the top
+======================================
+
+``signoff run signoff/mtwara_acl.toml`` (12 threads) was started on the
+routed top of run 11 about 80 minutes before the end of the session. The
+checks that finished are listed below. DRC works through several hundred
+windows of the 463 x 404 um die and had finished 12 when the session
+ended, so routing, DRC, LVS, the levels check and the verdict are missing,
+and the run is not a complete sign-off run.
+
+.. table:: Checks that finished
+
+   ===========================================  ============================================
+   Check                                        Result
+   ===========================================  ============================================
+   design, bench, coverage, mutants             pass (mutants 30 of 30 and 20 of 20)
+   gatesim, equiv, rtl                          pass
+   size, placement, macros, grid, parasitics    pass
+   corners, sdc, constrained, exceptions        pass
+   crossings                                    pass
+   clocks                                       pass, port registers within the window
+   power, ir                                    pass; drop VDD 1.29%, VSS 1.32% (2.0%)
+   structure                                    2 constant outputs, 4 unread inputs
+   electrical                                   67 pins over the slew limit at SS
+   slack                                        hold -2.9 ps at FF, 3 endpoints
+   ===========================================  ============================================
+
+The lines that the command printed for the misses were:
+
+.. code-block:: text
+
+   fail constant_output: 2 constant outputs not listed under [[allow]] what =
+        "constant_output": s_axi_bresp[0], s_axi_rresp[0]
+   fail unread_input: 4 unread inputs not listed under [[allow]] what =
+        "unread_input": s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+   fail slew/func/SS: 67 pins over; worst place6230/A 0.4486 ns (at most 0.32)
+   fail hold/func/FF: -0.002943 ns (at least 0), u_merge.pair_source_valid[3]$_DFF_P_/QN
+        to u_merge.source_code[45]$_DFF_P_/SI; 3 of 13804 endpoints miss
+
+The structure misses are behaviour of the specification: the slave answers
+only OKAY and SLVERR, so bit 0 of each response is always low, and the
+registers are 32-bit words, so address bits 1:0 are ignored. They are now
+listed under ``[[allow]]`` in the top's configuration with those reasons.
+The slew misses call for the slew margin that the partition got in run 10,
+and the hold misses for a little more hold margin on scan paths.
+
+With the feed points of 16 um bump pads on a 40 um grid (review R9), the
+top's own drop is 1.29% on VDD and 1.32% on VSS, against its 2.0% share.
+Added to the run 10 partition's figures (1.65% and 2.61%) the sums are
+2.94% and 3.93% against 3.0%, so the partition's VSS grid is what fails
+the budget. The drop rests on estimated SRAM power, so it is an estimate.

@@ -32,8 +32,12 @@ and misses only the partition's 1.0% drop share, the mutant score of its
 own draw, the register match against the RTL and the record of figures.
 The top is routed to GDS (run 11) on the views of the first routed
 partition (run 8), with +13.2 ps of setup and -2.9 ps of hold in the flow
-and one router violation left. Its sign-off run was started at the end of
-the session, and what it reported is in the pending list. RTL
+and one router violation left. Its first sign-off run (run 12) had not
+finished DRC when the session ended. Of the checks that finished, the bench,
+gate simulation, equivalence, crossings, clocks, power and drop passed at
+the top, and the misses were 67 slew violations at SS, -2.9 ps of hold on
+three scan paths, and six constant or unread AXI bits that the
+specification defines (now listed with their reasons). RTL
 freeze has not been declared. Every open item stands in `signoff/pending`
 with its figure.
 
@@ -62,8 +66,8 @@ estimated power, so every slack and drop is an estimate.
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +15.5 ps | sign-off, run 10 |
 | Hold at FF, partition | >= 0 | +4.4 ps | sign-off, run 10 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.2 ps, routed (flow) | run 11 |
-| Hold at FF, top | >= 0 | -2.9 ps, routed (flow) | run 11 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | met; +13.2 ps in the flow | sign-off run 12, flow run 11 |
+| Hold at FF, top | >= 0 | -2.9 ps, 3 endpoints | sign-off, run 12 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 10 |
 | Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 10 |
 | Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 10 and commit 18bc055 |
@@ -78,7 +82,8 @@ estimated power, so every slack and drop is an estimate.
 | Mutants, partition draw | 85% and 70% | 83% and 85% (25 of 30, 17 of 20) | `signoff --only mutants`, commit 97d454e |
 | Mutants, top draw | 85% and 70% | 100% and 100% | `signoff --only mutants`, commit 97d454e |
 | Static IR drop, partition share | 1.0% per rail | VDD 1.65%, VSS 2.61% | sign-off, run 10 |
-| Static IR drop, sum | 3% per rail | not measured (top sign-off run not finished) | |
+| Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.32% | sign-off, run 12 |
+| Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 3.93% (run 10 partition with run 12 top) | runs 10 and 12 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off run 10, flow run 11 |
 | DRC and LVS, partition | clean | clean | sign-off, run 10 |
 
