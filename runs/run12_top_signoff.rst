@@ -54,3 +54,21 @@ top's own drop is 1.29% on VDD and 1.32% on VSS, against its 2.0% share.
 Added to the run 10 partition's figures (1.65% and 2.61%) the sums are
 2.94% and 3.93% against 3.0%, so the partition's VSS grid is what fails
 the budget. The drop rests on estimated SRAM power, so it is an estimate.
+
+Project checks on the same layout
+=================================
+
+The scan shift simulation passed on the routed netlists of both levels:
+the partition's two chains (1,966 and 1,967 flops) and all twenty chains of
+the top (1,528 and 1,529 flops in the top's own, 1,968 and 1,969 through
+each partition), in 627 s. ``make flat-timing`` read the top of run 11
+with eight copies of the run 8 partition. In func mode it found -17.7 ps of
+setup at SS inside each partition (the way 3 priority path that run 10
+fixed) and, at FF, the merge's -2.9 ps and -0.2 ps from ``u_part2``'s
+``rs_tag`` into the top. Hold inside each copy equalled the partition's own
+figure (+6.5 ps). In shift mode it read hold misses of up to -270 ps on
+scan paths that start at ``ctl_clk`` registers, where sign-off reads -2.9 ps
+at worst. The script's ``ctl_clk`` arrival in shift mode (210 ps, against
+489 ps for ``clk``) is wrong, most likely because OpenSTA passes no edge
+through the control clock gate while its test pin is held high, so the
+shift-mode figures of the script are not yet usable.

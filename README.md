@@ -37,7 +37,9 @@ finished DRC when the session ended. Of the checks that finished, the bench,
 gate simulation, equivalence, crossings, clocks, power and drop passed at
 the top, and the misses were 67 slew violations at SS, -2.9 ps of hold on
 three scan paths, and six constant or unread AXI bits that the
-specification defines (now listed with their reasons). RTL
+specification defines (now listed with their reasons). The scan shift
+simulation passes through all chains of both routed levels, and flat timing
+across both levels ran on this layout (run 12). RTL
 freeze has not been declared. Every open item stands in `signoff/pending`
 with its figure.
 
