@@ -7,11 +7,11 @@ Run 12: first sign-off run of the top
 ======================================
 
 ``signoff run signoff/mtwara_acl.toml`` (12 threads) was started on the
-routed top of run 11 about 80 minutes before the end of the session. The
-checks that finished are listed below. DRC works through several hundred
-windows of the 463 x 404 um die and had finished 12 when the session
-ended, so routing, DRC, LVS, the levels check and the verdict are missing,
-and the run is not a complete sign-off run.
+routed top of run 11. The checks that finished are listed below. DRC works
+through several hundred windows of the 463 x 404 um die and had finished 12
+after 15 minutes, when the run was stopped to leave time for the landing
+checks. Routing, DRC, LVS, the levels check and the verdict are therefore
+missing, and the run is not a complete sign-off run.
 
 .. table:: Checks that finished
 

@@ -32,8 +32,8 @@ and misses only the partition's 1.0% drop share, the mutant score of its
 own draw, the register match against the RTL and the record of figures.
 The top is routed to GDS (run 11) on the views of the first routed
 partition (run 8), with +13.2 ps of setup and -2.9 ps of hold in the flow
-and one router violation left. Its first sign-off run (run 12) had not
-finished DRC when the session ended. Of the checks that finished, the bench,
+and one router violation left. Its first sign-off run (run 12) was
+stopped in its DRC step, to leave time for the landing checks. Of the checks that finished, the bench,
 gate simulation, equivalence, crossings, clocks, power and drop passed at
 the top, and the misses were 67 slew violations at SS, -2.9 ps of hold on
 three scan paths, and six constant or unread AXI bits that the
@@ -50,10 +50,12 @@ simulation, the partition's clock tree with the SRAMs on the register tree,
 the top's clock trunk balanced against the partition's insertion delay, the
 bump feed points, constraints for both levels and modes, and the project's
 own checks (scan shift, four-state run, flat timing, IR sum, clock report,
-floorplan and SLVT share), each shown failing on a bad input. Open: the
-top's sign-off run and its reassembly on the run 10 partition, the top's
-strip grid, which blocks the west-edge ports, flat timing and the IR sum on
-final files, the partition drop and mutant score, and RTL freeze.
+floorplan and SLVT share), each shown failing on a bad input. Open: a
+complete sign-off run of the top and its reassembly on the run 10
+partition, the top's strip grid, which blocks the west-edge ports, the
+misses of flat timing and of the VSS drop sum, the flat script's reading of
+the control clock in shift mode, the partition's mutant score and register
+match, and RTL freeze.
 
 ## Targets and results
 
