@@ -20,7 +20,7 @@ top-floorplan: top-synth
 	  $(PROJECT_ROOT)/pins/mtwara_acl.pins $(FLOW_DIR)/scripts/pin_order.tcl \
 	  $(FLOW_DIR)/scripts/scan_flops.tcl $(FLOW_DIR)/scripts/tapcell.tcl \
 	  $(FLOW_DIR)/mtwara_acl/macros.tcl $(FLOW_DIR)/mtwara_acl/pdn.tcl \
-	  $(FLOW_DIR)/scripts/supply_pins.tcl, \
+	  $(FLOW_DIR)/scripts/supply_pins.tcl $(FLOW_DIR)/mtwara_acl/port_band.tcl, \
 	  , \
 	  $(orfs_top) do-floorplan)
 

@@ -66,7 +66,8 @@ export MACRO_ROWS_HALO_X  = 2.0
 export MACRO_ROWS_HALO_Y  = 2.0
 export TAPCELL_TCL        = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/mtwara_acl/pdn.tcl
-export POST_PDN_TCL       = $(FLOW_DIR)/scripts/supply_pins.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/mtwara_acl/port_band.tcl
+export PORT_BAND_CLEAR    = 2.2
 export SUPPLY_PIN_LAYER   = M9
 
 # ==============================================================================
@@ -74,7 +75,15 @@ export SUPPLY_PIN_LAYER   = M9
 # ==============================================================================
 
 export PLACE_DENSITY      = 0.55
-export HOLD_SLACK_MARGIN  = 10
+# Run 12 read 67 pins over the slow corner's slew limit after routing (449
+# ps against 320) on long buffered wires and scan enables, where the flow
+# had repaired to the limit itself, and -2.9 ps of hold at the fast corner
+# on scan paths that the flow had repaired to a 10 ps margin before
+# routing. Repair therefore aims 30% under the slew limit, 20% under the
+# capacitance limit, and 20 ps over hold.
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 20
+export HOLD_SLACK_MARGIN  = 20
 export SKIP_REPORT_METRICS = 1
 
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/mtwara_acl/mouth.tcl
