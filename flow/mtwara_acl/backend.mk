@@ -19,6 +19,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(FLOW_DIR)/mtwara_acl/post_cts.tcl
 export CLOCK_TREE_SDC     = $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc
 
+# At 20 ps of hold margin, repair after the tree ran out of buffers with
+# 6,167 endpoints short, nearly all of them scan hops.
+export HOLD_SLACK_MARGIN  = 15
+
 # ==============================================================================
 # Final
 # ==============================================================================

@@ -210,8 +210,10 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
+# Nearly every scan hop of the top's 6,000 flops needs a hold buffer, which
+# is more than repair_timing's default limit of a fifth of the instances.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
