@@ -172,6 +172,19 @@ foreach copy $names {
 # Constraints
 # ==============================================================================
 
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+# In shift mode SE is left unknown on the clock gates, before the SDC
+# measures its mean clock arrivals. Held at 1 it makes true the condition
+# of the ICG's fall-only CLK to GCLK arc, and OpenSTA then drops the
+# unconditional arc that carries the rising edge, so the clocks behind the
+# gates would lose their source latency.
+if {$mode eq "shift"} {
+  foreach gate $gates {
+    set_logic_dc [$gate find_pin SE]
+  }
+}
+
 # The SDC counts port budgets from the mean clock arrival, which it reads
 # from the propagated tree only once this is set.
 set ::clock_tree_built 1
@@ -180,6 +193,15 @@ if {[catch {read_sdc $sdc} message]} {
   finish
 }
 set_propagated_clock [all_clocks]
+
+# Rising clock through every gate
+foreach gate $gates {
+  foreach edge [get_timing_edges -from [$gate find_pin CLK] -to [$gate find_pin GCLK]] {
+    if {[$edge cond] eq "" && [$edge is_disabled_constant]} {
+      fail "[get_full_name $gate] passes no rising clock in $mode mode"
+    }
+  }
+}
 
 # The SDC's mean arrival now counts the partitions' registers as well.
 foreach name [lsort [array names ::clock_arrival::chosen]] {
