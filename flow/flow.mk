@@ -64,6 +64,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 
 include $(FLOW_DIR)/partition.mk
 include $(FLOW_DIR)/top.mk
+include $(FLOW_DIR)/eco.mk
 
 # ==============================================================================
 # Floorplan checks

@@ -6,14 +6,16 @@ include  = ["signoff/mtwara_acl.limits.toml", "signoff/mtwara_acl.bumps.toml"]
 design   = "designs/mtwara_acl.json"
 patience = 4
 
-# The flow build folder; another one is given with -D flow=PATH.
+# The flow build folder and the layout's variant; others are given with
+# -D flow=PATH and -D variant=eco (the layout after a repair round).
 [vars]
-flow = "build/flow"
+flow    = "build/flow"
+variant = "base"
 
 [files]
 synth = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
-odb   = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.odb"
-gds   = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/6_final.gds"
+odb   = "$flow/mtwara_acl/results/asap7/mtwara_acl/$variant/6_final.odb"
+gds   = "$flow/mtwara_acl/results/asap7/mtwara_acl/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
