@@ -33,23 +33,28 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    11   mtwara_acl      final      +13.2      0         -2.9         0         1      n/a       strip grid blocks ports
    12   mtwara_acl      sign-off   met        0         -2.9         n/a       n/a    n/a       drc unfinished; allows added
    13   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    recorded; open: drop, mutants
+   14   mtwara_acl      final      +15.2      0         -6.4         0         0      n/a       port band cleared; margins
+   15   mtwara_acl      sign-off   +15.2      0         -6.4         n/a       0      n/a       complete; hold and levels open
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
 of commit 2358936, and runs 9 and 11 of commit 2358936 with the views of the
 run 8 partition. Run 13 judged the layout of run 10 again at commit
-deae4c6, with its figures recorded. In run 7 the router stopped at the SRAM pins ("stop"), and
+deae4c6, with its figures recorded. Run 14 is the top of commit f77f307
+on the views of the run 10 partition, and run 15 the sign-off command's
+full run on it at commit e043151. In run 7 the router stopped at the SRAM pins ("stop"), and
 its hold figure is the flow's after the clock tree. Run 11 gives the flow's
 figures on the routed top, with one router violation left. The records of
 the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run03_overflow_sizing.rst``, ``run04_scan_enable.rst``,
 ``run07_sram_pin_access.rst``, ``run08_partition_signoff.rst``,
 ``run09_top_assembly.rst``, ``run10_partition_second_pass.rst``,
-``run11_top_routed.rst``, ``run12_top_signoff.rst`` and
-``run13_partition_recorded.rst``. Run 12 is the sign-off command's partial run on
+``run11_top_routed.rst``, ``run12_top_signoff.rst``,
+``run13_partition_recorded.rst``, ``run14_top_second_pass.rst`` and
+``run15_top_signoff.rst``. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
 are of runs 5 and 6, ``acl_partition_routed.png`` is of run 10 and ``mtwara_acl_routed.png`` of
-run 11 (blue
+run 14 (blue
 SRAMs and partitions, orange flops, green logic, red pins), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.
