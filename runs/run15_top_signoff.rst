@@ -47,3 +47,35 @@ with the same slack, so the flow's final report and sign-off agree. The
 drop is at the supply feed points of the bump plan (review item R9) and
 rests on the SRAMs' estimated power, so it is an estimate, as are the
 slacks of paths through SRAMs, whose views are typical only.
+
+Project checks on the same layout
+=================================
+
+The project's own checks read the same layout (the folders of runs 13 and
+15).
+
+.. table:: Project checks on runs 13 and 15
+
+   ==================  ===========================================================
+   Check               Result
+   ==================  ===========================================================
+   Scan shift          pass, all 20 chains of the top through the partitions'
+                       chains (1,968 and 1,969 flops each), 1,500 s
+   Flat timing         func SS setup +15.2 ps; hold -6.4 ps at FF in func and
+                       shift, the hop that sign-off reports; across partition
+                       boundaries at least +36.7 ps setup and +5.9 ps hold;
+                       hold inside each copy equal to the partition's +4.4 ps
+   IR sum              VDD 2.94% passes, VSS 4.05% fails against 3.0%, on the
+                       run 10 partition's 2.61%
+   Clock report        fail at SS: the pin registers of u_part0, u_part1, u_part4
+                       and u_part5 arrive about 54 ps after the top's mean, over
+                       44.4 ps; TT, FF and shift mode pass
+   ==================  ===========================================================
+
+The shift-mode figures of flat timing now agree with sign-off, since the
+script leaves the clock gates' test pins unknown. The clock report's miss
+comes from the trunk's balance: it aims the partition branches at the
+mean of the model's clock tree path (202 ps at SS), while the pin
+registers sit about 246 ps inside the partition, and the columns of
+u_part0 and u_part1 are reached about 40 ps later than the others. The
+next top run should balance against the pin registers' arrival.
