@@ -245,12 +245,14 @@ at the end of that cycle.
 
 The masked key travels with the lookup down the partition's central spine
 and into both way channels, because each way is compared beside its own
-SRAMs. Per way, only hit, priority and action return to the spine for the
-lookup. Each channel also returns the corrected entry of one selected way
-(162 bits with its two flags) to the spine one stage after P5, for the
-insert engine and readback. The lane that carries the masked key into the
-channels also carries the SRAM write data. The top keeps its own 128-bit
-delay line of the key from cycle 1 to cycle 8 for the overflow probe.
+SRAMs. One set of stage registers in the spine carries the key and the
+channels' selection controls from P2 to P4 for both channels. Per way, only
+hit, priority and action return to the spine for the lookup. Each channel
+also returns the corrected entry of one selected way (162 bits with its two
+flags) to the spine one stage after P5, for the insert engine and readback.
+The lane that carries the masked key into the channels also carries the
+SRAM write data. The top keeps its own 128-bit delay line of the key from
+cycle 1 to cycle 8 for the overflow probe.
 
 Within a partition, the way hits are resolved by the larger priority and
 then the lower way number. Only one way can hit, except while a rule is

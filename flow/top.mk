@@ -20,7 +20,8 @@ top-floorplan: top-synth
 	  $(PROJECT_ROOT)/pins/mtwara_acl.pins $(FLOW_DIR)/scripts/pin_order.tcl \
 	  $(FLOW_DIR)/scripts/scan_flops.tcl $(FLOW_DIR)/scripts/tapcell.tcl \
 	  $(FLOW_DIR)/mtwara_acl/macros.tcl $(FLOW_DIR)/mtwara_acl/pdn.tcl \
-	  $(FLOW_DIR)/scripts/supply_pins.tcl $(FLOW_DIR)/mtwara_acl/port_band.tcl, \
+	  $(FLOW_DIR)/scripts/supply_pins.tcl $(FLOW_DIR)/mtwara_acl/port_band.tcl \
+	  $(FLOW_DIR)/mtwara_acl/post_pdn.tcl $(FLOW_DIR)/mtwara_acl/partition_keepout.tcl, \
 	  , \
 	  $(orfs_top) do-floorplan)
 

@@ -7,13 +7,15 @@ module acl_bloom (
   input  logic        test_mode,
 
   // P1 spine registers
-  input  logic        lookup,
   input  logic        read,
   input  logic        write,
   input  logic        clear,
   input  logic [5:0]  row,
   input  logic [7:0]  counters,
   input  logic [63:0] write_data,
+
+  // P3 slot register
+  input  logic        lookup,
 
   // P3 block and P4 answer
   output logic [63:0] block,
@@ -43,16 +45,12 @@ module acl_bloom (
   // P3 block register
   // ----------------------------------------------------------------------------
   logic       read_p2;
-  logic       lookup_p2;
   logic [7:0] counters_p2;
-  logic       lookup_p3;
   logic [7:0] counters_p3;
 
   always_ff @(posedge clk) begin
     read_p2     <= read;
-    lookup_p2   <= lookup;
     counters_p2 <= counters;
-    lookup_p3   <= lookup_p2;
     counters_p3 <= counters_p2;
   end
 
@@ -73,7 +71,7 @@ module acl_bloom (
   assign second = block[{counters_p3[7:4], 2'b00} +: 4];
 
   always_ff @(posedge clk) begin
-    hit <= lookup_p3 & (first != 4'd0) & (second != 4'd0);
+    hit <= lookup & (first != 4'd0) & (second != 4'd0);
   end
 
 endmodule

@@ -318,10 +318,41 @@ module acl_partition
   end
 
   // ----------------------------------------------------------------------------
+  // Slot pipeline P2 to P5
+  // ----------------------------------------------------------------------------
+  // Both channels, the four compares and the Bloom answer take their stages
+  // from this one set of registers. Copies per unit would hold equal values,
+  // and flat synthesis merges equal registers.
+  logic [3:0]        valid_pipe;
+  logic [3:0]        lookup_pipe;
+  logic [3:0]        probe_pipe;
+  logic [2:0]        fixed_pipe;
+  logic [2:0]        fixed_offset_pipe;
+  logic [2:0]        preferred_pipe;
+  logic [2:0][3:0]   on_path_pipe;
+  logic [2:0][127:0] key_pipe;
+  logic [1:0]        bloom_capture_pipe;
+  logic [3:0][6:0]   tag_pipe;
+
+  always_ff @(posedge clk) begin
+    valid_pipe         <= {valid_pipe[2:0], valid_p1};
+    lookup_pipe        <= {lookup_pipe[2:0], lookup_p1};
+    probe_pipe         <= {probe_pipe[2:0], probe_p1};
+    fixed_pipe         <= {fixed_pipe[1:0], fixed_p1};
+    fixed_offset_pipe  <= {fixed_offset_pipe[1:0], fixed_offset_p1};
+    preferred_pipe     <= {preferred_pipe[1:0], preferred_offset};
+    on_path_pipe       <= {on_path_pipe[1:0], on_path};
+    key_pipe           <= {key_pipe[1:0], key_p1};
+    bloom_capture_pipe <= {bloom_capture_pipe[0], bloom_capture_p1};
+    tag_pipe           <= {tag_pipe[2:0], tag_p1};
+  end
+
+  assign bloom_capture_p3 = bloom_capture_pipe[1];
+  assign probe_p5         = probe_pipe[3];
+
+  // ----------------------------------------------------------------------------
   // Ways and channels
   // ----------------------------------------------------------------------------
-  logic [127:0] west_key;
-  logic [127:0] east_key;
   logic [3:0]   way_correctable_next;
   logic [3:0]   way_uncorrectable_next;
   logic [3:0][161:0] way_entry;
@@ -336,7 +367,7 @@ module acl_partition
     .row                 (row_west_p1),
     .write_value         (key_p1),
     .write_word          (word_p1),
-    .key                 (west_key),
+    .key                 (key_pipe[2]),
     .entry               (way_entry[0]),
     .entry_correctable   (way_correctable_next[0]),
     .entry_uncorrectable (way_uncorrectable_next[0]),
@@ -355,7 +386,7 @@ module acl_partition
     .row                 (row_west_p1),
     .write_value         (key_p1),
     .write_word          (word_p1),
-    .key                 (west_key),
+    .key                 (key_pipe[2]),
     .entry               (way_entry[1]),
     .entry_correctable   (way_correctable_next[1]),
     .entry_uncorrectable (way_uncorrectable_next[1]),
@@ -374,7 +405,7 @@ module acl_partition
     .row                 (row_east_p1),
     .write_value         (key_p1),
     .write_word          (word_p1),
-    .key                 (east_key),
+    .key                 (key_pipe[2]),
     .entry               (way_entry[2]),
     .entry_correctable   (way_correctable_next[2]),
     .entry_uncorrectable (way_uncorrectable_next[2]),
@@ -393,7 +424,7 @@ module acl_partition
     .row                 (row_east_p1),
     .write_value         (key_p1),
     .write_word          (word_p1),
-    .key                 (east_key),
+    .key                 (key_pipe[2]),
     .entry               (way_entry[3]),
     .entry_correctable   (way_correctable_next[3]),
     .entry_uncorrectable (way_uncorrectable_next[3]),
@@ -406,13 +437,11 @@ module acl_partition
 
   acl_channel u_west (
     .clk                 (clk),
-    .key                 (key_p1),
-    .probe               (probe_p1),
-    .fixed               (fixed_p1),
-    .fixed_offset        (fixed_offset_p1),
-    .preferred_offset    (preferred_offset),
-    .on_path             (on_path[1:0]),
-    .compare_key         (west_key),
+    .probe               (probe_pipe[2]),
+    .fixed               (fixed_pipe[2]),
+    .fixed_offset        (fixed_offset_pipe[2]),
+    .preferred_offset    (preferred_pipe[2]),
+    .on_path             (on_path_pipe[2][1:0]),
     .entry_near          (way_entry[0]),
     .correctable_near    (way_correctable_next[0]),
     .uncorrectable_near  (way_uncorrectable_next[0]),
@@ -427,13 +456,11 @@ module acl_partition
 
   acl_channel u_east (
     .clk                 (clk),
-    .key                 (key_p1),
-    .probe               (probe_p1),
-    .fixed               (fixed_p1),
-    .fixed_offset        (fixed_offset_p1),
-    .preferred_offset    (preferred_offset),
-    .on_path             (on_path[3:2]),
-    .compare_key         (east_key),
+    .probe               (probe_pipe[2]),
+    .fixed               (fixed_pipe[2]),
+    .fixed_offset        (fixed_offset_pipe[2]),
+    .preferred_offset    (preferred_pipe[2]),
+    .on_path             (on_path_pipe[2][3:2]),
     .entry_near          (way_entry[2]),
     .correctable_near    (way_correctable_next[2]),
     .uncorrectable_near  (way_uncorrectable_next[2]),
@@ -452,7 +479,7 @@ module acl_partition
   acl_bloom u_bloom (
     .clk        (clk),
     .test_mode  (test_mode),
-    .lookup     (lookup_p1),
+    .lookup     (lookup_pipe[1]),
     .read       (bloom_read_p1),
     .write      (bloom_write_p1),
     .clear      (bloom_clear_p1),
@@ -462,26 +489,6 @@ module acl_partition
     .block      (bloom_block),
     .hit        (rs_bloom_hit)
   );
-
-  // ----------------------------------------------------------------------------
-  // Slot pipeline P2 to P5
-  // ----------------------------------------------------------------------------
-  logic [3:0]      valid_pipe;
-  logic [3:0]      lookup_pipe;
-  logic [3:0]      probe_pipe;
-  logic [1:0]      bloom_capture_pipe;
-  logic [3:0][6:0] tag_pipe;
-
-  always_ff @(posedge clk) begin
-    valid_pipe         <= {valid_pipe[2:0], valid_p1};
-    lookup_pipe        <= {lookup_pipe[2:0], lookup_p1};
-    probe_pipe         <= {probe_pipe[2:0], probe_p1};
-    bloom_capture_pipe <= {bloom_capture_pipe[0], bloom_capture_p1};
-    tag_pipe           <= {tag_pipe[2:0], tag_p1};
-  end
-
-  assign bloom_capture_p3 = bloom_capture_pipe[1];
-  assign probe_p5         = probe_pipe[3];
 
   // ----------------------------------------------------------------------------
   // P6 priority select

@@ -32,6 +32,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    10   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    grid over SRAMs still short
    11   mtwara_acl      final      +13.2      0         -2.9         0         1      n/a       strip grid blocks ports
    12   mtwara_acl      sign-off   met        0         -2.9         n/a       n/a    n/a       drc unfinished; allows added
+   16   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    shared stages, Bloom straps
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -42,8 +43,8 @@ figures on the routed top, with one router violation left. The records of
 the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run03_overflow_sizing.rst``, ``run04_scan_enable.rst``,
 ``run07_sram_pin_access.rst``, ``run08_partition_signoff.rst``,
-``run09_top_assembly.rst``, ``run10_partition_second_pass.rst``, ``run11_top_routed.rst`` and
-``run12_top_signoff.rst``. Run 12 is the sign-off command's partial run on
+``run09_top_assembly.rst``, ``run10_partition_second_pass.rst``, ``run11_top_routed.rst``,
+``run12_top_signoff.rst`` and ``run16_partition_third_pass.rst``. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
 are of runs 5 and 6, ``acl_partition_routed.png`` is of run 10 and ``mtwara_acl_routed.png`` of

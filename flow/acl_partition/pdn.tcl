@@ -38,8 +38,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend srams [[$inst getMaster] getName]
   }
 }
+set bloom_ram fakeregfile_64x64
+set way_rams  [lsearch -all -inline -not -exact [lsort -unique $srams] $bloom_ram]
 
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells [lsort -unique $srams] -halo {2.0 2.0 2.0 2.0}
+  -cells $way_rams -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# Bloom SRAM straps
+# The Bloom SRAM draws 7.7 mW on 8.36 um of width, where the core grid has
+# one strap per rail, and it dropped 1.65% there. Its own straps come at a
+# third of the core pitch. The first pair starts 1.0 um from its pin edge.
+define_pdn_grid -name bloom -voltage_domains CORE -macro \
+  -cells $bloom_ram -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid bloom -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 1.0
+add_pdn_connect -grid bloom -layers {M4 M5}
+add_pdn_connect -grid bloom -layers {M5 M6}
 

@@ -66,8 +66,9 @@ export MACRO_ROWS_HALO_X  = 2.0
 export MACRO_ROWS_HALO_Y  = 2.0
 export TAPCELL_TCL        = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/mtwara_acl/pdn.tcl
-export POST_PDN_TCL       = $(FLOW_DIR)/mtwara_acl/port_band.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/mtwara_acl/post_pdn.tcl
 export PORT_BAND_CLEAR    = 2.2
+export PARTITION_PIN_BAND = 1.0
 export SUPPLY_PIN_LAYER   = M9
 
 # ==============================================================================
@@ -80,7 +81,8 @@ export PLACE_DENSITY      = 0.55
 # had repaired to the limit itself, and -2.9 ps of hold at the fast corner
 # on scan paths that the flow had repaired to a 10 ps margin before
 # routing. Repair therefore aims 30% under the slew limit, 20% under the
-# capacitance limit, and 20 ps over hold.
+# capacitance limit, and 20 ps over hold before the tree (15 ps after it,
+# in backend.mk).
 export SLEW_MARGIN        = 30
 export CAP_MARGIN         = 20
 export HOLD_SLACK_MARGIN  = 20

@@ -12,9 +12,29 @@
 # piece and its VDD fed from the straps.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
+
+# Pins on the north edge also stop the vertical straps short of them, so
+# the outer rail of the row just below the pins gets vias only beyond the
+# pin span. Its VSS rail dropped 2.6% in the partition, so a row whose top
+# lies within one row height of a pin is removed as well.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_bottom [$die yMax]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] == [$die yMax]} {
+        set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+      }
+    }
+  }
+}
+
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+  if {[$box yMin] == [$die yMin] || [$box yMax] > $pin_bottom - $row_height} {
     odb::dbRow_destroy $row
   }
 }

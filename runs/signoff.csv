@@ -1,0 +1,16 @@
+name,figure,value
+acl_partition,bench_insert_cycles,118
+acl_partition,bench_latency_cycles,14
+acl_partition,bench_lookup_rate_pct,100
+acl_partition,cell_area_um2,3361.74
+acl_partition,core_area_um2,19958.6
+acl_partition,die_area_um2,19958.6
+acl_partition,excepted_endpoints,0
+acl_partition,exceptions,4
+acl_partition,hold_slack_ns,0.005051
+acl_partition,period_ns,0.8888
+acl_partition,power_mw,79.2233
+acl_partition,setup_slack_ns,0.023453
+acl_partition,synth_cells,20219
+acl_partition,timed_endpoints,17472
+acl_partition,wire_length_um,227082
