@@ -55,8 +55,11 @@ corner), without the eight partitions.
    16                   21,600       +20.0%
    ===================  ===========  ===================
 
-RTL freeze has not been declared. Section 11 lists what is verified and
-how.
+The RTL is frozen from commit 639ddcd, which shares the partition's stage
+registers between its channels, the last change that the sign-off reports
+called for. After the freeze every RTL change names its reason, which is a
+report, a review finding or a failing test. Section 10 lists what is
+verified and how.
 
 2 Rules and lookups
 ===================

@@ -32,7 +32,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    10   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    grid over SRAMs still short
    11   mtwara_acl      final      +13.2      0         -2.9         0         1      n/a       strip grid blocks ports
    12   mtwara_acl      sign-off   met        0         -2.9         n/a       n/a    n/a       drc unfinished; allows added
-   13   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    recorded; open: drop, mutants
+   13   acl_partition   sign-off   +15.5      0         +4.4         0         0      23,169    recorded; drop, rtl, mutants
    14   mtwara_acl      final      +15.2      0         -6.4         0         0      n/a       port band cleared; margins
    15   mtwara_acl      sign-off   +15.2      0         -6.4         n/a       0      n/a       complete; hold and levels open
    16   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    shared stages, Bloom straps

@@ -20,76 +20,94 @@ that covers each, are in `doc/design_review.rst`.
 ![Routed partition](runs/acl_partition_routed.png)
 
 The routed partition (run 10): SRAMs in blue, flops in orange, logic in
-green, pins on the north edge in red. The routed top of run 11 is in
+green, pins on the north edge in red. The routed top of run 14 is in
 `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-Not signed off. The partition is routed to GDS and has had two full runs of
-the sign-off command. The second (run 10) passes timing at both corners,
-DRC, LVS, the grid, gate simulation, equivalence and the electrical checks,
-and misses only the partition's 1.0% drop share, the mutant score of its
-own draw, the register match against the RTL and the record of figures.
-The top is routed to GDS (run 11) on the views of the first routed
-partition (run 8), with +13.2 ps of setup and -2.9 ps of hold in the flow
-and one router violation left. Its first sign-off run (run 12) was
-stopped in its DRC step, to leave time for the landing checks. Of the checks that finished, the bench,
-gate simulation, equivalence, crossings, clocks, power and drop passed at
-the top, and the misses were 67 slew violations at SS, -2.9 ps of hold on
-three scan paths, and six constant or unread AXI bits that the
-specification defines (now listed with their reasons). The scan shift
-simulation passes through all chains of both routed levels, and flat timing
-across both levels ran on this layout (run 12). RTL
-freeze has not been declared. Every open item stands in `signoff/pending`
-with its figure.
+Not signed off. Both levels are routed to GDS and have had a full,
+recorded run of the sign-off command: the partition of run 10 in run 13,
+and the top of run 14, built on that partition's views, in run 15.
+
+The top passes routing, DRC, LVS, drop (1.29% and 1.43% against 2.0%),
+clocks, electrical, setup (+15.2 ps at SS), bench, coverage, mutants, gate
+simulation and equivalence. Its open items are hold, -6.4 ps at FF on
+three scan hops whose clock arrivals differ by up to 64 ps, and the levels
+check, which waits for a partition run that passes. The partition of run
+10 passes all but its 1.0% drop share, the register match against the RTL
+and the mutant score of its own draw.
+
+Run 16 fixed the partition's drop (0.59% and 0.56%) and register match by
+sharing the stage registers that both channels copied and by strapping the
+Bloom SRAM, and its sign-off run leaves only the mutant score open (23 of
+30 against 26). The surviving mutants change nothing at the top's ports,
+where the partition is tested, and are listed with the reasons in
+`signoff/pending`. The top has not yet been routed on the run 16
+partition, so the figures of runs 13 to 15 are of the RTL before that
+change.
+
+The project's own checks on runs 13 and 15: the scan shift passes through
+all 20 chains, flat timing agrees with sign-off (the same -6.4 ps hold
+miss, +36.7 ps setup and +5.9 ps hold across partition boundaries), the
+four-state run passes, the drop sum fails on VSS (4.05% against 3.0%, on
+the run 10 partition's share), and the clock report finds the pin
+registers of four partitions 54 ps after the top's mean arrival at SS,
+against 44.4 ps.
+
+RTL freeze is declared at commit 639ddcd, which merged the run 16
+partition. Every later RTL change names its reason: a report, a review finding or a
+failing test.
 
 Closed: the specification and interface, the RTL of both levels at full
 size, the reference model and self-checking bench (twelve runs), coverage
 above 90% (also in CI), scan chains stitched at both levels and flushed in
 simulation, the partition's clock tree with the SRAMs on the register tree,
-the top's clock trunk balanced against the partition's insertion delay, the
-bump feed points, constraints for both levels and modes, and the project's
-own checks (scan shift, four-state run, flat timing, IR sum, clock report,
-floorplan and SLVT share), each shown failing on a bad input. Open: a
-complete sign-off run of the top and its reassembly on the run 10
-partition, the top's strip grid, which blocks the west-edge ports, the
-misses of flat timing and of the VSS drop sum, the flat script's reading of
-the control clock in shift mode, the partition's mutant score and register
-match, and RTL freeze.
+the top's clock trunk, the bump feed points, constraints for both levels
+and modes, the project's own checks (scan shift, four-state run, flat
+timing, IR sum, clock report, floorplan and SLVT share), each shown
+failing on a bad input, and a complete sign-off run of each level. Open:
+the top's hold on three scan hops, the top's reassembly on the run 16
+partition (with routing keep-outs over the partitions, now in the flow),
+the trunk's balance against the partitions' pin registers, the
+partition's mutant score, and a routed round of the scripted ECO stage
+(`make top-eco`), whose detailed route at the top has not yet finished
+within a trial.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/index.rst`). The partition
-figures come from the sign-off command on run 10 (commit 2358936); the top
-figures are the flow's, from run 11 (commit 2358936, built on the views of
-the run 8 partition). Bench and mutant figures are of commit 97d454e. The SRAMs have typical-only timing views and
-estimated power, so every slack and drop is an estimate.
+measured figure and the run that made it (`runs/index.rst`). Runs 13 and
+15 are sign-off runs at commits deae4c6 and e043151, on the layouts of
+run 10 (commit 2358936) and run 14 (commit f77f307); run 16 is the
+partition of the merged RTL. The SRAMs have typical-only timing views and
+estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +15.5 ps | sign-off, run 10 |
-| Hold at FF, partition | >= 0 | +4.4 ps | sign-off, run 10 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | met; +13.2 ps in the flow | sign-off run 12, flow run 11 |
-| Hold at FF, top | >= 0 | -2.9 ps, 3 endpoints | sign-off, run 12 |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 10 |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 10 |
-| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 10 and commit 18bc055 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +15.5 ps; +23.5 ps in run 16 | sign-off, runs 13 and 16 |
+| Hold at FF, partition | >= 0 | +4.4 ps; +5.1 ps in run 16 | sign-off, runs 13 and 16 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +15.2 ps | sign-off, run 15 |
+| Hold at FF, top | >= 0 | -6.4 ps, 3 endpoints | sign-off, run 15 |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 15 |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 15 |
+| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 15 and commit 18bc055 |
 | Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 10 |
 | Partition starting utilization | 53% | 52.9% | floorplan check, run 5 |
 | Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
-| Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 9 |
-| SLVT share | <= 32% per level | 11.0% partition, 8.2% top | floorplan check, runs 8 and 9 |
-| Cells, partition | about 21,000 | 20,762 synthesized, 23,169 placed | sign-off, run 10 |
-| Cells, top own logic | about 18,000 | 19,294 placed | run 9 |
-| Coverage | >= 90% lines and branches | 99.1% and 97.1% | `signoff --only coverage`, commit 97d454e |
-| Mutants, partition draw | 85% and 70% | 83% and 85% (25 of 30, 17 of 20) | `signoff --only mutants`, commit 97d454e |
-| Mutants, top draw | 85% and 70% | 100% and 100% | `signoff --only mutants`, commit 97d454e |
-| Static IR drop, partition share | 1.0% per rail | VDD 1.65%, VSS 2.61% | sign-off, run 10 |
-| Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.32% | sign-off, run 12 |
-| Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 3.93% (run 10 partition with run 12 top) | runs 10 and 12 |
-| Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off run 10, flow run 11 |
-| DRC and LVS, partition | clean | clean | sign-off, run 10 |
+| Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 14 |
+| SLVT share | <= 32% per level | 11.9% partition, 8.2% top | floorplan check, runs 10 and 14 |
+| Cells, partition | about 21,000 | 20,762 synthesized, 23,169 placed | sign-off, run 13 |
+| Cells, top own logic | about 18,000 | 17,907 synthesized, 19,385 placed | sign-off run 15, floorplan check run 14 |
+| Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 15 |
+| Mutants, partition draw | 85% and 70% | 83% and 85% (25 of 30, 17 of 20); 77% and 85% in run 16 | sign-off, runs 13 and 16 |
+| Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 15 |
+| Static IR drop, partition share | 1.0% per rail | VDD 1.65%, VSS 2.61%; 0.59% and 0.56% in run 16 | sign-off, runs 13 and 16 |
+| Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.43% | sign-off, run 15 |
+| Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 4.05% | `make ir-sum`, runs 13 and 15 |
+| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.6 ps and 7.5 ps at SS | sign-off, run 15 |
+| Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
+| DRC and LVS | clean | clean at both levels | sign-off, runs 13 and 15 |
+| Power | reported | 650.5 mW at TT, 636.7 mW of it SRAM (given) | sign-off, run 15 |
 
 ## Build and test
 
@@ -114,7 +132,10 @@ views (GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders) into
 `build/views`. `make checks-bad` shows each own check failing on its bad
 input. `make partition-abstract` and `make top-final` build the levels
 stage by stage; a stage reruns only when the content of one of its inputs
-changes.
+changes. `make top-eco` (or `partition-eco`) repairs a routed level in a
+scripted round and writes the flow variant `eco`, which sign-off judges
+with `-D variant=eco`; its detailed route at the top has not yet
+completed a trial.
 
 The build needs the `signoff` command (version 1.6d), the project's
 sign-off, and OpenROAD with
