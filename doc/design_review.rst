@@ -70,17 +70,17 @@ configurations.
      - major
      - One feed point per bump does not hold the top's 2.0% IR share.
      - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
-     - ``signoff run`` of the top with ``--only ir`` on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: run 12 gives the top VDD 1.29% and VSS 1.32% against 2.0%, and with run 10 (VDD 1.65%, VSS 2.61%) the VSS sum of 3.93% misses 3.0%
+     - ``signoff run`` of the top with ``--only ir`` on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: run 15 gives the top VDD 1.29% and VSS 1.43% against 2.0%; with run 13's partition (VDD 1.65%, VSS 2.61%) the VSS sum of 4.05% misses 3.0%, and run 16's partition reads 0.59% and 0.56%, whose top is not yet built
    * - R10
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.
      - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
-     - The 253 port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in run 12 (port registers within the window at every corner); ``make flat-timing`` for the chain ends
+     - The 253 port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 12 and 15 (port skew 14.6 ps for clk and 7.5 ps for ctl_clk at SS in run 15); ``make flat-timing`` on run 15 passes the chain ends in shift mode at SS, and at FF finds only the merge's -6.4 ps hop that sign-off reports
    * - R11
      - minor
      - An AXI budget longer than a core period leaves no time for a path into ``clk``.
      - Every ``s_axi`` port meets only ``ctl_clk`` registers.
-     - ``signoff run`` of the top: in run 12 the sdc check (AXI budgets of 980 ps) and every setup item pass; the only slack misses are three hold paths in the merge
+     - ``signoff run`` of the top: in runs 12 and 15 the sdc check (AXI budgets of 980 ps) and every setup item pass; the only slack misses are three hold paths on scan hops (-6.4 ps at FF in run 15)
    * - R12
      - none
      - Locked cell ceilings are twice the estimates.
