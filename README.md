@@ -122,7 +122,8 @@ netlists and their broken copies, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case, and
 `signoff run --early` on the placed partition and the top's synthesized
 netlist. On a clean checkout with an empty `build/` and an empty `HOME` it
-took 21 minutes on this machine (commit f36972f).
+took 26 minutes on this machine, beside a routing run on 6 threads
+(commit 67b1352).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 partition and then the top, and runs the project's own checks (scan shift,
