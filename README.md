@@ -49,14 +49,14 @@ change.
 The project's own checks on runs 13 and 15: the scan shift passes through
 all 20 chains, flat timing agrees with sign-off (the same -6.4 ps hold
 miss, +36.7 ps setup and +5.9 ps hold across partition boundaries), the
-four-state run passes, the drop sum fails on VSS (4.05% against 3.0%, on
+drop sum fails on VSS (4.05% against 3.0%, on
 the run 10 partition's share), and the clock report finds the pin
 registers of four partitions 54 ps after the top's mean arrival at SS,
-against 44.4 ps.
+against 44.4 ps. The four-state Icarus run passes on the RTL in CI.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
-partition. Every later RTL change names its reason: a report, a review finding or a
-failing test.
+partition. Every later RTL change names its reason: a report, a review
+finding or a failing test.
 
 Closed: the specification and interface, the RTL of both levels at full
 size, the reference model and self-checking bench (twelve runs), coverage
