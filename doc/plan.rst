@@ -568,18 +568,26 @@ on a 40 um grid for each rail.
 The top's clock enters at the middle of the strip's mouth. A buffer there
 drives a trunk that runs east on the strip's centre line to the strip's
 middle, with a repeater every half column pitch, and splits into a west and
-an east half. Each half ends at two column taps at the x of the columns'
-partition clock pins, so every tap is reached through the same eight
-buffers and the same length of wire. Each tap drives three branches: the
-north and south partition clock pins, the column's clock gates
-(``u_ctl_clock`` among those of the first column) and the column's
-registers. The tree builder adds buffers below the register and gate
-branches only. Each branch is then delayed at its start until its mean
-clock arrival meets that of the latest branch. A partition branch counts
-with the partition's insertion delay, taken midway between the least and
-most clock tree path of its timing model, so the partition branches set
-the goal. Inside the partition the clock pin sits at the middle of the pin
-edge, and the SRAM clock pins hang on the register tree.
+an east half. Each half feeds one buffer at each of its two columns, at the
+x of the columns' partition clock pins, so every branch begins behind the
+same nine buffers, the same length of wire and the same load. The
+trunk and column nets are routed with double width and double spacing from
+M4 up, which keeps their coupling low and alike in both halves. Each column
+buffer drives three branches: the north and south partition clock pins, the
+column's clock gates (``u_ctl_clock`` among those of the first column) and
+the column's registers. The tree builder adds buffers below the register
+and gate branches only. Each branch is then delayed at its start until its
+mean clock arrival meets that of the latest branch.
+
+A partition branch counts with the mean clock arrival at the partition's
+pin registers, because every path through a partition pin starts or ends
+on one of them. The partition's flow measures it on the routed partition
+for each corner, in a session of its own and with the port driver of the
+partition's constraints, and writes it beside the timing model. The
+partition branches then set the goal. The model's own clock tree path
+spans all registers and was about 50 ps early against the flat timing.
+Inside the partition the clock pin sits at the middle of the pin edge, and
+the SRAM clock pins hang on the register tree.
 
 The 253 port registers of the ingress, egress, AXI slave, reset and scan
 mouth logic are put on free sites in the west 30 um of the strip before
@@ -672,13 +680,22 @@ new rule's first bucket flagged uncorrectable, for both values of ``r``,
 so that move 0 falls back to the other bucket, where the preferred way is
 uncorrectable and the way beside it must be the victim.
 
-Some partition behaviour cannot be seen at the top's ports, which is where
-the partition is tested. A Bloom counter never passes the number of
-overflow entries (11), so counter saturation and the choice of counter are
-not observable, and Bloom false positives are masked by the overflow
-array's full key compare. The top holds commands until the partitions'
-clear has ended, and no lookup result is defined while ``test_mode`` is
-high.
+Some partition behaviour cannot be seen at the top's ports. A Bloom
+counter never passes the number of overflow entries (11), so counter
+saturation and the choice of counter do not show there, and Bloom false
+positives are masked by the overflow array's full key compare. A second
+testbench therefore drives one partition at its own ports as the top
+does, against a model of its table and Bloom filter, and checks every
+result, every response beat and ``rs_bloom_hit`` exactly. It runs three
+times. The table run covers inserts, updates, walks, spills, deletes and
+masks. The Bloom run spills one rule until its counters reach 15, so that
+the sixteenth spill ends as full, then brings the counters back to zero,
+and looks up keys one bit away from spilled rules. The error run places
+every single error and a double error on each data position in every way.
+The sign-off command counts this bench in its mutant score but not at a
+release. The top holds commands until the partitions' clear has ended,
+and no lookup result is defined while ``test_mode`` is high, so neither
+is tested at the partition.
 
 10.1 Scan shift and four-state runs
 -----------------------------------

@@ -6,7 +6,7 @@ PARTITION_CONFIG  = $(FLOW_DIR)/acl_partition/config.mk
 PARTITION_BACKEND = $(FLOW_DIR)/acl_partition/backend.mk
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route \
-        partition-final partition-abstract
+        partition-final partition-abstract partition-insertion
 
 partition-synth:
 	$(call stage,$(STAMPS)/acl_partition.synth, \
@@ -69,3 +69,15 @@ partition-abstract: partition-$(PARTITION_VIEW_STAGE)
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/abstract.tcl, \
 	  $(PARTITION_VIEW_STAGE), \
 	  $(call views_session,slow) && $(call views_session,fast) && $(call views_session,typical))
+
+# The top balances its tree against the clock arrival at the partition's
+# pin registers, measured on the routed partition, one corner a session.
+insertion_session = $(orfs_partition) run CORNERS=$(1) \
+  RUN_SCRIPT=$(FLOW_DIR)/scripts/pin_insertion.tcl RUN_LOG_NAME_STEM=7_insertion_$(1)
+
+partition-insertion: partition-abstract partition-final
+	$(call stage,$(STAMPS)/acl_partition.insertion, \
+	  $(STAMPS)/acl_partition.final $(PARTITION_CONFIG) \
+	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/pin_insertion.tcl, \
+	  , \
+	  $(call insertion_session,slow) && $(call insertion_session,fast))

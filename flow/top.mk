@@ -45,9 +45,9 @@ PARTITION_GDS ?= $(call results,acl_partition)/6_final.gds
 
 top_report = $(orfs_top) run REPORT_STAGE=$(1) RUN_SCRIPT=$(TOP_REPORT) RUN_LOG_NAME_STEM=$(1)_report
 
-top-cts: top-place
+top-cts: top-place partition-insertion
 	$(call stage,$(STAMPS)/mtwara_acl.cts, \
-	  $(STAMPS)/mtwara_acl.place $(TOP_BACKEND) \
+	  $(STAMPS)/mtwara_acl.place $(STAMPS)/acl_partition.insertion $(TOP_BACKEND) \
 	  $(FLOW_DIR)/mtwara_acl/clock.tcl $(FLOW_DIR)/mtwara_acl/post_cts.tcl \
 	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_REPORT), \
 	  , \

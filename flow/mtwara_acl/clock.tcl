@@ -85,17 +85,21 @@ set east [add_clock_buffer $buffer clk_east_split $east_split $trunk_y $net]
 # Column taps
 # ==============================================================================
 
-# Each column splits three ways at its tap: the partitions' clock pins, the
-# clock gates, and the registers. The branches are apart, so that the tree
-# builder leaves the partitions alone and each branch can be delayed by
-# itself once the tree is built.
+# Each split feeds one buffer per column, which splits three ways at the
+# tap: the partitions' clock pins, the clock gates, and the registers. The
+# branches are apart, so that the tree builder leaves the partitions alone
+# and each branch can be delayed by itself once the tree is built. With the
+# three branch buffers fed straight from the split, the west split drove
+# two gate branches more than the east one, and the west partitions' pins
+# were clocked 38 ps later (run 15).
 set columns {}
 foreach x $tap_x split [list $west $west $east $east] {
   set column [llength $columns]
+  set feed [add_clock_buffer $buffer clk_column_$column $x $trunk_y $split]
   lappend columns [list \
-    [add_clock_buffer $buffer clk_tap_$column $x $trunk_y $split] \
-    [add_clock_buffer $buffer clk_gate_$column $x $trunk_y $split] \
-    [add_clock_buffer $buffer clk_part_$column $x $trunk_y $split]]
+    [add_clock_buffer $buffer clk_tap_$column $x $trunk_y $feed] \
+    [add_clock_buffer $buffer clk_gate_$column $x $trunk_y $feed] \
+    [add_clock_buffer $buffer clk_part_$column $x $trunk_y $feed]]
 }
 
 # ==============================================================================
@@ -147,6 +151,26 @@ foreach column $columns {
     odb::dbNet_destroy $gates
   }
 }
+
+# ==============================================================================
+# Trunk wiring rule
+# ==============================================================================
+
+# The trunk and column nets get double width and spacing from M4 up. On the
+# default rule the west half of the trunk was routed on M6 between signal
+# wires, with 12 of its 17 fF as coupling, against 0.5 of 5 fF on the east
+# half (run 15). The clock port's net keeps the default rule, because its
+# pin is narrower than a double-width wire.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set rule [$block findNonDefaultRule clock_trunk]
+set ruled 0
+foreach net [$block getNets] {
+  if {[regexp {^clk_(trunk|west|east|column)_[a-z0-9]+$} [$net getName]]} {
+    $net setNonDefaultRule $rule
+    incr ruled
+  }
+}
+utl::info FLW 506 "$ruled trunk nets on the double-width rule"
 
 # ==============================================================================
 # Tree below the taps

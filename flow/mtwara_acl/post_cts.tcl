@@ -52,19 +52,23 @@ foreach inst [$block getInsts] {
 # Partition insertion delay
 # ==============================================================================
 
-# The partition's registers are clocked later than its pin by the clock tree
-# path of its timing model, taken midway between its least and most.
+# The partition's pin registers are clocked later than its clock pin by the
+# mean arrival that the partition's own session measured beside each
+# timing model.
 proc partition_insertion {libraries} {
   foreach path $libraries {
     if {[string match *acl_partition* [file tail $path]]} {
-      set file [open $path]
-      set text [read $file]
-      close $file
-      set pattern {pin\("clk"\).*?min_clock_tree_path.*?values\("([-0-9.]+)"\).*?max_clock_tree_path.*?values\("([-0-9.]+)"\)}
-      if {![regexp $pattern $text -> least most]} {
-        utl::error FLW 511 "no clock tree path on clk in $path"
+      set name [file rootname $path].insertion
+      if {![file readable $name]} {
+        utl::error FLW 511 "no pin register insertion beside $path"
       }
-      return [expr {($least + $most) / 2.0}]
+      set file [open $name]
+      set value [string trim [read $file]]
+      close $file
+      if {![string is double -strict $value]} {
+        utl::error FLW 516 "cannot read the insertion in $name"
+      }
+      return $value
     }
   }
   utl::error FLW 512 "no timing model of acl_partition in $libraries"

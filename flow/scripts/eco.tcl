@@ -43,8 +43,11 @@ record_timing before
 # Snapshot
 # ==============================================================================
 
+# A threshold-voltage flavour keeps the footprint, so it counts as the same
+# placement and its wires stay.
 proc placement {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set footprint [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc net_pins {net} {
@@ -58,9 +61,13 @@ foreach inst [$block getInsts] {
   dict set placements [$inst getName] [placement $inst]
 }
 set connections {}
+set bare {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set connections [$net getName] [net_pins $net]
+    if {[$net getWire] eq "NULL"} {
+      dict set bare [$net getName] 1
+    }
   }
 }
 
@@ -68,22 +75,28 @@ foreach net [$block getNets] {
 # Repair
 # ==============================================================================
 
-# Repair estimates the nets that it changes from their global routes, and
-# times all others on the extracted parasitics, which are read after the
-# estimate for that reason.
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_parasitics $::env(RESULTS_DIR)/$source/6_final.spef
+# ECO_MODE footprint swaps cells on hold paths to slower flavours of the
+# same footprint and changes no wire. Otherwise the resizer repairs.
+if {[env_var_equals ECO_MODE footprint]} {
+  source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
+} else {
+  # Repair estimates the nets that it changes from their global routes, and
+  # times all others on the extracted parasitics, which are read after the
+  # estimate for that reason.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_parasitics $::env(RESULTS_DIR)/$source/6_final.spef
 
-repair_design_helper
+  repair_design_helper
 
-set setup [lmap corner $::env(CORNERS) {
-  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]
-}]
-if {[tcl::mathfunc::min {*}$setup] < 0} {
-  repair_timing_helper -setup
+  set setup [lmap corner $::env(CORNERS) {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]
+  }]
+  if {[tcl::mathfunc::min {*}$setup] < 0} {
+    repair_timing_helper -setup
+  }
+  repair_timing_helper -hold
 }
-repair_timing_helper -hold
 
 record_timing repaired
 
@@ -125,12 +138,16 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-    continue
-  }
   set name    [$net getName]
   set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  # A net that had no wire before the round (a pin with no load) counts
+  # only if its pins changed.
+  if {[$net getWire] eq "NULL"} {
+    if {$changed || ![dict exists $bare $name]} {
+      incr unrouted
+    }
+    continue
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![dict exists $placements [$inst getName]] || [dict get $placements [$inst getName]] ne [placement $inst]} {
@@ -144,7 +161,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 531 "wires of $destroyed nets destroyed, $unrouted nets without wires"
 
-global_route -end_incremental
+if {![env_var_equals ECO_MODE footprint]} {
+  global_route -end_incremental
+}
 
 # ==============================================================================
 # Detailed route
@@ -170,7 +189,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 # The router routes every net with guides again, which at the top takes as
 # long as the route stage. SKIP_DETAILED_ROUTE tries the rest of the round
 # and the final stage without it, and leaves the changed nets open.
-if {[env_var_equals SKIP_DETAILED_ROUTE 1]} {
+if {$destroyed + $unrouted == 0} {
+  utl::info FLW 534 "no net changed, detailed routing not needed"
+  set drc_count unchanged
+} elseif {[env_var_equals SKIP_DETAILED_ROUTE 1]} {
   utl::warn FLW 533 "detailed routing skipped, $unrouted nets are open"
   set drc_count open
 } else {
