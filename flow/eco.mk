@@ -15,18 +15,19 @@ ECO_SOURCE_VARIANT    ?= base
 # 20 ps of a hold miss and 15 within 5 ps.
 ECO_HOLD_SLACK_MARGIN ?= 5
 
-# A footprint round swaps threshold-voltage flavours on hold paths and
-# keeps every wire, so the router does not run. It serves a routed level
+# A footprint round swaps threshold-voltage flavours on hold and setup
+# paths and keeps every wire, so the router does not run. It serves a routed level
 # whose last misses are few and on hold, where the resizer's buffers would
 # send the whole level through the router again (two hours at the top).
 ECO_MODE              ?= resize
+ECO_SETUP_MARGIN      ?= 0
 ECO_SETUP_FLOOR       ?= 5
 
 eco_summary  = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$(ECO_VARIANT)/6_eco_summary.txt
 eco_source   = $(STAMPS)/$(1).$(if $(filter base,$(ECO_SOURCE_VARIANT)),final,$(ECO_SOURCE_VARIANT))
-eco_settings = $(ECO_SOURCE_VARIANT) $(ECO_HOLD_SLACK_MARGIN) $(SKIP_DETAILED_ROUTE) $(ECO_MODE) $(ECO_SETUP_FLOOR)
+eco_settings = $(ECO_SOURCE_VARIANT) $(ECO_HOLD_SLACK_MARGIN) $(SKIP_DETAILED_ROUTE) $(ECO_MODE) $(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR)
 eco_round    = $(1) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_VARIANT=$(ECO_SOURCE_VARIANT) \
-  HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_MODE=$(ECO_MODE) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+  HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_MODE=$(ECO_MODE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
   run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
 
 # ==============================================================================

@@ -56,6 +56,9 @@ had no wire before the round now count only if their pins change.
 
 Timing read straight after the swaps gave -1,517 ps of setup at SS, which
 the extraction after the round did not confirm. The round now reads the
-unchanged parasitics again before it records its figures. The swapped
+unchanged parasitics again before it records its figures, and a second
+round so made read +15.2 ps there, as the extraction does. The round also
+swaps cells on setup paths to faster flavours, keeping hold at its margin
+through each cell; run 14 had no setup path to mend. The swapped
 layout of run 14 was not judged by the sign-off command, because the top
 was rebuilt on the run 16 partition next.
