@@ -57,7 +57,9 @@ floorplan-check-bad: partition-place
 
 VIEWS = $(BUILD)/views
 
-views: partition-abstract top-final
+TOP_RESULTS = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(ECO_VARIANT)
+
+views: partition-abstract top-eco
 	mkdir -p $(VIEWS)/acl_partition $(VIEWS)/mtwara_acl
 	cp $(call results,acl_partition)/6_final.gds $(VIEWS)/acl_partition/acl_partition.gds
 	cp $(call results,acl_partition)/6_final.v $(VIEWS)/acl_partition/acl_partition.v
@@ -65,9 +67,9 @@ views: partition-abstract top-final
 	cp $(FLOW_BUILD)/acl_partition/abstract/acl_partition.lef $(VIEWS)/acl_partition/
 	cp $(FLOW_BUILD)/acl_partition/abstract/acl_partition_*.lib $(VIEWS)/acl_partition/
 	cp constraints/acl_partition.*.sdc pins/acl_partition.pins $(VIEWS)/acl_partition/
-	cp $(call results,mtwara_acl)/6_final.gds $(VIEWS)/mtwara_acl/mtwara_acl.gds
-	cp $(call results,mtwara_acl)/6_final.v $(VIEWS)/mtwara_acl/mtwara_acl.v
-	cp $(call results,mtwara_acl)/6_final.spef $(VIEWS)/mtwara_acl/mtwara_acl.spef
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/mtwara_acl/mtwara_acl.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/mtwara_acl/mtwara_acl.v
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/mtwara_acl/mtwara_acl.spef
 	cp constraints/mtwara_acl.*.sdc pins/mtwara_acl.pins $(VIEWS)/mtwara_acl/
 
 clean:

@@ -16,10 +16,11 @@ ECO_SOURCE_VARIANT    ?= base
 ECO_HOLD_SLACK_MARGIN ?= 5
 
 # A footprint round swaps threshold-voltage flavours on hold and setup
-# paths and keeps every wire, so the router does not run. It serves a routed level
-# whose last misses are few and on hold, where the resizer's buffers would
-# send the whole level through the router again (two hours at the top).
-ECO_MODE              ?= resize
+# paths and keeps every wire, so the router does not run. It serves a routed
+# level whose last misses are few, where the resizer's buffers would send
+# the whole level through the router again (two hours at the top). ECO_MODE
+# resize runs the resizer and the router instead.
+ECO_MODE              ?= footprint
 ECO_SETUP_MARGIN      ?= 0
 ECO_SETUP_FLOOR       ?= 5
 

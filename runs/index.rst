@@ -36,6 +36,8 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    14   mtwara_acl      final      +15.2      0         -6.4         0         0      n/a       port band cleared; margins
    15   mtwara_acl      sign-off   +15.2      0         -6.4         n/a       0      n/a       complete; hold and levels open
    16   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    shared stages, Bloom straps
+   18   mtwara_acl      eco        +15.2      0         +4.2         n/a       none   n/a       footprint swaps, no reroute
+   19   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    partition bench; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -45,7 +47,10 @@ deae4c6, with its figures recorded. Run 14 is the top of commit f77f307
 on the views of the run 10 partition, and run 15 the sign-off command's
 full run on it at commit e043151. Run 16 is the partition of the merged
 RTL that shares its stage registers, built and judged in a build folder
-of its own. In run 7 the router stopped at the SRAM pins ("stop"), and
+of its own. Run 18 is a footprint ECO round on run 14's routed top, on 2
+threads, whose figures are the flow's on a fresh extraction ("none": the
+router did not run). Run 19 is the sign-off command's full run on run
+16's layout at commit aa505a9, with the partition bench. In run 7 the router stopped at the SRAM pins ("stop"), and
 its hold figure is the flow's after the clock tree. Run 11 gives the flow's
 figures on the routed top, with one router violation left. The records of
 the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
@@ -54,7 +59,8 @@ the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run09_top_assembly.rst``, ``run10_partition_second_pass.rst``,
 ``run11_top_routed.rst``, ``run12_top_signoff.rst``,
 ``run13_partition_recorded.rst``, ``run14_top_second_pass.rst``,
-``run15_top_signoff.rst`` and ``run16_partition_third_pass.rst``. Run 12 is the sign-off command's partial run on
+``run15_top_signoff.rst``, ``run16_partition_third_pass.rst``,
+``run18_footprint_eco_trial.rst`` and ``run19_partition_signoff.rst``. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
 are of runs 5 and 6, ``acl_partition_routed.png`` is of run 10 and ``mtwara_acl_routed.png`` of

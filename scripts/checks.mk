@@ -102,19 +102,22 @@ define part
 endef
 
 # The sign-off command exits 0 on OPEN too, so its last line decides.
+# $(1) level, $(2) further arguments
 define verdict
 	@echo "==== $(1)"
-	@signoff run signoff/$(1).toml 2>&1 | tee $(CHECKS)/signoff/$(1).log || true
+	@signoff run signoff/$(1).toml $(2) 2>&1 | tee $(CHECKS)/signoff/$(1).log || true
 	@printf '%-24s %s\n' signoff-$(1) \
 	  "$$(tail -n 1 $(CHECKS)/signoff/$(1).log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' | grep . || echo 'FAIL (no verdict)')" \
 	  >> $(CHECKS)/signoff/parts.txt
 endef
 
-signoff: partition-abstract top-final
+# The top is judged after its ECO round, which mends the last timing
+# misses of the routed layout.
+signoff: partition-abstract top-eco
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
 	$(call verdict,acl_partition)
-	$(call verdict,mtwara_acl)
+	$(call verdict,mtwara_acl,-D variant=$(ECO_VARIANT))
 	$(call part,scan-shift,$(sub_make) scan-shift)
 	$(call part,bench-icarus,$(sub_make) bench-icarus)
 	$(call part,floorplan-final,$(sub_make) floorplan-final)
