@@ -70,7 +70,7 @@ configurations.
      - major
      - One feed point per bump does not hold the top's 2.0% IR share.
      - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
-     - ``signoff run`` of the top with ``--only ir`` on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: run 15 gives the top VDD 1.29% and VSS 1.43% against 2.0%; with run 13's partition (VDD 1.65%, VSS 2.61%) the VSS sum of 4.05% misses 3.0%, and run 16's partition reads 0.59% and 0.56%, whose top is not yet built
+     - ``signoff run`` of the top with ``--only ir`` on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: run 15 gives the top VDD 1.29% and VSS 1.43% against 2.0%; with run 13's partition (VDD 1.65%, VSS 2.61%) the VSS sum of 4.05% misses 3.0%, and the partition signed off in run 19 (the layout of run 16) reads 0.59% and 0.56%, whose top is not yet routed
    * - R10
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.

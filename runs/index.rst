@@ -6,7 +6,7 @@
 MTWARA-ACL run table
 ====================
 
-Every run below was made with ORFS on 6 or 8 threads, at the SS corner for
+Every run below was made with ORFS on 2 to 10 threads, at the SS corner for
 setup and FF for hold, with 5% OCV and 27 ps and 8 ps of uncertainty. Up to
 run 6 and in the placement rows, clocks are ideal and parasitics are those
 of placement, so hold there is not a sign-off figure. The stage "sign-off"
@@ -36,6 +36,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    14   mtwara_acl      final      +15.2      0         -6.4         0         0      n/a       port band cleared; margins
    15   mtwara_acl      sign-off   +15.2      0         -6.4         n/a       0      n/a       complete; hold and levels open
    16   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    shared stages, Bloom straps
+   17   mtwara_acl      route      +3.1       0         n/a          1         87     n/a       double-width trunk illegal
    18   mtwara_acl      eco        +15.2      0         +4.2         n/a       none   n/a       footprint swaps, no reroute
    19   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    partition bench; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
@@ -47,7 +48,11 @@ deae4c6, with its figures recorded. Run 14 is the top of commit f77f307
 on the views of the run 10 partition, and run 15 the sign-off command's
 full run on it at commit e043151. Run 16 is the partition of the merged
 RTL that shares its stage registers, built and judged in a build folder
-of its own. Run 18 is a footprint ECO round on run 14's routed top, on 2
+of its own. Run 17 is the top on the run 16 partition at commit 9492bbf,
+on 10 threads, with the trunk balanced against the partitions' pin
+registers. It was stopped in detailed routing after iteration 6, so its
+WNS is the flow's after global route and its DRC column the router's
+count at iteration 6. Run 18 is a footprint ECO round on run 14's routed top, on 2
 threads, whose figures are the flow's on a fresh extraction ("none": the
 router did not run). Run 19 is the sign-off command's full run on run
 16's layout at commit aa505a9, with the partition bench. In run 7 the router stopped at the SRAM pins ("stop"), and
@@ -60,10 +65,11 @@ the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run11_top_routed.rst``, ``run12_top_signoff.rst``,
 ``run13_partition_recorded.rst``, ``run14_top_second_pass.rst``,
 ``run15_top_signoff.rst``, ``run16_partition_third_pass.rst``,
-``run18_footprint_eco_trial.rst`` and ``run19_partition_signoff.rst``. Run 12 is the sign-off command's partial run on
+``run17_top_trunk_balance.rst``, ``run18_footprint_eco_trial.rst`` and
+``run19_partition_signoff.rst``. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
-are of runs 5 and 6, ``acl_partition_routed.png`` is of run 10 and ``mtwara_acl_routed.png`` of
+are of runs 5 and 6, ``acl_partition_routed.png`` is of run 16 and ``mtwara_acl_routed.png`` of
 run 14 (blue
 SRAMs and partitions, orange flops, green logic, red pins), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

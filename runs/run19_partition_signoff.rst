@@ -2,9 +2,9 @@
 .. run19_partition_signoff.rst : partition signed off with its own bench
 .. =============================================================================
 
-=================================================
+==================================================
 Run 19: partition sign-off with a bench of its own
-=================================================
+==================================================
 
 Run 16 left the partition open on one item, the mutant score of its own
 draw: 23 of 30 caught against 26. The partition was tested only where it

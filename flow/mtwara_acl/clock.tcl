@@ -156,12 +156,14 @@ foreach column $columns {
 # Trunk wiring rule
 # ==============================================================================
 
-# The trunk and column nets get double width and spacing from M4 up. On the
-# default rule the west half of the trunk was routed on M6 between signal
-# wires, with 12 of its 17 fF as coupling, against 0.5 of 5 fF on the east
-# half (run 15). The clock port's net keeps the default rule, because its
-# pin is narrower than a double-width wire.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The trunk and column nets get double spacing from M4 up. On the default
+# rule the west half of the trunk was routed on M6 between signal wires,
+# with 12 of its 17 fF as coupling, against 0.5 of 5 fF on the east half
+# (run 15). The width stays, because the kit's width tables allow only
+# 24 nm and then 120 nm and up on M4 and M5, and double-width wires left
+# 54 rect-only errors on M5 that the router could not clear (run 17). The
+# clock port's net keeps the default rule.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set rule [$block findNonDefaultRule clock_trunk]
 set ruled 0
 foreach net [$block getNets] {
@@ -170,7 +172,7 @@ foreach net [$block getNets] {
     incr ruled
   }
 }
-utl::info FLW 506 "$ruled trunk nets on the double-width rule"
+utl::info FLW 506 "$ruled trunk nets on the double-spacing rule"
 
 # ==============================================================================
 # Tree below the taps

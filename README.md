@@ -19,73 +19,83 @@ that covers each, are in `doc/design_review.rst`.
 
 ![Routed partition](runs/acl_partition_routed.png)
 
-The routed partition (run 10): SRAMs in blue, flops in orange, logic in
-green, pins on the north edge in red. The routed top of run 14 is in
-`runs/mtwara_acl_routed.png`.
+The routed partition of run 16, signed off in run 19: SRAMs in blue, flops
+in orange, logic in green, pins on the north edge in red. The routed top of
+run 14 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS and have had a full,
-recorded run of the sign-off command: the partition of run 10 in run 13,
-and the top of run 14, built on that partition's views, in run 15.
+The partition is signed off: the sign-off command's full run on the
+layout of run 16 at commit aa505a9 (run 19) ends SIGNOFF PASS, with
+setup +23.5 ps at SS, hold +5.1 ps at FF and drop 0.59% and 0.56%
+against its 1.0% share. The partition is tested where it stands, by the
+top's bench, and also at its own ports by a second bench, which the
+command counts in its mutant draw (27 of 30 and 18 of 20) but not at a
+release. At a release the partition's full draw would stand at 23 of 30
+again, because the surviving mutants change nothing at the top's ports.
 
-The top passes routing, DRC, LVS, drop (1.29% and 1.43% against 2.0%),
-clocks, electrical, setup (+15.2 ps at SS), bench, coverage, mutants, gate
-simulation and equivalence. Its open items are hold, -6.4 ps at FF on
-three scan hops whose clock arrivals differ by up to 64 ps, and the levels
-check, which waits for a partition run that passes. The partition of run
-10 passes all but its 1.0% drop share, the register match against the RTL
-and the mutant score of its own draw.
+The top is not signed off. Its last full run of the sign-off command is
+run 15, on the layout of run 14, which holds the run 10 partition. It
+passes routing, DRC, LVS, drop (1.29% and 1.43% against 2.0%), clocks,
+electrical, setup (+15.2 ps at SS), bench, coverage, mutants, gate
+simulation and equivalence, and misses hold (-6.4 ps at FF on three scan
+hops between columns) and the levels check, whose partition run must be
+of the same GDS. The footprint ECO round took that layout to +4.2 ps of
+hold at FF with seven threshold-voltage swaps and no rewiring (run 18,
+flow figures on a fresh extraction, not judged by the sign-off command).
 
-Run 16 fixed the partition's drop (0.59% and 0.56%) and register match by
-sharing the stage registers that both channels copied and by strapping the
-Bloom SRAM, and its sign-off run leaves only the mutant score open (23 of
-30 against 26). The surviving mutants change nothing at the top's ports,
-where the partition is tested, and are listed with the reasons in
-`signoff/pending`. The top has not yet been routed on the run 16
-partition, so the figures of runs 13 to 15 are of the RTL before that
-change.
+Run 17 rebuilt the top on the signed-off partition with the clock trunk
+balanced against the partitions' pin registers. After the tree the pin
+registers sat 16 ps before the top's mean arrival, against 54 ps after
+it in run 15 (flow figures). The run was stopped in detailed routing,
+because its double-width trunk wires are illegal under the kit's width
+tables and left 54 errors on M5. The rule now doubles only the spacing,
+and that rerun had not finished routing when these figures were written.
 
-The project's own checks on runs 13 and 15: the scan shift passes through
-all 20 chains, flat timing agrees with sign-off (the same -6.4 ps hold
-miss, +36.7 ps setup and +5.9 ps hold across partition boundaries), the
-drop sum fails on VSS (4.05% against 3.0%, on
-the run 10 partition's share), and the clock report finds the pin
-registers of four partitions 54 ps after the top's mean arrival at SS,
-against 44.4 ps. The four-state Icarus run passes on the RTL in CI.
+The project's own checks ran last on runs 13 and 15. The scan shift
+passes through all 20 chains, and flat timing agrees with sign-off (the
+same -6.4 ps hold miss, +36.7 ps setup and +5.9 ps hold across partition
+boundaries). The drop sum fails on VSS (4.05% against 3.0%) on the run 10
+partition's share, which run 16 brought to 0.56%. The clock report finds
+the pin registers of four partitions 54 ps after the top's mean arrival at
+SS, against 44.4 ps, which run 17 addresses. The four-state Icarus run
+passes on the RTL in CI.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. Every later RTL change names its reason: a report, a review
-finding or a failing test.
+finding or a failing test. No RTL has changed since.
 
 Closed: the specification and interface, the RTL of both levels at full
-size, the reference model and self-checking bench (twelve runs), coverage
-above 90% (also in CI), scan chains stitched at both levels and flushed in
-simulation, the partition's clock tree with the SRAMs on the register tree,
-the top's clock trunk, the bump feed points, constraints for both levels
-and modes, the project's own checks (scan shift, four-state run, flat
-timing, IR sum, clock report, floorplan and SLVT share), each shown
-failing on a bad input, and a complete sign-off run of each level. Open:
-the top's hold on three scan hops, the top's reassembly on the run 16
-partition (with routing keep-outs over the partitions, now in the flow),
-the trunk's balance against the partitions' pin registers, the
-partition's mutant score, and a routed round of the scripted ECO stage
-(`make top-eco`), whose detailed route at the top has not yet finished
-within a trial.
+size, the reference model, the self-checking top bench (twelve runs) and
+the partition bench (three runs), coverage above 90% (also in CI), scan
+chains stitched at both levels and flushed in simulation, the partition's
+clock tree with the SRAMs on the register tree, the top's clock trunk
+balanced against the partitions' pin registers, the bump feed points,
+constraints for both levels and modes, the project's own checks (scan
+shift, four-state run, flat timing, IR sum, clock report, floorplan and
+SLVT share), each shown failing on a bad input, the partition's sign-off,
+and a scripted ECO round on the routed database that mends the last
+timing misses by swapping threshold-voltage flavours of the same
+footprint, with no rerouting. Open: the top's routing on the signed-off
+partition with the spacing-only trunk rule, its sign-off run after the
+ECO round, and the project's checks on it (flat timing, drop sum, clock
+report, scan shift), the resizer mode of the ECO round at the top, which
+has not completed a routed trial, and the late change.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/index.rst`). Runs 13 and
-15 are sign-off runs at commits deae4c6 and e043151, on the layouts of
-run 10 (commit 2358936) and run 14 (commit f77f307); run 16 is the
-partition of the merged RTL. The SRAMs have typical-only timing views and
+measured figure and the run that made it (`runs/index.rst`). Run 19 is
+the partition's sign-off run at commit aa505a9 on the layout of run 16
+(the merged RTL, commit 639ddcd). Run 15 is the top's sign-off run at
+commit e043151 on the layout of run 14 (commit f77f307), built on the run
+10 partition, whose own run is run 13 (commit deae4c6). The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +15.5 ps; +23.5 ps in run 16 | sign-off, runs 13 and 16 |
-| Hold at FF, partition | >= 0 | +4.4 ps; +5.1 ps in run 16 | sign-off, runs 13 and 16 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 19 |
+| Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 19 |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +15.2 ps | sign-off, run 15 |
 | Hold at FF, top | >= 0 | -6.4 ps, 3 endpoints | sign-off, run 15 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 15 |
@@ -96,12 +106,12 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
 | Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 14 |
 | SLVT share | <= 32% per level | 11.9% partition, 8.2% top | floorplan check, runs 10 and 14 |
-| Cells, partition | about 21,000 | 20,762 synthesized, 23,169 placed | sign-off, run 13 |
+| Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 19 |
 | Cells, top own logic | about 18,000 | 17,907 synthesized, 19,385 placed | sign-off run 15, floorplan check run 14 |
 | Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 15 |
-| Mutants, partition draw | 85% and 70% | 83% and 85% (25 of 30, 17 of 20); 77% and 85% in run 16 | sign-off, runs 13 and 16 |
+| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) with the partition bench; 77% (23 of 30) on the top's bench alone | sign-off, runs 19 and 16 |
 | Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 15 |
-| Static IR drop, partition share | 1.0% per rail | VDD 1.65%, VSS 2.61%; 0.59% and 0.56% in run 16 | sign-off, runs 13 and 16 |
+| Static IR drop, partition share | 1.0% per rail | VDD 0.59%, VSS 0.56% | sign-off, run 19 |
 | Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.43% | sign-off, run 15 |
 | Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 4.05% | `make ir-sum`, runs 13 and 15 |
 | Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.6 ps and 7.5 ps at SS | sign-off, run 15 |
@@ -115,31 +125,35 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs `signoff run --only lock,design,bench` on both levels, coverage and
-mutants at the top (the partition is tested where it stands), the
-four-state Icarus run and its failing case, the scan shift check on small
-netlists and their broken copies, the flow through placement of the
-partition (with scan chains), the floorplan check and its failing case, and
-`signoff run --early` on the placed partition and the top's synthesized
-netlist. On a clean checkout with an empty `build/` and an empty `HOME` it
-took 26 minutes on this machine, beside a routing run on 6 threads
-(commit 67b1352).
+It runs `signoff run --only lock,design,bench` on both levels (the
+partition's with its own bench as well), coverage and mutants at the top,
+the four-state Icarus run and its failing case, the scan shift check on
+small netlists and their broken copies, the flow through placement of the
+partition (with scan chains), the floorplan check and its failing case,
+and `signoff run --early` on the placed partition and the top's
+synthesized netlist. On a clean checkout with an empty `build/` and an
+empty `HOME` it took 23 minutes on this machine, beside a routing run on
+10 threads (commit 47580e1).
 
-`make signoff` builds both levels to GDS, runs the sign-off command on the
-partition and then the top, and runs the project's own checks (scan shift,
+`make signoff` builds both levels to GDS, runs the top's ECO round, runs
+the sign-off command on the partition and then on the top after its round
+(`-D variant=eco`), and runs the project's own checks (scan shift,
 four-state run, floorplan on the routed databases, flat timing, IR sum and
-clock report), printing one line per part. `make views` copies the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders) into
+clock report), printing one line per part. `make views` copies the
+hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders) into
 `build/views`. `make checks-bad` shows each own check failing on its bad
 input. `make partition-abstract` and `make top-final` build the levels
 stage by stage; a stage reruns only when the content of one of its inputs
-changes. `make top-eco` (or `partition-eco`) repairs a routed level in a
-scripted round and writes the flow variant `eco`, which sign-off judges
-with `-D variant=eco`; its detailed route at the top has not yet
-completed a trial.
+changes. `make top-eco` (or `partition-eco`) runs the ECO round on a routed
+level and writes the flow variant `eco`. By default (`ECO_MODE=footprint`)
+it swaps cells on failing hold and setup paths to another threshold
+voltage of the same footprint and leaves every wire, so the router does
+not run. `ECO_MODE=resize` runs the resizer and the router instead, which
+at the top takes about two hours and has not completed a trial.
+`make -f tb/bench.mk bench` and `bench-partition` run the two benches
+outside the sign-off command.
 
 The build needs the `signoff` command (version 1.6d), the project's
-sign-off, and OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog and the ASAP7 platform as installed with the flow. `build/`
-holds every result.
+sign-off, and OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
+with `read_slang`, Verilator, Icarus Verilog and the ASAP7 platform as
+installed with the flow. `build/` holds every result.
