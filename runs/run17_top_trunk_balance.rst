@@ -93,3 +93,11 @@ registers, which now launch about 45 ps later against the partitions' pin
 registers and so take that time from paths into a partition, and the
 longer branch delays, which no two columns share and which lose 5% of
 their delay to OCV on every hop between columns.
+
+The rerun with the spacing-only rule, at commit 80cce31 on 12 threads,
+repeated the tree exactly (same figures after the tree, which are taken
+on placement parasitics) and ended global route with two overflows of the
+same kind, on ``column[0].u_distribution.kb_data[107]`` and ``up_data[7]``,
+each in an M7 GCell of zero capacity 3 to 4 um inside the pin edge of
+u_part5 and u_part1. Its detailed route had not finished when this record
+was written.
