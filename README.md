@@ -132,8 +132,8 @@ small netlists and their broken copies, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
 synthesized netlist. On a clean checkout with an empty `build/` and an
-empty `HOME` it took 23 minutes on this machine, beside a routing run on
-10 threads (commit 47580e1).
+empty `HOME` it took 24 minutes on this machine, beside a routing run on
+12 threads (commit 80cce31).
 
 `make signoff` builds both levels to GDS, runs the top's ECO round, runs
 the sign-off command on the partition and then on the top after its round
