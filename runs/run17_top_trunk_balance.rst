@@ -55,8 +55,9 @@ Result
 ======
 
 After the tree, the partition branches lie within 4 ps of each other and
-the registers' mean arrival sits 16 ps after the partitions' pin
-registers, against 54 ps in run 15 (flow figures, placement parasitics).
+the registers' mean arrival sits 10 to 19 ps after the partitions' pin
+registers (flow figures, placement parasitics). In run 15 the pin
+registers came 54 ps after the mean, on the routed layout.
 
 .. table:: Clock tree and routing, run 14 against run 17 (flow figures)
 

@@ -46,7 +46,7 @@ flow figures on a fresh extraction, not judged by the sign-off command).
 
 Run 17 rebuilt the top on the signed-off partition with the clock trunk
 balanced against the partitions' pin registers. After the tree the pin
-registers sat 16 ps before the top's mean arrival, against 54 ps after
+registers sat 10 to 19 ps before the top's mean arrival, against 54 ps after
 it in run 15 (flow figures). The run was stopped in detailed routing,
 because its double-width trunk wires are illegal under the kit's width
 tables and left 54 errors on M5. The rule now doubles only the spacing,
