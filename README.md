@@ -80,7 +80,12 @@ footprint, with no rerouting. Open: the top's routing on the signed-off
 partition with the spacing-only trunk rule, its sign-off run after the
 ECO round, and the project's checks on it (flat timing, drop sum, clock
 report, scan shift), the resizer mode of the ECO round at the top, which
-has not completed a routed trial, and the late change.
+has not completed a routed trial, and the late change. Known weaknesses:
+run 17's setup after global route (+3.1 ps) and its 8,020 hold buffers
+after the tree have causes that were reasoned, not read from paths; the
+partition bench repeats the top bench's random and clock code and part of
+the top model, and `flow/scripts/pin_insertion.tcl` repeats the
+port-register search of `scripts/clock_report.tcl`.
 
 ## Targets and results
 
