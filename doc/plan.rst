@@ -257,6 +257,11 @@ The lane that carries the masked key into the channels also carries the
 SRAM write data. The top keeps its own 128-bit delay line of the key from
 cycle 1 to cycle 8 for the overflow probe.
 
+The four distribution banks hold equal registers, which synthesis would
+merge into one bank driving every column across the strip. The top's
+synthesis therefore keeps every distribution register, so each column's
+partitions are driven from the bank placed beside them.
+
 Within a partition, the way hits are resolved by the larger priority and
 then the lower way number. Only one way can hit, except while a rule is
 being moved (both copies are equal) or after raw writes.
@@ -500,6 +505,13 @@ left out of the top's own chains. Their SI is tied to their D, so they pass
 a partition chain in both modes. The stitching writes each chain's ports,
 length and end flops to a report, which the scan shift simulation reads.
 
+Once the top's tree is built, its own chains are stitched again by clock
+leaf. The flops of each leaf net stay together in nearest-neighbour order,
+and the leaves follow the same bands, so a chain leaves a leaf net only
+once per leaf. Stitched by location alone, most hops ran between the
+column taps and the overflow array's gated branches, whose arrivals differ
+by up to 20 ps, and nearly every such hop took hold buffers.
+
 Clock gates are behind the wrapper ``acl_clock_gate`` (an ICG cell whose
 test pin is ``scan_en``). The SRAMs are behind the ``acl_sram_*``
 wrappers. While ``test_mode`` is high the partitions hold every SRAM enable
@@ -571,13 +583,18 @@ middle, with a repeater every half column pitch, and splits into a west and
 an east half. Each half feeds one buffer at each of its two columns, at the
 x of the columns' partition clock pins, so every branch begins behind the
 same nine buffers, the same length of wire and the same load. The
-trunk and column nets are routed with double width and double spacing from
-M4 up, which keeps their coupling low and alike in both halves. Each column
+trunk and column nets are routed with double spacing from M4 up, which
+keeps their coupling low and alike in both halves. Their width stays at
+the default, because the kit's width tables allow 24 nm and then only 120
+nm and up on M4 and M5. Each column
 buffer drives three branches: the north and south partition clock pins, the
 column's clock gates (``u_ctl_clock`` among those of the first column) and
 the column's registers. The tree builder adds buffers below the register
 and gate branches only. Each branch is then delayed at its start until its
-mean clock arrival meets that of the latest branch.
+mean clock arrival meets that of the latest branch. The gated branches of
+a column take most of their delay ahead of the gates, on the column's gate
+net, because a gate balanced only behind itself is clocked about 320 ps
+before its registers and its enable path loses that time.
 
 A partition branch counts with the mean clock arrival at the partition's
 pin registers, because every path through a partition pin starts or ends

@@ -8,9 +8,11 @@ PARTITION_BACKEND = $(FLOW_DIR)/acl_partition/backend.mk
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route \
         partition-final partition-abstract partition-insertion
 
+# Only the design file's source list feeds synthesis, so its bench entries
+# can change without a rebuild.
 partition-synth:
 	$(call stage,$(STAMPS)/acl_partition.synth, \
-	  $(call design_files,$(PARTITION_JSON)) $(PARTITION_JSON) \
+	  $(call design_files,$(PARTITION_JSON)) \
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(PARTITION_CONFIG), \
 	  $(FLOW_DONT_USE), \
 	  $(orfs_partition) do-yosys-canonicalize do-yosys do-1_synth)
@@ -81,3 +83,14 @@ partition-insertion: partition-abstract partition-final
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/pin_insertion.tcl, \
 	  , \
 	  $(call insertion_session,slow) && $(call insertion_session,fast))
+
+# ==============================================================================
+# Hold census
+# ==============================================================================
+
+PARTITION_REPORTS = $(FLOW_BUILD)/acl_partition/reports/asap7/acl_partition/base
+
+.PHONY: partition-hold-census
+partition-hold-census: partition-cts
+	CENSUS_ODB=4_cts.odb CENSUS_SDC=4_cts.sdc CENSUS_REPORT=$(PARTITION_REPORTS)/hold_census.txt \
+	  $(orfs_partition) run RUN_SCRIPT=$(FLOW_DIR)/scripts/hold_census.tcl RUN_LOG_NAME_STEM=4_hold_census

@@ -6,11 +6,14 @@ TOP_CONFIG = $(FLOW_DIR)/mtwara_acl/config.mk
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps
 
+# Only the design file's source list feeds synthesis, so its bench entries
+# can change without a rebuild.
 top-synth: partition-abstract
 	$(call stage,$(STAMPS)/mtwara_acl.synth, \
 	  $(STAMPS)/acl_partition.abstract \
-	  $(call design_files,$(TOP_JSON)) $(TOP_JSON) \
-	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_CONFIG), \
+	  $(call design_files,$(TOP_JSON)) \
+	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_CONFIG) \
+	  $(FLOW_DIR)/mtwara_acl/synth_keep.tcl, \
 	  $(FLOW_DONT_USE), \
 	  $(orfs_top) do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -49,6 +52,7 @@ top-cts: top-place partition-insertion
 	$(call stage,$(STAMPS)/mtwara_acl.cts, \
 	  $(STAMPS)/mtwara_acl.place $(STAMPS)/acl_partition.insertion $(TOP_BACKEND) \
 	  $(FLOW_DIR)/mtwara_acl/clock.tcl $(FLOW_DIR)/mtwara_acl/post_cts.tcl \
+	  $(FLOW_DIR)/scripts/scan_restitch.tcl \
 	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_REPORT), \
 	  , \
 	  $(orfs_top) do-cts && $(call top_report,4_cts))
@@ -70,3 +74,16 @@ top-final: top-route
 top-bumps: top-floorplan
 	cd $(PROJECT_ROOT) && BUMP_DATABASE=$(call results,mtwara_acl)/2_floorplan.odb \
 	  openroad -no_splash -threads 1 -exit scripts/gen_bump_sources.tcl
+
+# ==============================================================================
+# Hold census
+# ==============================================================================
+
+# Hold endpoints and buffers by class, on the database after the tree, with
+# the hold buffers taken out again to read the slack before repair.
+TOP_REPORTS = $(FLOW_BUILD)/mtwara_acl/reports/asap7/mtwara_acl/base
+
+.PHONY: top-hold-census
+top-hold-census: top-cts
+	CENSUS_ODB=4_cts.odb CENSUS_SDC=4_cts.sdc CENSUS_REPORT=$(TOP_REPORTS)/hold_census.txt \
+	  $(orfs_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/hold_census.tcl RUN_LOG_NAME_STEM=4_hold_census

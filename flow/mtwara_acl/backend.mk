@@ -27,12 +27,7 @@ export HOLD_SLACK_MARGIN  = 15
 # Routing
 # ==============================================================================
 
-# Run 17's global route ended with one overflow, on M7 in a single GCell of
-# zero capacity just inside u_part5's pin band (net5718, a buffered wire
-# along the strip), after the extra iterations could not move it. The
-# detailed router takes that net with the rest, and sign-off holds the
-# routing to zero violations.
-export GLOBAL_ROUTE_ARGS  = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS  = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ==============================================================================
 # Final

@@ -41,6 +41,7 @@ export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/mtwara_acl/synth_keep.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # ==============================================================================

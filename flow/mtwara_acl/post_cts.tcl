@@ -5,6 +5,8 @@
 set block [ord::get_db_block]
 set delay [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+
 # ==============================================================================
 # Branches
 # ==============================================================================
@@ -161,6 +163,64 @@ proc buffers_short {now goal step} {
   }
   return [expr {$short / ([lindex $step 0] + [lindex $step 1])}]
 }
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+
+# Balancing behind a clock gate left the overflow array's gates clocked
+# about 320 ps before their registers, and their enables, four gates deep
+# from the update controller, missed the gating check by 1.3 ps after the
+# tree (run 17). Most of the delay that a column's gated branches need is
+# therefore put ahead of the gates, on the column's gate net: seven tenths
+# of the least that any of its gated branches lacks.
+proc gated_branches {net} {
+  set branches {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend branches [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $branches
+}
+
+set gate_buffers 0
+foreach net [$block getNets] {
+  if {![regexp {^clk_gate_\d+$} [$net getName]]} {
+    continue
+  }
+  set shorts {}
+  foreach branch [gated_branches $net] {
+    set name [$branch getName]
+    lappend shorts [buffers_short [dict get $latency $name] $goal [dict get $step $name]]
+  }
+  if {![llength $shorts]} {
+    continue
+  }
+  set count [expr {int(0.7 * [tcl::mathfunc::min {*}$shorts])}]
+  if {$count > 0} {
+    delay_branch $net $delay $count
+    incr gate_buffers $count
+  }
+}
+if {$gate_buffers} {
+  estimate_parasitics -placement
+  foreach net $branches {
+    dict set latency [$net getName] [branch_latency $net $insertion]
+  }
+}
+utl::info FLW 517 "$gate_buffers delay buffers ahead of the clock gates"
 
 # The first pass adds one buffer to each short branch, because the first
 # one also unloads the branch's driver and says little of a buffer's delay.
