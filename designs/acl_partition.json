@@ -31,40 +31,21 @@
     "sync": true
   },
   "bench": {
-    "top": "mtwara_acl_tb",
+    "top": "acl_partition_tb",
     "files": [
-      "rtl/acl_axi_slave.sv",
-      "rtl/acl_clock_gate.sv",
-      "rtl/acl_control_registers.sv",
-      "rtl/acl_distribution.sv",
-      "rtl/acl_egress.sv",
-      "rtl/acl_ingress.sv",
-      "rtl/acl_merge.sv",
-      "rtl/acl_overflow.sv",
-      "rtl/acl_reset_control.sv",
-      "rtl/acl_sequence_check.sv",
-      "rtl/acl_test_ports.sv",
-      "rtl/acl_update_controller.sv",
-      "rtl/mtwara_acl.sv",
       "model/acl_model_pkg.sv",
-      "tb/mtwara_acl_tb.sv"
+      "model/acl_partition_model_pkg.sv",
+      "tb/acl_partition_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
-    "instance": "dut.u_part0",
+    "seconds": 10,
+    "instance": null,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=fill +seed=2",
-      "+test=cuckoo +seed=3",
-      "+test=merge +seed=4",
-      "+test=errors +seed=5",
-      "+test=registers +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=axi_reset +seed=8",
-      "+test=both_resets +seed=9",
-      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=partitions_low +seed=11",
-      "+test=partitions_high +seed=12"
+      "+test=workload +seed=4",
+      "+test=table +seed=1",
+      "+test=bloom +seed=2",
+      "+test=errors +seed=3",
+      "+test=table +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"
   },
