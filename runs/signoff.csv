@@ -1,7 +1,6 @@
 name,figure,value
-acl_partition,bench_insert_cycles,118
-acl_partition,bench_latency_cycles,14
-acl_partition,bench_lookup_rate_pct,100
+acl_partition,bench_command_cycles,88
+acl_partition,bench_key_slots_pct,93.8
 acl_partition,cell_area_um2,3361.74
 acl_partition,core_area_um2,19958.6
 acl_partition,die_area_um2,19958.6
