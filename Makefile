@@ -32,9 +32,13 @@ lock-design-bench:
 	signoff run signoff/acl_partition.toml --only lock,design,bench --out $(BUILD)/signoff/acl_partition.bench
 	signoff run signoff/mtwara_acl.toml --only lock,design,bench --out $(BUILD)/signoff/mtwara_acl.bench
 
-# The partition is tested where it stands, so its mutants are drawn at the top.
+# The partition's mutants are drawn from its own bench. The top's draw covers
+# all of its RTL, the partition's modules included, through the top's bench.
+MUTANT_JOBS ?= 8
+
 mutants:
-	signoff run signoff/mtwara_acl.toml --only coverage,mutants -j 8 --out $(BUILD)/signoff/mtwara_acl.mutants
+	signoff run signoff/acl_partition.toml --only coverage,mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/acl_partition.mutants
+	signoff run signoff/mtwara_acl.toml --only coverage,mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/mtwara_acl.mutants
 
 early: partition-place top-synth
 	signoff run signoff/acl_partition.toml --early $(PARTITION_PLACED_ODB) --out $(BUILD)/signoff/acl_partition.early
