@@ -667,8 +667,8 @@ counter field in the partition status word, which reads zero.
 A SystemVerilog reference model of the rule set and the commands comes
 before the RTL and is the testbench's scoreboard. The self-checking
 top-level testbench is written from this specification and the interface
-specification. The partitions are tested where they stand, by the top's
-testbench. Its workload run sends keys in 15 of every 16 cycles with
+specification. It tests every partition where it stands, in all eight
+places. Its workload run sends keys in 15 of every 16 cycles with
 inserts in the idle slots and prints ``FIGURE lookup_rate_pct``, ``FIGURE
 latency_cycles`` and ``FIGURE insert_cycles``.
 
@@ -683,19 +683,40 @@ uncorrectable and the way beside it must be the victim.
 Some partition behaviour cannot be seen at the top's ports. A Bloom
 counter never passes the number of overflow entries (11), so counter
 saturation and the choice of counter do not show there, and Bloom false
-positives are masked by the overflow array's full key compare. A second
-testbench therefore drives one partition at its own ports as the top
-does, against a model of its table and Bloom filter, and checks every
-result, every response beat and ``rs_bloom_hit`` exactly. It runs three
-times. The table run covers inserts, updates, walks, spills, deletes and
-masks. The Bloom run spills one rule until its counters reach 15, so that
-the sixteenth spill ends as full, then brings the counters back to zero,
-and looks up keys one bit away from spilled rules. The error run places
-every single error and a double error on each data position in every way.
-The sign-off command counts this bench in its mutant score but not at a
-release. The top holds commands until the partitions' clear has ended,
-and no lookup result is defined while ``test_mode`` is high, so neither
-is tested at the partition.
+positives are masked by the overflow array's full key compare. The
+partition therefore has a testbench of its own, which is the bench of its
+sign-off configuration. It drives one partition at its own ports as the
+top does, against a model of its table and Bloom filter, and checks every
+result, every response beat and ``rs_bloom_hit`` exactly. Its runs are
+listed below.
+
+.. table:: Partition testbench runs
+
+   ===============  ==============================================================
+   Run              Content
+   ===============  ==============================================================
+   workload         Keys in 15 of every 16 slots and commands only in the
+                    sixteenth, as the top sends them, over inserts with walks
+                    and spills, deletes, updates and reads. Its activity gives
+                    the partition's power.
+   table            Inserts, updates, walks, spills, deletes and masks. The way
+                    that move 0 prefers is flagged uncorrectable in each of the
+                    four ways in turn. Rows 0 and 255 are written before a reset
+                    and read after it, with the all-ones mask.
+   Bloom            One rule is spilled until its counters reach 15, so that the
+                    sixteenth spill ends as full, and is brought back to zero.
+                    Each counter number is spilled alone as first and as second
+                    counter. Keys one bit away from spilled rules are looked up.
+   errors           Every single error and a double error on each data position,
+                    in every way.
+   random start     The table run from random register and memory contents.
+   ===============  ==============================================================
+
+At a release the sign-off command counts only a design's own bench, so the
+partition's mutant draw and coverage rest on this testbench alone. The top
+holds commands until the partitions' clear has ended and sends none while
+a response is in progress, and no lookup result is defined while
+``test_mode`` is high, so none of these is tested at the partition.
 
 10.1 Scan shift and four-state runs
 -----------------------------------
