@@ -25,14 +25,15 @@ run 14 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The partition is signed off: the sign-off command's full run on the
-layout of run 16 at commit aa505a9 (run 19) ends SIGNOFF PASS, with
-setup +23.5 ps at SS, hold +5.1 ps at FF and drop 0.59% and 0.56%
-against its 1.0% share. The partition is tested where it stands, by the
-top's bench, and also at its own ports by a second bench, which the
-command counts in its mutant draw (27 of 30 and 18 of 20) but not at a
-release. At a release the partition's full draw would stand at 23 of 30
-again, because the surviving mutants change nothing at the top's ports.
+The partition's full sign-off run on the layout of run 16 at commit
+aa505a9 (run 19) ended SIGNOFF PASS, with setup +23.5 ps at SS, hold
++5.1 ps at FF and drop 0.59% and 0.56% against its 1.0% share. That run
+used the top's bench. The partition's own bench, which drives it at its
+ports, has since become the bench of its sign-off configuration, so the
+full run must be repeated on the routed layout. On that bench alone,
+which is also what a release counts, the function checks pass with 27 of
+30 and 18 of 20 mutants and 99.5% of lines and branches. Its gate-level
+runs and the power of its workload run have not been run yet.
 
 The top is not signed off. Its last full run of the sign-off command is
 run 15, on the layout of run 14, which holds the run 10 partition. It
@@ -67,7 +68,7 @@ finding or a failing test. No RTL has changed since.
 
 Closed: the specification and interface, the RTL of both levels at full
 size, the reference model, the self-checking top bench (twelve runs) and
-the partition bench (three runs), coverage above 90% (also in CI), scan
+the partition bench (five runs), coverage above 90% (also in CI), scan
 chains stitched at both levels and flushed in simulation, the partition's
 clock tree with the SRAMs on the register tree, the top's clock trunk
 balanced against the partitions' pin registers, the bump feed points,
@@ -114,7 +115,7 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 19 |
 | Cells, top own logic | about 18,000 | 17,907 synthesized, 19,385 placed | sign-off run 15, floorplan check run 14 |
 | Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 15 |
-| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) with the partition bench; 77% (23 of 30) on the top's bench alone | sign-off, runs 19 and 16 |
+| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) on the partition bench alone | sign-off, function groups, commit e3a342c |
 | Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 15 |
 | Static IR drop, partition share | 1.0% per rail | VDD 0.59%, VSS 0.56% | sign-off, run 19 |
 | Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.43% | sign-off, run 15 |
@@ -131,14 +132,15 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run --only lock,design,bench` on both levels (the
-partition's with its own bench as well), coverage and mutants at the top,
+partition's on its own bench), coverage and mutants at both levels,
 the four-state Icarus run and its failing case, the scan shift check on
 small netlists and their broken copies, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
 synthesized netlist. On a clean checkout with an empty `build/` and an
 empty `HOME` it took 24 minutes on this machine, beside a routing run on
-12 threads (commit 80cce31).
+12 threads (commit 80cce31). The partition's coverage and mutants, added
+later, took 3.5 minutes more at `-j 3`.
 
 `make signoff` builds both levels to GDS, runs the top's ECO round, runs
 the sign-off command on the partition and then on the top after its round
