@@ -6,16 +6,22 @@
 # top's router threaded strip nets through the gaps on M4. Run 11 ended on
 # one short against a partition wire, and run 14 spent some 40 of its
 # iterations on one such short. Every partition is therefore covered by
-# routing obstructions on M2 to M5, except a band along its pin edge for
-# pin access. M6 is left open, because the top's M6 to M7 supply vias
-# stand on the partition's M6 pins. Top nets cross partitions on M6 and M7
-# only.
+# routing obstructions on M2 to M6, except a band along its pin edge for
+# pin access. Top nets cross partitions on M7 only.
+#
+# M6 is kept out as well because global route used it to take the strip's
+# crowded bottom rows into the partitions, where the only way back up was
+# M7 between the supply strap pairs. A pair of 0.544 um straps 0.48 um
+# apart leaves no M7 track in the GCell between them, and run 17 ended
+# global route on two such GCells. With M6 kept out, the first pass of
+# global route fell from 22,916 overflows to 545, and with the supply
+# wires taken out instead, to 9 (run 20).
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set dbu    [$block getDbUnitsPerMicron]
 set band   [expr {round($::env(PARTITION_PIN_BAND) * $dbu)}]
-set layers {M2 M3 M4 M5}
+set layers {M2 M3 M4 M5 M6}
 
 set count 0
 foreach inst [$block getInsts] {
