@@ -124,7 +124,7 @@ honoured on the read-write registers. The map is given below.
    0x0064   READ_FLAGS        RO    [1:0] entry word bits 33:32, [8] correctable,
                                     [9] uncorrectable
    0x0068   PART_STATUS       RO    read partition status: [10:0] resident rules,
-                                    [31:16] uncorrectable errors (zero in the base design)
+                                    [31:16] uncorrectable errors (section 4.3)
    =======  ================  ====  ======================================================
 
 Every register resets to zero, except that STATUS reads outcome reset after
@@ -227,6 +227,9 @@ below.
                                                  accepted has no effect.
    AXI read and write of one register in the     The read returns the value from before the write.
    same cycle
+   Lookup that reads an uncorrectable way        After the late change the lookup is counted by one
+   against a read partition status               read of its partition only, this one or the next.
+                                                 Section 4.3 gives the cycle that divides them.
    Write to CONTROL while an injection is armed  The injection stays armed once; one error results.
    Two writes in a row to COMMAND                The second is answered SLVERR while the first is busy.
    ============================================  =========================================================
@@ -301,6 +304,7 @@ codes are those of section 2.2.
    5     write mask      ``kb_data`` mask                                     one beat: done or refused
    6     status          none                                                 one beat: ``ur_data`` is the
                                                                               partition status word
+                                                                              (section 4.3)
    7     Bloom           ``kb_data`` value                                    one beat: done
          decrement
    ====  ==============  ===================================================  ====================================
@@ -309,3 +313,48 @@ The partition uses every later slot that reaches its pins with both
 ``kb_valid`` and ``up_valid`` low for its own probes and writes. A command
 that needs no slot of its own beyond the command slot (read entry, write
 raw, write mask, status) answers within 12 cycles.
+
+4.3 Partition status word
+-------------------------
+
+The status command returns the partition status word on ``ur_data``, and
+the top copies it into PART_STATUS. Its fields are listed below, for the
+base design and after the late change of the specification, section 9.
+
+.. table:: Partition status word
+
+   =====  ======================  ===================================================
+   Bits   Base design             After the late change
+   =====  ======================  ===================================================
+   10:0   resident rules          resident rules
+   15:11  zero                    zero
+   31:16  zero                    uncorrectable error count: the lookups since the
+                                  last status command or ``rst_n`` in which at least
+                                  one way read was flagged uncorrectable, one for
+                                  each such lookup, holding at 0xFFFF
+   =====  ======================  ===================================================
+
+After the late change the status command clears the count at the edge at
+which the word is captured for ``ur_data``, and ``rst_n`` clears it too. No
+other command and no AXI access changes it. The cycles at the partition
+pins are given below for a status command with ``up_valid`` high in cycle
+m and a lookup that reads a flagged way, with ``kb_valid`` high in cycle n.
+
+.. table:: Count and status read at the partition pins
+
+   ==================  ==============================================================
+   Event               Cycle
+   ==================  ==============================================================
+   Status word         captured at the end of cycle m + 2, on ``ur_data`` with
+                       ``ur_valid`` high in cycle m + 3
+   Lookup increment    written at the end of cycle n + 6, with the lookup's result
+                       registers (``rs_valid`` high in cycle n + 7)
+   Lookup n <= m - 5   included in the word
+   Lookup n = m - 4    not included, and the count holds 1 after the read, also when
+                       it stood at 0xFFFF
+   Lookup n >= m - 3   counted toward the next status command
+   ==================  ==============================================================
+
+The partition's lookup results, latency and ports are those of the base
+design. Only the result of a lookup whose matching way is flagged changes,
+as the specification gives in section 9.1.

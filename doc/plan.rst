@@ -142,8 +142,9 @@ given in the table below.
 
 Every read is corrected before the compare. Readback returns the corrected
 word (the one bit in error inverted, check bit or data bit) with its two
-flags, and a word flagged uncorrectable as it was read. In the base design a way flagged uncorrectable still
-takes part in the compare.
+flags, and a word flagged uncorrectable as it was read. In the base design
+a way flagged uncorrectable still takes part in the compare, and section 9
+removes it.
 
 2.4 Hashes
 ----------
@@ -355,7 +356,8 @@ included, and serves error-injection tests. Write care mask is accepted only
 while the partition holds no resident rule and the overflow array holds no
 entry of that partition; otherwise it is refused. Read partition status
 returns the partition's resident rule count and its uncorrectable error
-count, which reads zero in the base design.
+count, which reads zero in the base design and counts as section 9 gives
+after the late change.
 
 The resident rule count rises with every insert that ends as inserted and
 falls with every delete of a resident rule, never below zero. Raw writes do
@@ -661,6 +663,159 @@ lookup's compare, and counts such errors in each partition. The base design
 already computes the uncorrectable flag per way and reserves a 16-bit
 counter field in the partition status word, which reads zero.
 
+The change lands as an ECO on the signed-off partition layout. Its outline,
+pins, pin order and nine SRAMs are kept, and all eight placements take the
+changed partition. The top's RTL does not change, because its controller
+already copies bits 31:16 of the status word into PART_STATUS. The top is
+reassembled with the changed partition and timed flat. The RTL change names
+the late change as its reason.
+
+9.1 Lookups
+-----------
+
+In the changed partition a way takes part in a lookup's compare only when
+its read is not flagged uncorrectable. The partition's result in each case
+is given below.
+
+.. table:: Partition result after the late change
+
+   ===============================================  ===========================================
+   Case                                             Partition result
+   ===============================================  ===========================================
+   No way matches, or only flagged ways match       miss (``rs_hit`` low, zero priority and
+                                                    action)
+   Two ways match and one of them is flagged        the rule of the way that is not flagged
+   A matching way has a single, corrected error     its corrected rule, as in the base design
+   A flagged way that is empty or does not match    no effect
+   ===============================================  ===========================================
+
+A partition miss takes part in the merge of section 2.7 like any other, so
+the overflow result or another partition's result wins, or the lookup
+misses. A flagged way is left out whatever it holds, because its valid bit
+and value cannot be trusted. A rule whose only stored copy is flagged is
+therefore not found by lookups until software inserts it again, which
+rewrites the slot with the command's value and fresh check bits
+(section 4.2), or deletes it. Read entry finds such slots by their flag.
+
+Commands keep the base behaviour. The insert engine's search and walk and
+the delete see the ungated hit and the flag as before. An insert whose
+value equals a flagged way's corrected value updates that slot in place,
+and a delete clears it. A flagged way still counts as occupied, is never a
+victim and is never rewritten by a move. Gating the search as well would
+let a reinsert place a second copy beside the flagged one, the case S4
+that the plan review closed (section 2). Taking a flagged way as free would
+let an insert overwrite a slot whose contents are unknown.
+
+9.2 Uncorrectable error count
+-----------------------------
+
+Each partition counts the lookups in which at least one of the four ways
+read was flagged uncorrectable. The rules and their reasons are given
+below.
+
+.. table:: Uncorrectable error count
+
+   ===========  ========================================  ========================================
+   Item         Rule                                      Reason
+   ===========  ========================================  ========================================
+   Increment    +1 for each lookup with a flagged way,    one incrementer with one enable, and the
+                also when two or more of its ways are     count reads as affected lookups, which
+                flagged                                   software weighs against the lookup rate
+   Ways         any flagged way of the lookup, valid or   the flag alone means that the lookup
+                not, matching or not. A corrected single  lost a way, while a corrected way
+                error is not counted.                     still takes part
+   Slots        lookups only. The insert engine's probes  read entry returns the flag itself
+                in idle slots, the search of insert,      (READ_FLAGS[9]), a walk reads a bucket
+                delete and Bloom decrement in the         up to five times, which would tie the
+                command slot, and read entry are not      count to command traffic, and the
+                counted.                                  lookup qualifier already stands at P5
+   Width        16 bits, status word bits 31:16, read     the field that the base design reserves
+                as PART_STATUS[31:16]
+   Saturation   holds at 0xFFFF until cleared             a wrapped count would understate errors
+   Clear        the partition status command returns      the customary read-to-clear error
+                the count and clears it. No other         counter, which needs no new command and
+                command or register access touches it.    no change at the top or the pins, and
+                                                          lets a saturated count recover without
+                                                          ``rst_n``, which clears the tables
+   Reset        partition ``rst_n`` clears it,            as the resident rule count
+                ``s_axi_aresetn`` does not
+   ===========  ========================================  ========================================
+
+Lookups during the table clear after ``rst_n`` are not counted, because
+they do not reach the ways. The top sends the status command only for the
+read partition status command of software, so no count is cleared unseen.
+An AXI read of PART_STATUS returns the word of the last read partition
+status command of any partition and clears nothing.
+
+A status read and an increment meet when the increment is written at the
+clock edge that captures the status word, which is the case for a lookup
+that reached the partition pins four cycles before the status command. The
+read then returns the count without that lookup, and the counter holds 1
+afterwards, also when it stood at 0xFFFF. The clear thus loads the
+increment of its own cycle, so each counted lookup is returned by exactly
+one status read. The interface specification, section 4.3, gives the
+cycles at the partition pins.
+
+9.3 Pipeline
+------------
+
+The flag gates the way's hit in P6, cycle 9 of section 3. Each way's P5
+registers hold its hit and its uncorrectable flag, both written at the end
+of cycle 8. In P6 each way's hit enters the four-way priority select only
+while its flag is low. The increment is the AND of the P5 lookup valid and
+the OR of the four flags, and the counter is written at the end of cycle
+9, at the edge that writes the partition's result registers. The latency
+stays 14 cycles, and the result registers, the pins and their order, the
+outline and the SRAMs do not change.
+
+The gate stands after the P5 registers for two reasons. The P5 hit
+register also feeds the insert engine's search, which keeps the ungated
+hit. In P6 the gate lies on the hit inputs of the select, beside its
+12-bit priority compares rather than behind them, while the correction
+and the 128-bit compare of P5, the path from the SRAM data, stay as signed
+off.
+
+The 16 counter flops are scan flops. They are inserted as one run into the
+partition chain whose band holds them, so that chain grows by 16 flops and
+the stitch report is written again.
+
+9.4 ECO size targets
+--------------------
+
+The ECO starts from the signed-off partition layout. Its sign-off
+configuration keeps the ports, pins, pin order, outline and placement (no
+start cell moved or removed, the SRAMs included), allows resized cells,
+and sets goals on the cells added and the nets rerouted, derived below
+for one partition. The first three rows come from a synthesis of the
+added logic alone (Yosys, the kit's RVT cells at the slow corner, flops as
+DFFHQN), and the last two are estimates. The nets of a row are the outputs
+of its new cells and the nets already in the layout that gain or lose a
+load.
+
+.. table:: Added cells and rerouted nets per partition
+
+   ===============================================  =====  =====  ======================================
+   Item                                             Cells  Nets   Nets counted
+   ===============================================  =====  =====  ======================================
+   Hit gates, one AND and one inverter per way      8      16     8 new, 4 hit and 4 flag nets
+   16-bit counter, increment, saturation, clear     87     88     87 new, the P5 lookup valid
+   Status word bits 31:16                           16     32     16 new, 16 present data inputs of
+                                                                  ``ur_data``
+   Clear and select decode                          4      6      4 new, 2 present decode nets
+   Hold, fanout and clock allowance                 24     30     24 new, reset, scan enable, two clock
+                                                                  leaves, the chain splice, one spare
+   Sum                                              139    172
+   Goal                                             160    200
+   ===============================================  =====  =====  ======================================
+
+The allowance of 24 cells holds a hold buffer on each of the 16 new scan
+hops, where a flop drives the next one directly, and eight more cells for
+the reset and scan enable branches and the clock leaves that take the new
+flops. The goals leave about 15% above the sum. At most 160 cells are
+added (0.7% of the signed-off partition's 23,039 cells and taps), and at
+most 200 nets are rerouted. Setup and hold keep the limits of the
+partition's sign-off.
+
 10 Verification
 ===============
 
@@ -735,3 +890,36 @@ The four-state Icarus run checks that no control output is unknown after
 both resets. It must fail on a copy of the RTL in which the AXI write
 response register has no reset.
 
+10.2 Late change
+----------------
+
+The reference models of both benches take the gated compare and the count
+of section 9, and the benches check the changed partition against them.
+Checks of the base behaviour (a flagged way that still hits, a count field
+that reads zero) follow the changed rule. The partition bench's error run
+writes double errors by raw write into each of the four ways and checks
+that a rule whose only copy is flagged misses, that of two copies of one
+value with different actions, made by raw writes, the unflagged one is
+returned, and that a rule with a single error still hits. After each step
+a status read must return the number of lookups since the last read that
+read a flagged way, one for each lookup also when two of its ways are
+flagged. Searches, walks beside a flagged way and read entry of flagged
+slots must leave the count as it was. A run of 65,540 lookups of a flagged
+row must read 0xFFFF, and a later read must return only the lookups made
+since that read. A read straight after ``rst_n`` must return zero. The
+meeting case is driven with lookups of a flagged row at the pins five,
+four and three cycles before a status command, from a count of zero and
+again from 0xFFFF. The read must return the earlier count plus one (0xFFFF
+when saturated), and the next read, with no lookup between, must return 2.
+
+The top bench's error run flags rules in all four way numbers of at least
+three partitions, with the same key matching a lower-priority rule of
+another partition, an overflow entry, or nothing, and checks that the
+result falls to that rule, to the overflow entry or to a miss. It reads
+PART_STATUS twice after each status command, and both reads must return
+the same word. The sum of a partition's status reads must equal the
+model's count for that partition. The partition bench counts in the
+partition's mutant draw, which then includes the gates and the counter.
+The changed layout then takes the sign-off command with the goals of
+section 9.4, the scan shift with the longer chain at both levels, and flat
+timing of the top with eight changed copies.
