@@ -18,6 +18,7 @@ include flow/flow.mk
 include tb/bench.mk
 include scripts/scan.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

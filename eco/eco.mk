@@ -1,0 +1,101 @@
+# ==============================================================================
+# eco.mk : patched source copy and benches of the late change
+# ==============================================================================
+
+ECO_DIR     = $(BUILD)/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_STAMP   = $(ECO_DIR)/src.stamp
+ECO_TREES   = rtl sim model tb
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_INPUTS  = $(foreach tree,$(ECO_TREES),$(wildcard $(tree)/*)) $(ECO_PATCHES) eco/eco.mk
+
+.PHONY: eco-sources eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+
+# The copy is made afresh on every change, so each patch meets the base files
+# it was written against. Patches apply in name order with no fuzz, and a
+# hunk that does not apply stops the build.
+$(ECO_STAMP): $(ECO_INPUTS)
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SRC) $(ECO_STAMP)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+	  echo "applying $$file"; \
+	  patch -d $(ECO_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$file \
+	    || { echo "$$file does not apply to the base sources"; exit 1; }; \
+	done
+	touch $@
+
+eco-sources: $(ECO_STAMP)
+
+# ------------------------------------------------------------------------------
+# Design files
+# ------------------------------------------------------------------------------
+
+# The ECO's design files must equal the base ones with every source path
+# moved into the patched copy. Their paths name build/eco/src, so the copy
+# must be made with the default BUILD.
+ECO_DESIGNS     = acl_partition mtwara_acl
+ECO_DESIGN_DIR ?= designs
+ECO_PATH_RULE   = walk(if type == "string" and test("^(rtl|sim|model|tb)/") then "build/eco/src/" + . else . end)
+
+eco-designs-check:
+	@mkdir -p $(ECO_DIR)/designs
+	@for design in $(ECO_DESIGNS); do \
+	  jq -S '$(ECO_PATH_RULE)' designs/$$design.json > $(ECO_DIR)/designs/$$design.expected.json || exit 1; \
+	  jq -S . $(ECO_DESIGN_DIR)/$${design}_eco.json > $(ECO_DIR)/designs/$$design.found.json || exit 1; \
+	  if ! diff $(ECO_DIR)/designs/$$design.expected.json $(ECO_DIR)/designs/$$design.found.json; then \
+	    echo "$(ECO_DESIGN_DIR)/$${design}_eco.json differs from designs/$$design.json beyond its paths"; exit 1; \
+	  fi; \
+	done
+	@echo "ECO design files equal the base ones but for their paths"
+
+# The check must fail when the partition's ECO design names one base file.
+ECO_DESIGN_BAD = $(ECO_DIR)/designs_bad
+
+eco-designs-check-bad:
+	rm -rf $(ECO_DESIGN_BAD)
+	mkdir -p $(ECO_DESIGN_BAD)
+	cp designs/*_eco.json $(ECO_DESIGN_BAD)/
+	sed -i 's|"build/eco/src/rtl/acl_way.sv"|"rtl/acl_way.sv"|' $(ECO_DESIGN_BAD)/acl_partition_eco.json
+	@if cmp -s designs/acl_partition_eco.json $(ECO_DESIGN_BAD)/acl_partition_eco.json; then \
+	  echo "the bad case no longer changes the design file"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco-designs-check ECO_DESIGN_DIR=$(ECO_DESIGN_BAD); then \
+	  echo "design file check passed a file with a base path"; exit 1; fi
+	@echo "design file check failed on a base path, as it must"
+
+# ------------------------------------------------------------------------------
+# Lint
+# ------------------------------------------------------------------------------
+
+# Both levels, because the engine's ports change inside the partition
+eco-lint: $(ECO_STAMP)
+	cd $(ECO_SRC) && verilator --lint-only -Wall --top-module acl_partition $(PARTITION_RTL)
+	cd $(ECO_SRC) && verilator --lint-only -Wall --top-module mtwara_acl $(BENCH_RTL)
+
+# ------------------------------------------------------------------------------
+# Benches on the patched copy
+# ------------------------------------------------------------------------------
+
+# The file lists are the base benches', read from the patched copy. A patch
+# that adds a file must add it here as well.
+ECO_BENCH_DIR            = $(ECO_DIR)/bench
+ECO_BENCH_BINARY         = $(ECO_BENCH_DIR)/obj/Vmtwara_acl_tb
+ECO_PARTITION_DIR        = $(ECO_BENCH_DIR)/partition
+ECO_PARTITION_BINARY     = $(ECO_PARTITION_DIR)/obj/Vacl_partition_tb
+
+$(ECO_BENCH_BINARY): $(ECO_STAMP)
+	$(call build_bench,mtwara_acl_tb,$(ECO_BENCH_DIR),$(addprefix $(ECO_SRC)/,$(BENCH_RTL) $(BENCH_SOURCES)))
+
+$(ECO_PARTITION_BINARY): $(ECO_STAMP)
+	$(call build_bench,acl_partition_tb,$(ECO_PARTITION_DIR),$(addprefix $(ECO_SRC)/,$(PARTITION_RTL) $(PARTITION_SOURCES)))
+
+eco-bench: $(ECO_BENCH_BINARY)
+	$(call run_bench,$(ECO_BENCH_BINARY),$(ECO_BENCH_DIR),$(BENCH_RUNS),120,^FIGURE\|BENCH FAIL)
+
+eco-bench-partition: $(ECO_PARTITION_BINARY)
+	$(call run_bench,$(ECO_PARTITION_BINARY),$(ECO_PARTITION_DIR),$(PARTITION_RUNS),60,^test \|BENCH FAIL)
