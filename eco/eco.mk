@@ -94,6 +94,11 @@ $(ECO_BENCH_BINARY): $(ECO_STAMP)
 $(ECO_PARTITION_BINARY): $(ECO_STAMP)
 	$(call build_bench,acl_partition_tb,$(ECO_PARTITION_DIR),$(addprefix $(ECO_SRC)/,$(PARTITION_RTL) $(PARTITION_SOURCES)))
 
+# The runs go on past a failing run, so that every miss of the base benches
+# on the changed design is listed. Under the Makefile's -e the runner would
+# stop at the first one.
+eco-bench eco-bench-partition: private .SHELLFLAGS := -o pipefail -c
+
 eco-bench: $(ECO_BENCH_BINARY)
 	$(call run_bench,$(ECO_BENCH_BINARY),$(ECO_BENCH_DIR),$(BENCH_RUNS),120,^FIGURE\|BENCH FAIL)
 
