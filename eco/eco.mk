@@ -9,7 +9,8 @@ ECO_TREES   = rtl sim model tb
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  = $(foreach tree,$(ECO_TREES),$(wildcard $(tree)/*)) $(ECO_PATCHES) eco/eco.mk
 
-.PHONY: eco-sources eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition
+.PHONY: eco-sources eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition \
+        eco-bench-icarus
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -104,3 +105,14 @@ eco-bench: $(ECO_BENCH_BINARY)
 
 eco-bench-partition: $(ECO_PARTITION_BINARY)
 	$(call run_bench,$(ECO_PARTITION_BINARY),$(ECO_PARTITION_DIR),$(PARTITION_RUNS),60,^test \|BENCH FAIL)
+
+# Four-state run after both resets, as bench-icarus on the base
+eco-bench-icarus: $(ECO_STAMP)
+	mkdir -p $(ECO_BENCH_DIR)
+	iverilog -g2012 -gno-assertions -o $(ECO_BENCH_DIR)/xcheck.vvp -s mtwara_acl_xcheck_tb \
+	  $(addprefix $(ECO_SRC)/,$(BENCH_RTL) tb/mtwara_acl_xcheck_tb.sv)
+	vvp -n $(ECO_BENCH_DIR)/xcheck.vvp +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_DIR)/xcheck.log 2>&1; \
+	  grep -v '$$finish called' $(ECO_BENCH_DIR)/xcheck.log | tail -n 4
+	@if grep -q "^ERROR\|BENCH FAIL" $(ECO_BENCH_DIR)/xcheck.log; then \
+	  grep -m 6 -A 1 "^ERROR\|BENCH FAIL" $(ECO_BENCH_DIR)/xcheck.log; echo "four-state run failed"; exit 1; fi
+	@test "$$(grep -v '$$finish called' $(ECO_BENCH_DIR)/xcheck.log | tail -n 1)" = "BENCH PASS"
