@@ -3,7 +3,7 @@
 # ==============================================================================
 
 diff --git a/rtl/acl_insert_engine.sv b/rtl/acl_insert_engine.sv
-index 4ad05f1..ff61dc5 100644
+index 4ad05f1..faaee15 100644
 --- a/rtl/acl_insert_engine.sv
 +++ b/rtl/acl_insert_engine.sv
 @@ -45,6 +45,7 @@ module acl_insert_engine
@@ -21,9 +21,9 @@ index 4ad05f1..ff61dc5 100644
 +  // ----------------------------------------------------------------------------
 +  // Uncorrectable error count
 +  // ----------------------------------------------------------------------------
-+  // Late change (design specification, section 9.2). The status read loads the
++  // Late change, design specification section 9.2. The status read loads the
 +  // increment of its own cycle, so a lookup that meets the read is counted by
-+  // the next one and none is lost.
++  // the next read and none is lost.
 +  logic        error_lookup;
 +  logic        status_read;
 +  logic [15:0] error_count;
@@ -54,7 +54,7 @@ index 4ad05f1..ff61dc5 100644
        case (beat)
          3'd0:    response_data = '0;
 diff --git a/rtl/acl_partition.sv b/rtl/acl_partition.sv
-index f873370..91b0829 100644
+index f873370..e8a2fed 100644
 --- a/rtl/acl_partition.sv
 +++ b/rtl/acl_partition.sv
 @@ -137,6 +137,7 @@ module acl_partition
@@ -81,13 +81,14 @@ index f873370..91b0829 100644
  
    // ----------------------------------------------------------------------------
    // Ways and channels
-@@ -493,6 +496,13 @@ module acl_partition
+@@ -493,6 +496,14 @@ module acl_partition
    // ----------------------------------------------------------------------------
    // P6 priority select
    // ----------------------------------------------------------------------------
-+  // Late change (design specification, section 9): a way flagged uncorrectable
-+  // at P5 drops out of the lookup's select. The engine's search keeps the
-+  // ungated hit, so a reinsert still finds and updates the flagged slot.
++  // Late change, design specification section 9.1. A way flagged
++  // uncorrectable at P5 drops out of the lookup's select. The engine's search
++  // keeps the ungated hit, so a reinsert still finds the flagged slot and
++  // updates it in place.
 +  logic [3:0]  lookup_hit;
 +
 +  assign lookup_hit = way_hit & ~way_uncorrectable;
@@ -95,7 +96,7 @@ index f873370..91b0829 100644
    // Larger priority first, then the lower way
    logic        west_second;
    logic        east_second;
-@@ -505,10 +515,10 @@ module acl_partition
+@@ -505,10 +516,10 @@ module acl_partition
    logic        east_wins;
    logic        any_hit;
  
