@@ -227,9 +227,12 @@ below.
                                                  accepted has no effect.
    AXI read and write of one register in the     The read returns the value from before the write.
    same cycle
-   Lookup that reads an uncorrectable way        After the late change the lookup is counted by one
-   against a read partition status               read of its partition only, this one or the next.
-                                                 Section 4.3 gives the cycle that divides them.
+   Lookup that reads an uncorrectable way        After the late change each flagged way that the
+   against a read partition status               lookup reads is counted by one read of its partition
+                                                 only, this one or the next. Section 4.3 gives the
+                                                 cycle that divides them. A flagged way is returned by
+                                                 exactly one status read, unless the count stands at
+                                                 0xFFFF or ``rst_n`` comes first.
    Write to CONTROL while an injection is armed  The injection stays armed once; one error results.
    Two writes in a row to COMMAND                The second is answered SLVERR while the first is busy.
    ============================================  =========================================================
@@ -328,17 +331,21 @@ base design and after the late change of the specification, section 9.
    =====  ======================  ===================================================
    10:0   resident rules          resident rules
    15:11  zero                    zero
-   31:16  zero                    uncorrectable error count: the lookups since the
-                                  last status command or ``rst_n`` in which at least
-                                  one way read was flagged uncorrectable, one for
-                                  each such lookup, holding at 0xFFFF
+   31:16  zero                    uncorrectable error count: the way reads flagged
+                                  uncorrectable in lookups since the last status
+                                  command or ``rst_n``, 0 to 4 for each lookup,
+                                  holding at 0xFFFF
    =====  ======================  ===================================================
 
-After the late change the status command clears the count at the edge at
-which the word is captured for ``ur_data``, and ``rst_n`` clears it too. No
-other command and no AXI access changes it. The cycles at the partition
-pins are given below for a status command with ``up_valid`` high in cycle
-m and a lookup that reads a flagged way, with ``kb_valid`` high in cycle n.
+After the late change each lookup adds the number of its four ways that
+are flagged uncorrectable, valid or not, matching or not. An addition that
+would pass 0xFFFF leaves 0xFFFF. At the edge at which the status word is
+captured for ``ur_data`` the counter is loaded with the increment of that
+edge (0 to 4), also from 0xFFFF, and ``rst_n`` clears it. No other command
+and no AXI access changes it. The count is undefined after ``test_mode``
+has been high, until the next ``rst_n``. The cycles at the partition pins
+are given below for a status command with ``up_valid`` high in cycle m and
+a lookup that reads flagged ways, with ``kb_valid`` high in cycle n.
 
 .. table:: Count and status read at the partition pins
 
@@ -350,10 +357,16 @@ m and a lookup that reads a flagged way, with ``kb_valid`` high in cycle n.
    Lookup increment    written at the end of cycle n + 6, with the lookup's result
                        registers (``rs_valid`` high in cycle n + 7)
    Lookup n <= m - 5   included in the word
-   Lookup n = m - 4    not included, and the count holds 1 after the read, also when
-                       it stood at 0xFFFF
+   Lookup n = m - 4    not included, and the count holds that lookup's increment
+                       after the read, also when it stood at 0xFFFF
    Lookup n >= m - 3   counted toward the next status command
    ==================  ==============================================================
+
+Lookups during the table clear that follows ``rst_n`` are never counted. A
+lookup that reaches the pins up to the first cycle of ``rst_n`` low is
+removed from the count only by the reset of the counter, so ``rst_n`` must
+stay low for at least 6 cycles at the pins. The top's minimum ``rst_n``
+gives 14, as the specification shows in section 9.2.
 
 The partition's lookup results, latency and ports are those of the base
 design. Only the result of a lookup whose matching way is flagged changes,

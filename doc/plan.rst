@@ -693,68 +693,121 @@ A partition miss takes part in the merge of section 2.7 like any other, so
 the overflow result or another partition's result wins, or the lookup
 misses. A flagged way is left out whatever it holds, because its valid bit
 and value cannot be trusted. A rule whose only stored copy is flagged is
-therefore not found by lookups until software inserts it again, which
-rewrites the slot with the command's value and fresh check bits
-(section 4.2), or deletes it. Read entry finds such slots by their flag.
+therefore not found by lookups. Read entry finds such slots by their flag.
 
 Commands keep the base behaviour. The insert engine's search and walk and
-the delete see the ungated hit and the flag as before. An insert whose
-value equals a flagged way's corrected value updates that slot in place,
-and a delete clears it. A flagged way still counts as occupied, is never a
-victim and is never rewritten by a move. Gating the search as well would
-let a reinsert place a second copy beside the flagged one, the case S4
-that the plan review closed (section 2). Taking a flagged way as free would
-let an insert overwrite a slot whose contents are unknown.
+the delete see the ungated hit and the flag as before. An insert updates
+in place, and a delete clears, only a valid slot whose value as read equals
+the command's masked value (sections 4.2 and 4.3), whether it is flagged
+or not. A flagged way still counts as occupied, is never a victim and is
+never rewritten by a move. Gating the search as well would let a reinsert
+place a second copy beside the flagged one, the case S4 that the plan
+review closed (section 2). Taking a flagged way as free would let an insert
+overwrite a slot whose contents are unknown.
+
+Software can recover a flagged rule by inserting it again or by deleting
+it only when the double error leaves the slot's valid bit and value as read
+intact. The insert then rewrites the slot with the command's value and
+fresh check bits and ends as updated, and the delete clears it and lowers
+the resident rule count by one. A double error that reaches the valid bit
+or the value leaves a slot that no command finds by value. The outcomes
+for such a slot are given below.
+
+.. table:: Flagged slot whose valid bit or value reads wrong
+
+   ===============================  =========================================================
+   Action                           Outcome
+   ===============================  =========================================================
+   Insert of the rule again         handled as a new rule (section 4.2), so it ends inserted
+                                    in another slot with the resident count one higher, or
+                                    spilled, or full
+   Delete of the rule               clears only the copy that a reinsert placed, or the
+                                    overflow entry, and otherwise ends as not found
+   Lookups                          the slot stays occupied and adds one to the error count
+                                    at every lookup that reads its row in that way
+   Write raw of the all-zero value  clears the slot, which then reads empty and unflagged
+   and word                         because the all-zero word is a codeword
+   ===============================  =========================================================
+
+Raw writes do not change the resident rule count (section 4.4), so after
+the slot is cleared the count stays one above the rules that the table
+holds. The partition refuses write care mask while the count is not zero,
+and ``rst_n`` brings it back to zero. Note that a delete lowers the count
+whenever it clears a table slot, whatever wrote that slot, so deletes of
+rules written raw also lower it.
 
 9.2 Uncorrectable error count
 -----------------------------
 
-Each partition counts the lookups in which at least one of the four ways
-read was flagged uncorrectable. The rules and their reasons are given
-below.
+Each partition counts the flagged way reads of its lookups. Every counted
+lookup adds the number of its four ways whose read is flagged
+uncorrectable, from 0 to 4. The rules and their reasons are given below.
 
 .. table:: Uncorrectable error count
 
    ===========  ========================================  ========================================
    Item         Rule                                      Reason
    ===========  ========================================  ========================================
-   Increment    +1 for each lookup with a flagged way,    one incrementer with one enable, and the
-                also when two or more of its ways are     count reads as affected lookups, which
-                flagged                                   software weighs against the lookup rate
+   Increment    the number of the lookup's four ways      each partition counts such errors, and
+                that are flagged, 0 to 4                  each flagged way read is one error that
+                                                          a lookup met
    Ways         any flagged way of the lookup, valid or   the flag alone means that the lookup
                 not, matching or not. A corrected single  lost a way, while a corrected way
-                error is not counted.                     still takes part
+                error adds nothing.                       still takes part
+   Qualifier    the P5 lookup valid ``lookup_pipe[3]``    lookups during the table clear read no
+                of the partition, which is qualified      way, and one valid serves both the
+                with the table clear at P0 and also       result and the count
+                gates ``rs_hit``
    Slots        lookups only. The insert engine's probes  read entry returns the flag itself
-                in idle slots, the search of insert,      (READ_FLAGS[9]), a walk reads a bucket
-                delete and Bloom decrement in the         up to five times, which would tie the
-                command slot, and read entry are not      count to command traffic, and the
-                counted.                                  lookup qualifier already stands at P5
+                in idle slots, the search of insert,      (READ_FLAGS[9]), and a walk reads a
+                delete and Bloom decrement in the         bucket up to five times, which would
+                command slot, and read entry are not      tie the count to command traffic
+                counted.
    Width        16 bits, status word bits 31:16, read     the field that the base design reserves
                 as PART_STATUS[31:16]
-   Saturation   holds at 0xFFFF until cleared             a wrapped count would understate errors
+   Saturation   an addition that would pass 0xFFFF        a wrapped count would understate errors
+                leaves 0xFFFF, which holds until
+                cleared
    Clear        the partition status command returns      the customary read-to-clear error
-                the count and clears it. No other         counter, which needs no new command and
-                command or register access touches it.    no change at the top or the pins, and
-                                                          lets a saturated count recover without
-                                                          ``rst_n``, which clears the tables
+                the count, and the counter then holds     counter, which needs no new command and
+                the increment of that same cycle (0 to    no change at the top or the pins, and
+                4), also from 0xFFFF. No other command    lets a saturated count recover without
+                or register access touches it.            ``rst_n``, which clears the tables
    Reset        partition ``rst_n`` clears it,            as the resident rule count
                 ``s_axi_aresetn`` does not
+   Test mode    undefined after ``test_mode`` has been    scan shift loads the counter flops, and
+                high, until the next ``rst_n``            the SRAM enables are held low, so the
+                                                          flags are not defined
    ===========  ========================================  ========================================
 
-Lookups during the table clear after ``rst_n`` are not counted, because
-they do not reach the ways. The top sends the status command only for the
-read partition status command of software, so no count is cleared unseen.
-An AXI read of PART_STATUS returns the word of the last read partition
-status command of any partition and clears nothing.
+The top sends the status command only for the read partition status
+command of software, so no count is cleared unseen. An AXI read of
+PART_STATUS returns the word of the last read partition status command of
+any partition and clears nothing.
+
+Lookups that meet the table clear after ``rst_n`` are never counted,
+because their P5 lookup valid is low. A lookup already in flight when
+``rst_n`` arrives has passed that qualifier, and only the reset of the
+counter removes it. At the partition pins the last such lookup has
+``kb_valid`` high in the first cycle of ``rst_n`` low, and its increment is
+written at the end of the sixth cycle, so ``rst_n`` must be low for at
+least 6 cycles at the pins. A shorter one leaves the increments of the
+lookups of its last cycles in the count. At the top, ingress drops keys
+from the first cycle of ``rst_n`` low, and the partitions' ``rst_n`` falls
+four cycles after the port and stays low for two cycles fewer than the
+port. A port ``rst_n`` of 5 cycles or more therefore leaves no lookup in
+the count, and the top's minimum of 16 cycles (section 6.2) gives 14 cycles
+at the partition pins. A port ``rst_n`` shorter than 3 cycles does not
+reset the core, and the count then keeps every lookup.
 
 A status read and an increment meet when the increment is written at the
 clock edge that captures the status word, which is the case for a lookup
 that reached the partition pins four cycles before the status command. The
-read then returns the count without that lookup, and the counter holds 1
-afterwards, also when it stood at 0xFFFF. The clear thus loads the
-increment of its own cycle, so each counted lookup is returned by exactly
-one status read. The interface specification, section 4.3, gives the
-cycles at the partition pins.
+read then returns the count without that lookup, and the counter holds that
+lookup's increment afterwards, also when it stood at 0xFFFF. Each flagged
+way read is therefore returned by exactly one status read, unless the count
+has reached 0xFFFF, where it holds, or ``rst_n`` comes first. The interface
+specification, section 4.3, gives the cycles at the partition pins.
 
 9.3 Pipeline
 ------------
@@ -762,9 +815,10 @@ cycles at the partition pins.
 The flag gates the way's hit in P6, cycle 9 of section 3. Each way's P5
 registers hold its hit and its uncorrectable flag, both written at the end
 of cycle 8. In P6 each way's hit enters the four-way priority select only
-while its flag is low. The increment is the AND of the P5 lookup valid and
-the OR of the four flags, and the counter is written at the end of cycle
-9, at the edge that writes the partition's result registers. The latency
+while its flag is low. The increment is the number of set flags among the
+four, forced to zero while the P5 lookup valid is low. It is added to the
+count with saturation, and the counter is written at the end of cycle 9,
+at the edge that writes the partition's result registers. The latency
 stays 14 cycles, and the result registers, the pins and their order, the
 outline and the SRAMs do not change.
 
@@ -798,22 +852,26 @@ load.
    Item                                             Cells  Nets   Nets counted
    ===============================================  =====  =====  ======================================
    Hit gates, one AND and one inverter per way      8      16     8 new, 4 hit and 4 flag nets
-   16-bit counter, increment, saturation, clear     87     88     87 new, the P5 lookup valid
+   16-bit counter, 0 to 4 addend, saturation,       98     99     98 new, the P5 lookup valid
+   clear
    Status word bits 31:16                           16     32     16 new, 16 present data inputs of
                                                                   ``ur_data``
    Clear and select decode                          4      6      4 new, 2 present decode nets
    Hold, fanout and clock allowance                 24     30     24 new, reset, scan enable, two clock
                                                                   leaves, the chain splice, one spare
-   Sum                                              139    172
+   Sum                                              150    183
    Goal                                             160    200
    ===============================================  =====  =====  ======================================
 
 The allowance of 24 cells holds a hold buffer on each of the 16 new scan
 hops, where a flop drives the next one directly, and eight more cells for
 the reset and scan enable branches and the clock leaves that take the new
-flops. The goals leave about 15% above the sum. At most 160 cells are
-added (0.7% of the signed-off partition's 23,039 cells and taps), and at
-most 200 nets are rerouted. Setup and hold keep the limits of the
+flops. The counter takes 11 cells more than a count of one per lookup
+would (87), for the sum of the four flags and the carry chain of a 3-bit
+addend in place of an incrementer. The sum still fits under the goals,
+which are kept, and it leaves about 7% on cells and 9% on nets. At most 160
+cells are added (0.7% of the signed-off partition's 23,039 cells and taps),
+and at most 200 nets are rerouted. Setup and hold keep the limits of the
 partition's sign-off.
 
 10 Verification
@@ -895,31 +953,53 @@ response register has no reset.
 
 The reference models of both benches take the gated compare and the count
 of section 9, and the benches check the changed partition against them.
-Checks of the base behaviour (a flagged way that still hits, a count field
-that reads zero) follow the changed rule. The partition bench's error run
-writes double errors by raw write into each of the four ways and checks
-that a rule whose only copy is flagged misses, that of two copies of one
-value with different actions, made by raw writes, the unflagged one is
-returned, and that a rule with a single error still hits. After each step
-a status read must return the number of lookups since the last read that
-read a flagged way, one for each lookup also when two of its ways are
-flagged. Searches, walks beside a flagged way and read entry of flagged
-slots must leave the count as it was. A run of 65,540 lookups of a flagged
-row must read 0xFFFF, and a later read must return only the lookups made
-since that read. A read straight after ``rst_n`` must return zero. The
-meeting case is driven with lookups of a flagged row at the pins five,
-four and three cycles before a status command, from a count of zero and
-again from 0xFFFF. The read must return the earlier count plus one (0xFFFF
-when saturated), and the next read, with no lookup between, must return 2.
+The model's count of a partition is the saturating count over each
+interval between its status reads. It is the number of flagged way reads
+of the lookups whose increments fall in the interval, with the boundary of
+the interface specification, section 4.3, or 0xFFFF when that number
+passes 0xFFFF. Checks of the base behaviour (a flagged way that still
+hits, a count field that reads zero) follow the changed rule.
+
+The partition bench's error run writes double errors by raw write into
+each of the four ways and checks that a rule whose only copy is flagged
+misses, that of two copies of one value with different actions, made by
+raw writes, the unflagged one is returned, and that a rule with a single
+error still hits. After each step a status read must return the number of
+flagged way reads since the last read, for lookups with one, two, three
+and four flagged ways, and nothing for corrected errors. Searches, walks
+beside a flagged way and read entry of flagged slots must leave the count
+as it was.
+
+More than 65,535 flagged way reads between two status commands must read
+0xFFFF. This is driven twice, with 65,540 lookups of a row with one
+flagged way, and with 16,384 lookups of a row pair whose four ways are
+flagged, where the last addition would take the count from 65,532 past
+0xFFFF. A later read must return only the way reads since that read. A
+read straight after ``rst_n`` must return zero, also when lookups of a
+flagged row reach the pins in each of the six cycles up to the first cycle
+of a 6-cycle ``rst_n``. The meeting case is driven with lookups of a row
+pair with two flagged ways at the pins five, four and three cycles before
+a status command, from a count of zero and again from 0xFFFF. The read
+must return the earlier count plus 2 (0xFFFF when saturated), and the next
+read, with no lookup between, must return 4.
+
+The outcomes of section 9.1 for a slot whose valid bit reads wrong are
+checked on the only copy of a resident rule. A reinsert must end as
+inserted in another slot with the resident count one higher, and a delete
+must clear that copy alone. After a write raw of the all-zero word, read
+entry must show the slot empty and unflagged, lookups of its row must add
+nothing, and write care mask must be refused until ``rst_n``.
 
 The top bench's error run flags rules in all four way numbers of at least
 three partitions, with the same key matching a lower-priority rule of
 another partition, an overflow entry, or nothing, and checks that the
 result falls to that rule, to the overflow entry or to a miss. It reads
 PART_STATUS twice after each status command, and both reads must return
-the same word. The sum of a partition's status reads must equal the
-model's count for that partition. The partition bench counts in the
-partition's mutant draw, which then includes the gates and the counter.
-The changed layout then takes the sign-off command with the goals of
-section 9.4, the scan shift with the longer chain at both levels, and flat
-timing of the top with eight changed copies.
+the same word, which must equal the model's count for that partition and
+interval. The run also drives more than 65,535 flagged way reads in one
+partition between two status commands, which must read 0xFFFF. The
+partition bench counts in the partition's mutant draw, which then includes
+the gates and the counter. The changed layout then takes the sign-off
+command with the goals of section 9.4, the scan shift with the longer
+chain at both levels, and flat timing of the top with eight changed
+copies.
