@@ -127,3 +127,41 @@ rule now in the specification and its cover.
      - Keys sent in the first cycles after ``rst_n`` ends are lost.
      - ``key_valid`` is qualified with the port's ``rst_n`` at ingress; the core reset's start is delayed, its end is not (specification 6.2).
      - bench ``core_reset`` (keys in the cycles after ``rst_n`` rises return results)
+
+3 Late change review
+====================
+
+A reading of the late change against the requirements and the base plan
+found the cases below. Each is given with the rule now in the
+specification and its cover. The checks named as to be added are not yet
+in the benches.
+
+.. list-table:: Cases of the late change
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - major
+     - A lookup that reads two flagged ways added one to the count, so the count gave affected lookups rather than the errors that each partition must count.
+     - Each qualified lookup adds the number of its four ways flagged uncorrectable (0 to 4), and an addition that would pass 0xFFFF leaves 0xFFFF. The status read loads the increment of its own cycle (specification 9.2, 9.4).
+     - ``errors`` run of the partition bench (lookups with one to four flagged ways, 16,384 lookups of four flagged ways past 0xFFFF) and of the top bench, to be added to the top bench and the partition bench
+   * - L2
+     - major
+     - A double error in the valid bit of a rule's only copy leaves a slot that a reinsert does not find, so the reinsert places a second rule, against the promise that a reinsert or delete recovers every flagged rule.
+     - Update and delete take only a valid slot whose value as read equals the command's. Recovery by reinsert or delete is limited to errors that leave the valid bit and value intact. The other outcomes are stated, with the clear by write raw of the all-zero word and the resident count that stays one too high (specification 9.1).
+     - ``errors`` run of the partition bench (valid bit of the only copy flipped, then reinsert, delete, raw clear and a refused care mask write), to be added to the partition bench
+   * - L3
+     - minor
+     - Lookups of a flagged row in the three cycles before a one-cycle ``rst_n`` at the partition pins are still in the count after the reset, and the qualifier of the increment was not named.
+     - The increment takes the P5 lookup valid that is qualified with the table clear and gates ``rs_hit``. ``rst_n`` must be low for 6 cycles at the partition pins, which the top's 16-cycle minimum gives with 14, and the count is undefined after ``test_mode`` until ``rst_n`` (specification 9.2).
+     - ``errors`` run of the partition bench (lookups of a flagged row in the six cycles up to a 6-cycle ``rst_n``, and during the clear), to be added to the partition bench
+   * - L4
+     - minor
+     - With the count at 0xFFFF, flagged ways read between two status commands are returned by no read, so the top bench's check that the reads of a partition sum to the model's count fails.
+     - The meeting row states that a flagged way is returned by exactly one status read unless the count stands at 0xFFFF or ``rst_n`` comes first. The models keep the saturating count over each interval between reads (interface 3, specification 9.2, 10.2).
+     - ``errors`` run of both benches (more than 65,535 flagged way reads between two status commands), to be added to the top bench and the partition bench
