@@ -3,7 +3,7 @@
 # ==============================================================================
 
 diff --git a/rtl/acl_insert_engine.sv b/rtl/acl_insert_engine.sv
-index 4ad05f1..faaee15 100644
+index 4ad05f1..8135c58 100644
 --- a/rtl/acl_insert_engine.sv
 +++ b/rtl/acl_insert_engine.sv
 @@ -45,6 +45,7 @@ module acl_insert_engine
@@ -14,37 +14,41 @@ index 4ad05f1..faaee15 100644
    input  logic [3:0]   way_hit,
    input  logic [3:0]   way_valid,
    input  logic [3:0]   way_uncorrectable,
-@@ -484,6 +485,29 @@ module acl_insert_engine
+@@ -484,6 +485,33 @@ module acl_insert_engine
      end
    end
  
 +  // ----------------------------------------------------------------------------
 +  // Uncorrectable error count
 +  // ----------------------------------------------------------------------------
-+  // Late change, design specification section 9.2. The status read loads the
-+  // increment of its own cycle, so a lookup that meets the read is counted by
-+  // the next read and none is lost.
-+  logic        error_lookup;
++  // Late change, design specification section 9.2. Each lookup adds its
++  // flagged ways, 0 to 4, and the sum holds at 0xFFFF rather than wrap. The
++  // status read loads the increment of its own cycle, so a way read that
++  // meets the read is returned by the next one.
++  logic [2:0]  error_ways;
++  logic [16:0] error_sum;
 +  logic        status_read;
 +  logic [15:0] error_count;
 +
-+  assign error_lookup = lookup_p5 & (|way_uncorrectable);
-+  assign status_read  = (state == RESPOND) && (op == OP_STATUS);
++  assign error_ways  = lookup_p5 ? 3'(way_uncorrectable[0]) + 3'(way_uncorrectable[1]) +
++                                   3'(way_uncorrectable[2]) + 3'(way_uncorrectable[3]) : 3'd0;
++  assign error_sum   = {1'b0, error_count} + 17'(error_ways);
++  assign status_read = (state == RESPOND) && (op == OP_STATUS);
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      error_count <= '0;
 +    end else if (status_read) begin
-+      error_count <= {15'd0, error_lookup};
-+    end else if (error_lookup && (error_count != 16'hFFFF)) begin
-+      error_count <= error_count + 16'd1;
++      error_count <= {13'd0, error_ways};
++    end else begin
++      error_count <= error_sum[16] ? 16'hFFFF : error_sum[15:0];
 +    end
 +  end
 +
    // ----------------------------------------------------------------------------
    // Response
    // ----------------------------------------------------------------------------
-@@ -508,7 +532,7 @@ module acl_insert_engine
+@@ -508,7 +536,7 @@ module acl_insert_engine
          default: response_data = {22'd0, read_uncorrectable, read_correctable, 6'd0, read_entry[161:160]};
        endcase
      end else if (op == OP_STATUS) begin
@@ -54,7 +58,7 @@ index 4ad05f1..faaee15 100644
        case (beat)
          3'd0:    response_data = '0;
 diff --git a/rtl/acl_partition.sv b/rtl/acl_partition.sv
-index f873370..e8a2fed 100644
+index f873370..e032d22 100644
 --- a/rtl/acl_partition.sv
 +++ b/rtl/acl_partition.sv
 @@ -137,6 +137,7 @@ module acl_partition
@@ -73,22 +77,26 @@ index f873370..e8a2fed 100644
      .way_hit            (way_hit),
      .way_valid          (way_valid),
      .way_uncorrectable  (way_uncorrectable),
-@@ -349,6 +351,7 @@ module acl_partition
- 
+@@ -350,6 +352,11 @@ module acl_partition
    assign bloom_capture_p3 = bloom_capture_pipe[1];
    assign probe_p5         = probe_pipe[3];
-+  assign lookup_p5        = lookup_pipe[3];
  
++  // The error count takes the lookup valid that gates rs_hit, which drops the
++  // lookups of the table clear. A lookup in flight at rst_n is removed only by
++  // the count's reset, so rst_n must be low for 6 cycles at the pins.
++  assign lookup_p5        = lookup_pipe[3];
++
    // ----------------------------------------------------------------------------
    // Ways and channels
-@@ -493,6 +496,14 @@ module acl_partition
+   // ----------------------------------------------------------------------------
+@@ -493,6 +500,14 @@ module acl_partition
    // ----------------------------------------------------------------------------
    // P6 priority select
    // ----------------------------------------------------------------------------
 +  // Late change, design specification section 9.1. A way flagged
 +  // uncorrectable at P5 drops out of the lookup's select. The engine's search
-+  // keeps the ungated hit, so a reinsert still finds the flagged slot and
-+  // updates it in place.
++  // keeps the ungated hit, so a reinsert still updates a flagged slot in place
++  // when its valid bit and value read intact.
 +  logic [3:0]  lookup_hit;
 +
 +  assign lookup_hit = way_hit & ~way_uncorrectable;
@@ -96,7 +104,7 @@ index f873370..e8a2fed 100644
    // Larger priority first, then the lower way
    logic        west_second;
    logic        east_second;
-@@ -505,10 +516,10 @@ module acl_partition
+@@ -505,10 +520,10 @@ module acl_partition
    logic        east_wins;
    logic        any_hit;
  
