@@ -8,7 +8,7 @@ acl_partition,excepted_endpoints,0
 acl_partition,exceptions,4
 acl_partition,hold_slack_ns,0.005051
 acl_partition,period_ns,0.8888
-acl_partition,power_mw,79.2233
+acl_partition,power_mw,81.994
 acl_partition,setup_slack_ns,0.023453
 acl_partition,synth_cells,20219
 acl_partition,timed_endpoints,17472
