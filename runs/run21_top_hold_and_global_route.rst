@@ -45,8 +45,8 @@ partition-hold-census`` on run 16). The scan hops between branches were
 the cause: the chains were stitched by location before the tree, and the
 overflow array's 22 gated branches and the four column taps interleave
 in the strip, so most hops crossed branches whose arrivals differ by up
-to 20 ps. A hop under one leaf driver needed no buffer at all (none of
-them came under the 15 ps margin). The chains are now stitched again
+to 20 ps. A hop under one leaf driver rarely needs a buffer (one of
+them came under the 15 ps margin after restitching). The chains are now stitched again
 once the tree is built (``flow/scripts/scan_restitch.tcl``): each leaf's
 flops stay together, the leaves follow the bands of the first stitch,
 and the chain ends stay at the mouth. The remaining hops between branches
