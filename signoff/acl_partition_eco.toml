@@ -1,0 +1,81 @@
+# ==============================================================================
+# acl_partition_eco.toml : sign-off configuration of the changed partition
+# ==============================================================================
+
+include = "signoff/acl_partition.limits.toml"
+design  = "designs/acl_partition_eco.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acl_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acl_partition.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+# The kit's model of this register file has other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
+# ------------------------------------------------------------------------------
+# Partition port budgets
+# ------------------------------------------------------------------------------
+
+# The top keeps 60% of the period outside each partition pin, counted from
+# the mean clock arrival, and the partition's register at the pin has 40%.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------------------
+# Partition bench
+# ------------------------------------------------------------------------------
+
+# Drives the partition at its own ports, where the Bloom answer, counter
+# saturation and repeated spills of one rule can be seen.
+[[extra_bench]]
+top       = "acl_partition_tb"
+files     = ["build/eco/src/model/acl_model_pkg.sv",
+             "build/eco/src/model/acl_partition_model_pkg.sv",
+             "build/eco/src/tb/acl_partition_tb.sv"]
+plusargs  = ["+test=table +seed=1", "+test=bloom +seed=2", "+test=errors +seed=3"]
+timescale = "1ns/1ps"
