@@ -9,7 +9,8 @@ ECO_TREES   = rtl sim model tb
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  = $(foreach tree,$(ECO_TREES),$(wildcard $(tree)/*)) $(ECO_PATCHES) eco/eco.mk
 
-.PHONY: eco-sources eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition
+.PHONY: eco-sources eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition \
+        eco-bench-icarus
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -94,8 +95,24 @@ $(ECO_BENCH_BINARY): $(ECO_STAMP)
 $(ECO_PARTITION_BINARY): $(ECO_STAMP)
 	$(call build_bench,acl_partition_tb,$(ECO_PARTITION_DIR),$(addprefix $(ECO_SRC)/,$(PARTITION_RTL) $(PARTITION_SOURCES)))
 
+# The runs go on past a failing run, so that every miss of the base benches
+# on the changed design is listed. Under the Makefile's -e the runner would
+# stop at the first one.
+eco-bench eco-bench-partition: private .SHELLFLAGS := -o pipefail -c
+
 eco-bench: $(ECO_BENCH_BINARY)
 	$(call run_bench,$(ECO_BENCH_BINARY),$(ECO_BENCH_DIR),$(BENCH_RUNS),120,^FIGURE\|BENCH FAIL)
 
 eco-bench-partition: $(ECO_PARTITION_BINARY)
 	$(call run_bench,$(ECO_PARTITION_BINARY),$(ECO_PARTITION_DIR),$(PARTITION_RUNS),60,^test \|BENCH FAIL)
+
+# Four-state run after both resets, as bench-icarus on the base
+eco-bench-icarus: $(ECO_STAMP)
+	mkdir -p $(ECO_BENCH_DIR)
+	iverilog -g2012 -gno-assertions -o $(ECO_BENCH_DIR)/xcheck.vvp -s mtwara_acl_xcheck_tb \
+	  $(addprefix $(ECO_SRC)/,$(BENCH_RTL) tb/mtwara_acl_xcheck_tb.sv)
+	vvp -n $(ECO_BENCH_DIR)/xcheck.vvp +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_DIR)/xcheck.log 2>&1; \
+	  grep -v '$$finish called' $(ECO_BENCH_DIR)/xcheck.log | tail -n 4
+	@if grep -q "^ERROR\|BENCH FAIL" $(ECO_BENCH_DIR)/xcheck.log; then \
+	  grep -m 6 -A 1 "^ERROR\|BENCH FAIL" $(ECO_BENCH_DIR)/xcheck.log; echo "four-state run failed"; exit 1; fi
+	@test "$$(grep -v '$$finish called' $(ECO_BENCH_DIR)/xcheck.log | tail -n 1)" = "BENCH PASS"
