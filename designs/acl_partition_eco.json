@@ -31,40 +31,21 @@
     "sync": true
   },
   "bench": {
-    "top": "mtwara_acl_tb",
+    "top": "acl_partition_tb",
     "files": [
-      "build/eco/src/rtl/acl_axi_slave.sv",
-      "build/eco/src/rtl/acl_clock_gate.sv",
-      "build/eco/src/rtl/acl_control_registers.sv",
-      "build/eco/src/rtl/acl_distribution.sv",
-      "build/eco/src/rtl/acl_egress.sv",
-      "build/eco/src/rtl/acl_ingress.sv",
-      "build/eco/src/rtl/acl_merge.sv",
-      "build/eco/src/rtl/acl_overflow.sv",
-      "build/eco/src/rtl/acl_reset_control.sv",
-      "build/eco/src/rtl/acl_sequence_check.sv",
-      "build/eco/src/rtl/acl_test_ports.sv",
-      "build/eco/src/rtl/acl_update_controller.sv",
-      "build/eco/src/rtl/mtwara_acl.sv",
       "build/eco/src/model/acl_model_pkg.sv",
-      "build/eco/src/tb/mtwara_acl_tb.sv"
+      "build/eco/src/model/acl_partition_model_pkg.sv",
+      "build/eco/src/tb/acl_partition_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
-    "instance": "dut.u_part0",
+    "seconds": 10,
+    "instance": null,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=fill +seed=2",
-      "+test=cuckoo +seed=3",
-      "+test=merge +seed=4",
-      "+test=errors +seed=5",
-      "+test=registers +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=axi_reset +seed=8",
-      "+test=both_resets +seed=9",
-      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=partitions_low +seed=11",
-      "+test=partitions_high +seed=12"
+      "+test=workload +seed=4",
+      "+test=table +seed=1",
+      "+test=bloom +seed=2",
+      "+test=errors +seed=3",
+      "+test=table +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"
   },

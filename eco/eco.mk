@@ -9,7 +9,7 @@ ECO_TREES   = rtl sim model tb
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_INPUTS  = $(foreach tree,$(ECO_TREES),$(wildcard $(tree)/*)) $(ECO_PATCHES) eco/eco.mk
 
-.PHONY: eco-sources eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition \
+.PHONY: eco-sources eco-designs eco-designs-check eco-designs-check-bad eco-lint eco-bench eco-bench-partition \
         eco-bench-icarus
 
 # ------------------------------------------------------------------------------
@@ -43,6 +43,12 @@ eco-sources: $(ECO_STAMP)
 ECO_DESIGNS     = acl_partition mtwara_acl
 ECO_DESIGN_DIR ?= designs
 ECO_PATH_RULE   = walk(if type == "string" and test("^(rtl|sim|model|tb)/") then "build/eco/src/" + . else . end)
+
+# The ECO design files are written from the base ones by this rule.
+eco-designs:
+	@for design in $(ECO_DESIGNS); do \
+	  jq '$(ECO_PATH_RULE)' designs/$$design.json > $(ECO_DESIGN_DIR)/$${design}_eco.json || exit 1; \
+	done
 
 eco-designs-check:
 	@mkdir -p $(ECO_DIR)/designs

@@ -65,17 +65,3 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
-
-# ------------------------------------------------------------------------------
-# Partition bench
-# ------------------------------------------------------------------------------
-
-# Drives the partition at its own ports, where the Bloom answer, counter
-# saturation and repeated spills of one rule can be seen.
-[[extra_bench]]
-top       = "acl_partition_tb"
-files     = ["build/eco/src/model/acl_model_pkg.sv",
-             "build/eco/src/model/acl_partition_model_pkg.sv",
-             "build/eco/src/tb/acl_partition_tb.sv"]
-plusargs  = ["+test=table +seed=1", "+test=bloom +seed=2", "+test=errors +seed=3"]
-timescale = "1ns/1ps"
