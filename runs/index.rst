@@ -39,6 +39,8 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    17   mtwara_acl      route      +3.1       0         n/a          1         87     n/a       double-width trunk illegal
    18   mtwara_acl      eco        +15.2      0         +4.2         n/a       none   n/a       footprint swaps, no reroute
    19   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    partition bench; PASS
+   20   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    own bench only; PASS
+   21   mtwara_acl      grt        +25.5      0         +13.1        0         n/a    n/a       restitch, banks, M6 keep-out
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -65,8 +67,10 @@ the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run11_top_routed.rst``, ``run12_top_signoff.rst``,
 ``run13_partition_recorded.rst``, ``run14_top_second_pass.rst``,
 ``run15_top_signoff.rst``, ``run16_partition_third_pass.rst``,
-``run17_top_trunk_balance.rst``, ``run18_footprint_eco_trial.rst`` and
-``run19_partition_signoff.rst``. Run 12 is the sign-off command's partial run on
+``run17_top_trunk_balance.rst``, ``run18_footprint_eco_trial.rst``,
+``run19_partition_signoff.rst``, ``run20_partition_own_bench.rst`` and
+``run21_top_hold_and_global_route.rst``. Run 21's figures are of
+placement parasitics on the global-route database. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
 are of runs 5 and 6, ``acl_partition_routed.png`` is of run 16 and ``mtwara_acl_routed.png`` of

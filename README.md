@@ -19,89 +19,83 @@ that covers each, are in `doc/design_review.rst`.
 
 ![Routed partition](runs/acl_partition_routed.png)
 
-The routed partition of run 16, signed off in run 19: SRAMs in blue, flops
+The routed partition of run 16, signed off in runs 19 and 20: SRAMs in blue, flops
 in orange, logic in green, pins on the north edge in red. The routed top of
 run 14 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The partition's full sign-off run on the layout of run 16 at commit
-aa505a9 (run 19) ended SIGNOFF PASS, with setup +23.5 ps at SS, hold
-+5.1 ps at FF and drop 0.59% and 0.56% against its 1.0% share. That run
-used the top's bench. The partition's own bench, which drives it at its
-ports, has since become the bench of its sign-off configuration, so the
-full run must be repeated on the routed layout. On that bench alone,
-which is also what a release counts, the function checks pass with 27 of
-30 and 18 of 20 mutants and 99.5% of lines and branches. Its gate-level
-runs and the power of its workload run have not been run yet.
+The design is not signed off. The partition is: its full sign-off run on
+the layout of run 16, now with its own bench as the sign-off bench, ended
+SIGNOFF PASS at commit 6018a3f (run 20), with setup +23.5 ps at SS, hold
++5.1 ps at FF, drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and
+18 of 20 mutants and 99.5% of lines and branches on that bench alone,
+which is what a release counts.
 
-The top is not signed off. Its last full run of the sign-off command is
-run 15, on the layout of run 14, which holds the run 10 partition. It
-passes routing, DRC, LVS, drop (1.29% and 1.43% against 2.0%), clocks,
-electrical, setup (+15.2 ps at SS), bench, coverage, mutants, gate
-simulation and equivalence, and misses hold (-6.4 ps at FF on three scan
-hops between columns) and the levels check, whose partition run must be
-of the same GDS. The footprint ECO round took that layout to +4.2 ps of
-hold at FF with seven threshold-voltage swaps and no rewiring (run 18,
-flow figures on a fresh extraction, not judged by the sign-off command).
+The top was rebuilt on that partition from synthesis (run 21). A census
+of its hold endpoints by class showed that most of its 8,020 hold buffers
+of run 17 sat on scan hops between clock branches, so the chains are now
+stitched again by clock leaf once the tree is built, and the top added
+2,641 after the tree. Synthesis had merged the four columns'
+distribution banks into one, which is now prevented. The overflow array's
+clock gates take most of their branches' delay ahead of the gates, which
+took setup after the tree from -1.3 ps to +22.1 ps at SS. The partitions
+are kept out of M6 as well, and global route ended with no overflow
+without any setting that allows it. Detailed routing, the ECO round and
+the top's sign-off run on this layout had not finished when these
+figures were written. The top's last full sign-off run is still run 15
+(layout of run 14, old partition), which missed hold by 6.4 ps at FF and
+the levels check.
 
-Run 17 rebuilt the top on the signed-off partition with the clock trunk
-balanced against the partitions' pin registers. After the tree the pin
-registers sat 10 to 19 ps before the top's mean arrival, against 54 ps after
-it in run 15 (flow figures). The run was stopped in detailed routing,
-because its double-width trunk wires are illegal under the kit's width
-tables and left 54 errors on M5. The rule now doubles only the spacing,
-and that rerun had not finished routing when these figures were written.
+The project's own checks ran last on runs 13 and 15 (scan shift through
+all 20 chains and flat timing pass; the drop sum fails on VSS at 4.05%
+against 3.0% on the old partition's share, and the clock report finds
+four partitions' pin registers 54 ps after the top's mean, against 44.4
+ps). On run 21 after the tree the pin registers sit 13 to 17 ps before the
+top's mean at SS (flow figures).
 
-The project's own checks ran last on runs 13 and 15. The scan shift
-passes through all 20 chains, and flat timing agrees with sign-off (the
-same -6.4 ps hold miss, +36.7 ps setup and +5.9 ps hold across partition
-boundaries). The drop sum fails on VSS (4.05% against 3.0%) on the run 10
-partition's share, which run 16 brought to 0.56%. The clock report finds
-the pin registers of four partitions 54 ps after the top's mean arrival at
-SS, against 44.4 ps, which run 17 addresses. The four-state Icarus run
-passes on the RTL in CI.
+The late change is specified (plan section 9, interface section 4.3), and
+its specification was reviewed by working cases through it; the four
+faults found (the count now counts flagged ways, not lookups) are in
+`doc/design_review.rst` section 3 with their fixes and tests. The RTL,
+model and bench changes are patches in `eco/`, applied by `make
+eco-sources` to a copy in `build/eco/src`, so the base still rebuilds as
+signed off. On the patched copy the top bench passes 12 of 12 runs and
+the partition bench 5 of 5, and the patched benches fail on the base RTL.
+The ECO partition's function groups pass in the sign-off command
+(27 of 30 and 18 of 20 mutants, 100% coverage). Only one drawn mutant
+lies in the new logic (caught), so 15 hand-made mutants of the new logic
+were run on scratch copies (the partition bench caught all 15, the top
+bench 14); they are not committed. The physical ECO of the partition,
+the top reassembled on it, the hand-off views of base and ECO and
+release 1.0 are open.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
-partition. Every later RTL change names its reason: a report, a review
-finding or a failing test. No RTL has changed since.
+partition. No RTL has changed since; the late change stands only as a
+patch.
 
-Closed: the specification and interface, the RTL of both levels at full
-size, the reference model, the self-checking top bench (twelve runs) and
-the partition bench (five runs), coverage above 90% (also in CI), scan
-chains stitched at both levels and flushed in simulation, the partition's
-clock tree with the SRAMs on the register tree, the top's clock trunk
-balanced against the partitions' pin registers, the bump feed points,
-constraints for both levels and modes, the project's own checks (scan
-shift, four-state run, flat timing, IR sum, clock report, floorplan and
-SLVT share), each shown failing on a bad input, the partition's sign-off,
-and a scripted ECO round on the routed database that mends the last
-timing misses by swapping threshold-voltage flavours of the same
-footprint, with no rerouting. Open: the top's routing on the signed-off
-partition with the spacing-only trunk rule, its sign-off run after the
-ECO round, and the project's checks on it (flat timing, drop sum, clock
-report, scan shift), the resizer mode of the ECO round at the top, which
-has not completed a routed trial, and the late change. Known weaknesses:
-run 17's setup after global route (+3.1 ps) and its 8,020 hold buffers
-after the tree have causes that were reasoned, not read from paths; the
-partition bench repeats the top bench's random and clock code and part of
-the top model, and `flow/scripts/pin_insertion.tcl` repeats the
-port-register search of `scripts/clock_report.tcl`.
+Known weaknesses: the partition-pin hold class (404 buffers) and the
+input-port class (387) were not reduced; five partition mutants survive
+with no specified output changed; the partition bench repeats the top
+bench's random and clock code and part of the top model;
+`flow/scripts/pin_insertion.tcl` repeats the port-register search of
+`scripts/clock_report.tcl`; the shared bench runner stops at the first
+failing run; the ECO's hand-made mutants are scratch files.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/index.rst`). Run 19 is
-the partition's sign-off run at commit aa505a9 on the layout of run 16
-(the merged RTL, commit 639ddcd). Run 15 is the top's sign-off run at
+measured figure and the run that made it (`runs/index.rst`). Run 20 is
+the partition's sign-off run at commit 6018a3f on the layout of run 16
+(the merged RTL, commit 639ddcd), on its own bench. Run 15 is the top's sign-off run at
 commit e043151 on the layout of run 14 (commit f77f307), built on the run
 10 partition, whose own run is run 13 (commit deae4c6). The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 19 |
-| Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 19 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
+| Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +15.2 ps | sign-off, run 15 |
 | Hold at FF, top | >= 0 | -6.4 ps, 3 endpoints | sign-off, run 15 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 15 |
@@ -112,12 +106,12 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
 | Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 14 |
 | SLVT share | <= 32% per level | 11.9% partition, 8.2% top | floorplan check, runs 10 and 14 |
-| Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 19 |
+| Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 20 |
 | Cells, top own logic | about 18,000 | 17,907 synthesized, 19,385 placed | sign-off run 15, floorplan check run 14 |
 | Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 15 |
-| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) on the partition bench alone | sign-off, function groups, commit e3a342c |
+| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) on the partition bench alone | sign-off, run 20 |
 | Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 15 |
-| Static IR drop, partition share | 1.0% per rail | VDD 0.59%, VSS 0.56% | sign-off, run 19 |
+| Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
 | Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.43% | sign-off, run 15 |
 | Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 4.05% | `make ir-sum`, runs 13 and 15 |
 | Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.6 ps and 7.5 ps at SS | sign-off, run 15 |
