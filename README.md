@@ -41,8 +41,12 @@ distribution banks into one, which is now prevented. The overflow array's
 clock gates take most of their branches' delay ahead of the gates, which
 took setup after the tree from -1.3 ps to +22.1 ps at SS. The partitions
 are kept out of M6 as well, and global route ended with no overflow
-without any setting that allows it. Detailed routing, the ECO round and
-the top's sign-off run on this layout had not finished when these
+without any setting that allows it. Detailed routing then ended with no
+violation, and the footprint ECO round mended the one setup miss of the
+routed top (-24.0 ps at SS, a key bit broadcast 390 um to column 3's
+bank) with two SLVT swaps, leaving setup +2.1 ps at SS and hold +6.1 ps
+at FF with no wire changed (run 22, flow figures on a fresh extraction).
+The sign-off command's run on this layout had not ended when these
 figures were written. The top's last full sign-off run is still run 15
 (layout of run 14, old partition), which missed hold by 6.4 ps at FF and
 the levels check.
