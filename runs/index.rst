@@ -75,6 +75,6 @@ placement parasitics on the global-route database. Run 12 is the sign-off comman
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
 are of runs 5 and 6, ``acl_partition_routed.png`` is of run 16 and ``mtwara_acl_routed.png`` of
-run 14 (blue
+run 22 (blue
 SRAMs and partitions, orange flops, green logic, red pins), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

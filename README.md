@@ -21,7 +21,7 @@ that covers each, are in `doc/design_review.rst`.
 
 The routed partition of run 16, signed off in runs 19 and 20: SRAMs in blue, flops
 in orange, logic in green, pins on the north edge in red. The routed top of
-run 14 is in `runs/mtwara_acl_routed.png`.
+run 22 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
