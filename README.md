@@ -46,8 +46,19 @@ violation, and the footprint ECO round mended the one setup miss of the
 routed top (-24.0 ps at SS, a key bit broadcast 390 um to column 3's
 bank) with two SLVT swaps, leaving setup +2.1 ps at SS and hold +6.1 ps
 at FF with no wire changed (run 22, flow figures on a fresh extraction).
-The sign-off command's run on this layout had not ended when these
-figures were written. The top's last full sign-off run is still run 15
+The sign-off command's run on this layout after the round (run 23, at
+commit 341abcb with `-D variant=eco`) had not ended when these figures
+were written. Its checks that had ended pass setup and hold at every
+corner and mode (the hold miss of run 15 is gone), bench, coverage,
+mutants, equivalence, gate simulation, clocks, constraints, power, drop,
+routing and RTL, and fail two: electrical, with the slew at 4 pins of
+the key broadcast to column 3 over the 0.32 ns limit at SS (worst
+0.392 ns at `column[3].u_distribution.kb_data[81]`), and lvs, whose
+`gds/cells` item finds the `acl_partition` cell in the top's GDS not
+drawn as in its library. In the top's GDS the partition's standard cells
+carry every shape twice, once from the platform's library and once from
+the partition's GDS, while its own wiring appears once; the cause of the
+mismatch is not yet read. The top's last full sign-off run is still run 15
 (layout of run 14, old partition), which missed hold by 6.4 ps at FF and
 the levels check.
 
