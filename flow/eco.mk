@@ -45,6 +45,7 @@ top-eco: top-final
 	  $(call eco_round,$(orfs_top)) && \
 	  $(orfs_top) FLOW_VARIANT=$(ECO_VARIANT) do-6_report && \
 	  $(orfs_top) FLOW_VARIANT=$(ECO_VARIANT) do-gds && \
+	  $(call gds_dedupe,$(ECO_VARIANT)) && \
 	  $(call top_report,6_final) FLOW_VARIANT=$(ECO_VARIANT) && \
 	  cat $(call eco_summary,mtwara_acl))
 

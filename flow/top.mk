@@ -63,12 +63,18 @@ top-route: top-cts
 	  , \
 	  $(orfs_top) do-route && $(call top_report,5_route))
 
+# The merged GDS draws the cells that the partition shares with the top from
+# the partition's GDS alone.
+gds_dedupe = klayout -zz -r $(FLOW_DIR)/scripts/gds_dedupe.py \
+  -rd gds=$(call results,mtwara_acl)/../$(1)/6_final.gds -rd block=$(PARTITION_GDS) -rd name=acl_partition
+
 top-final: top-route
 	$(call stage,$(STAMPS)/mtwara_acl.final, \
 	  $(STAMPS)/mtwara_acl.route $(TOP_BACKEND) $(FLOW_DIR)/mtwara_acl/final_rc.tcl \
 	  $(PARTITION_GDS) $(TOP_REPORT), \
 	  , \
-	  $(orfs_top) do-final && $(orfs_top) do-gds && $(call top_report,6_final))
+	  $(orfs_top) do-final && $(orfs_top) do-gds && $(call gds_dedupe,base) && \
+	  $(call top_report,6_final))
 
 # Sign-off feeds each rail at the M9 straps under its bump pads.
 top-bumps: top-floorplan
