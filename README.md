@@ -47,27 +47,23 @@ routed top (-24.0 ps at SS, a key bit broadcast 390 um to column 3's
 bank) with two SLVT swaps, leaving setup +2.1 ps at SS and hold +6.1 ps
 at FF with no wire changed (run 22, flow figures on a fresh extraction).
 The sign-off command's run on this layout after the round (run 23, at
-commit 341abcb with `-D variant=eco`) had not ended when these figures
-were written. Its checks that had ended pass setup and hold at every
-corner and mode (the hold miss of run 15 is gone), bench, coverage,
-mutants, equivalence, gate simulation, clocks, constraints, power, drop,
-routing and RTL, and fail two: electrical, with the slew at 4 pins of
-the key broadcast to column 3 over the 0.32 ns limit at SS (worst
-0.392 ns at `column[3].u_distribution.kb_data[81]`), and lvs, whose
-`gds/cells` item finds the `acl_partition` cell in the top's GDS not
-drawn as in its library. In the top's GDS the partition's standard cells
-carry every shape twice, once from the platform's library and once from
-the partition's GDS, while its own wiring appears once; the cause of the
-mismatch is not yet read. The top's last full sign-off run is still run 15
-(layout of run 14, old partition), which missed hold by 6.4 ps at FF and
-the levels check.
+commit 341abcb with `-D variant=eco`) passes setup (+2.1 ps at SS) and
+hold (+6.1 ps at FF) at every corner and mode, so run 15's hold miss is
+gone, and the levels check, bench, coverage, mutants, equivalence, gate
+simulation, clocks, constraints, power, drop (1.33% and 1.43% against
+2.0%), routing and DRC markers. It fails on the slew at 4 pins of the key
+broadcast to column 3 (worst 0.392 ns against 0.32 ns at SS), which stays
+listed, and on the partition cell of the top's GDS, which the GDS merge
+had drawn with the shared standard cells twice. That is now mended after
+the merge (`flow/scripts/gds_dedupe.py`), and a second run on the
+mended GDS (run 24) had not ended when these figures were written.
 
-The project's own checks ran last on runs 13 and 15 (scan shift through
-all 20 chains and flat timing pass; the drop sum fails on VSS at 4.05%
-against 3.0% on the old partition's share, and the clock report finds
-four partitions' pin registers 54 ps after the top's mean, against 44.4
-ps). On run 21 after the tree the pin registers sit 13 to 17 ps before the
-top's mean at SS (flow figures).
+The project's own checks on run 23's folders pass the floorplan rules on
+the routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%,
+VSS 2.02% against 3.0%) and the clock report (every partition's pin
+registers within 25.3 ps of the top's mean at SS, against 44.4 ps). Flat
+timing and the scan shift on this layout were running when these figures
+were written.
 
 The late change is specified (plan section 9, interface section 4.3), and
 its specification was reviewed by working cases through it; the four
@@ -102,37 +98,38 @@ failing run; the ECO's hand-made mutants are scratch files.
 The table gives each target of the specification against the latest
 measured figure and the run that made it (`runs/index.rst`). Run 20 is
 the partition's sign-off run at commit 6018a3f on the layout of run 16
-(the merged RTL, commit 639ddcd), on its own bench. Run 15 is the top's sign-off run at
-commit e043151 on the layout of run 14 (commit f77f307), built on the run
-10 partition, whose own run is run 13 (commit deae4c6). The SRAMs have typical-only timing views and
+(the merged RTL, commit 639ddcd), on its own bench. Run 23 is the top's sign-off run at
+commit 341abcb on the layout of run 22, built on the run 16 partition. The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
 | Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +15.2 ps | sign-off, run 15 |
-| Hold at FF, top | >= 0 | -6.4 ps, 3 endpoints | sign-off, run 15 |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 15 |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 15 |
-| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 15 and commit 18bc055 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +2.1 ps | sign-off, run 23 |
+| Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 23 |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 23 |
+| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 23 |
 | Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 10 |
 | Partition starting utilization | 53% | 52.9% | floorplan check, run 5 |
 | Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
 | Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 14 |
 | SLVT share | <= 32% per level | 11.9% partition, 8.2% top | floorplan check, runs 10 and 14 |
 | Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 20 |
-| Cells, top own logic | about 18,000 | 17,907 synthesized, 19,385 placed | sign-off run 15, floorplan check run 14 |
-| Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 15 |
+| Cells, top own logic | about 18,000 | 19,096 synthesized, 17,936 without buffers and ties, 25,276 placed | sign-off, run 23 |
+| Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 23 |
 | Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) on the partition bench alone | sign-off, run 20 |
-| Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 15 |
+| Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 23 |
 | Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
-| Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.43% | sign-off, run 15 |
-| Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 4.05% | `make ir-sum`, runs 13 and 15 |
-| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.6 ps and 7.5 ps at SS | sign-off, run 15 |
+| Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 23 |
+| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 23 |
+| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.3 ps and 5.1 ps at SS | sign-off, run 23 |
+| Partition pin registers | within 44.4 ps of the top's mean | 13.8 to 25.3 ps at SS | `make clock-report`, run 23 |
+| Slew | <= 0.32 ns | 0.392 ns at 4 pins (miss) | sign-off, run 23 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
-| DRC and LVS | clean | clean at both levels | sign-off, runs 13 and 15 |
-| Power | reported | 650.5 mW at TT, 636.7 mW of it SRAM (given) | sign-off, run 15 |
+| DRC and LVS | clean | partition clean (run 20); top: no marker, but the partition cell of its GDS differs (run 23) | sign-off, runs 20 and 23 |
+| Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
 
 ## Build and test
 
