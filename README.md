@@ -62,8 +62,14 @@ The project's own checks on run 23's folders pass the floorplan rules on
 the routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%,
 VSS 2.02% against 3.0%) and the clock report (every partition's pin
 registers within 25.3 ps of the top's mean at SS, against 44.4 ps). Flat
-timing and the scan shift on this layout were running when these figures
-were written.
+timing passes every path through a partition boundary (setup at least
++39.3 ps at SS, hold at least +6.8 ps at FF) and finds hold inside each
+copy equal to the partition's own +5.1 ps, but fails on one input port
+path (-14.5 ps at FF, `key_data[37]`), because in the flat session the
+mean clock arrival that port budgets count from takes in the partitions'
+registers (333.1 ps against the top's own 363.3 ps, which sign-off uses
+and where that path holds). The scan shift on this layout was running
+when these figures were written.
 
 The late change is specified (plan section 9, interface section 4.3), and
 its specification was reviewed by working cases through it; the four
