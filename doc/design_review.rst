@@ -70,17 +70,17 @@ configurations.
      - major
      - One feed point per bump does not hold the top's 2.0% IR share.
      - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
-     - ``signoff run`` of the top with ``--only ir`` on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: run 15 gives the top VDD 1.29% and VSS 1.43% against 2.0%; with run 13's partition (VDD 1.65%, VSS 2.61%) the VSS sum of 4.05% misses 3.0%, and the partition signed off in run 19 (the layout of run 16) reads 0.59% and 0.56%, whose top is not yet routed
+     - ``signoff run`` of the top on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: the top of run 22 reads VDD 1.33% and VSS 1.43% against 2.0% (run 23), the partition 0.61% and 0.59% against 1.0% (run 20), and the sums 1.94% and 2.02% pass against 3.0%
    * - R10
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.
      - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
-     - The 253 port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 12 and 15 (port skew 14.6 ps for clk and 7.5 ps for ctl_clk at SS in run 15); ``make flat-timing`` on run 15 passes the chain ends in shift mode at SS, and at FF finds only the merge's -6.4 ps hop that sign-off reports
+     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in run 23 (port skew 8.3 ps for clk and 5.1 ps for ctl_clk at SS); ``make scan-shift`` flushes all 20 chains of run 22's netlists, whose chain ends sit at the mouth
    * - R11
      - minor
      - An AXI budget longer than a core period leaves no time for a path into ``clk``.
      - Every ``s_axi`` port meets only ``ctl_clk`` registers.
-     - ``signoff run`` of the top: in runs 12 and 15 the sdc check (AXI budgets of 980 ps) and every setup item pass; the only slack misses are three hold paths on scan hops (-6.4 ps at FF in run 15)
+     - ``signoff run`` of the top: in run 23 the sdc check (AXI budgets of 980 ps) and every setup and hold item pass at every corner and mode
    * - R12
      - none
      - Locked cell ceilings are twice the estimates.

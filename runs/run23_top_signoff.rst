@@ -84,6 +84,15 @@ The project's own checks on the folders of this run:
    clock_report mtwara_acl func_SS: PASS         (every session of both levels passes)
    flat   u_part2  278.1 ps at the clock pin, pin registers 563.3 to 576.5, 25.3 ps off the mean
 
+Flat timing (``make flat-timing``) passes every path through a partition
+boundary, setup at least +39.3 ps at SS and hold at least +6.8 ps at FF,
+and finds hold inside each copy equal to the partition's own +5.1 ps. It
+fails on one input port path, -14.5 ps at FF from ``key_data[37]``,
+because in the flat session the mean arrival that port budgets count
+from takes in the partitions' registers (333.1 ps, against the top's own
+363.3 ps that sign-off counts from, where the path holds). The scan shift
+(``make scan-shift``) passes all 20 chains in 702 s.
+
 The pin registers of every partition lie within 25.3 ps of the top's mean
 arrival of 588.6 ps at SS, against 44.4 ps. The east partitions' clock
 pins are reached 26 ps before the west ones after routing, where the tree

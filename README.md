@@ -68,8 +68,8 @@ copy equal to the partition's own +5.1 ps, but fails on one input port
 path (-14.5 ps at FF, `key_data[37]`), because in the flat session the
 mean clock arrival that port budgets count from takes in the partitions'
 registers (333.1 ps against the top's own 363.3 ps, which sign-off uses
-and where that path holds). The scan shift on this layout was running
-when these figures were written.
+and where that path holds). The scan shift passes through all 20 chains
+of run 22's netlists, the partition's in all eight places.
 
 The late change is specified (plan section 9, interface section 4.3), and
 its specification was reviewed by working cases through it; the four
