@@ -42,6 +42,8 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    20   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    own bench only; PASS
    21   mtwara_acl      grt        +25.5      0         +13.1        0         n/a    n/a       restitch, banks, M6 keep-out
    22   mtwara_acl      eco        +2.1       0         +6.1         0         0      n/a       routed; two SLVT swaps
+   23   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    slew 4 pins, GDS cells doubled
+   24   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    OPEN on slew only
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -70,7 +72,8 @@ the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run15_top_signoff.rst``, ``run16_partition_third_pass.rst``,
 ``run17_top_trunk_balance.rst``, ``run18_footprint_eco_trial.rst``,
 ``run19_partition_signoff.rst``, ``run20_partition_own_bench.rst`` and
-``run21_top_hold_and_global_route.rst`` and ``run22_top_routed.rst``. Run 21's figures are of
+``run21_top_hold_and_global_route.rst`` ``run22_top_routed.rst`` and
+``run23_top_signoff.rst`` (runs 23 and 24). Run 21's figures are of
 placement parasitics on the global-route database. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``

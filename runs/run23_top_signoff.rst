@@ -97,3 +97,23 @@ The pin registers of every partition lie within 25.3 ps of the top's mean
 arrival of 588.6 ps at SS, against 44.4 ps. The east partitions' clock
 pins are reached 26 ps before the west ones after routing, where the tree
 had them within 4 ps, which is not yet read.
+
+Run 24: the same layout with the mended GDS
+-------------------------------------------
+
+With the partition's shared cells redrawn from its GDS
+(``flow/scripts/gds_dedupe.py`` on both variants' GDS, as the final and
+ECO stages now do), the top hold and levels rows removed, and
+``--record``, the sign-off command ran again on the same layout at commit
+5d82f5a with ``-D variant=eco`` on 12 threads, in 45 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN mtwara_acl (not signed off): 28 passed; open: electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes except the slew of the column 3 key broadcast, which
+stays listed in the pending file with its figure, so the top is not
+signed off. ``runs/signoff.csv`` holds the figures of this run.

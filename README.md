@@ -25,7 +25,7 @@ run 22 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The design is not signed off. The partition is: its full sign-off run on
+The design is not signed off: the top's sign-off ends OPEN on one slew item. The partition is signed off: its full sign-off run on
 the layout of run 16, now with its own bench as the sign-off bench, ended
 SIGNOFF PASS at commit 6018a3f (run 20), with setup +23.5 ps at SS, hold
 +5.1 ps at FF, drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and
@@ -46,17 +46,18 @@ violation, and the footprint ECO round mended the one setup miss of the
 routed top (-24.0 ps at SS, a key bit broadcast 390 um to column 3's
 bank) with two SLVT swaps, leaving setup +2.1 ps at SS and hold +6.1 ps
 at FF with no wire changed (run 22, flow figures on a fresh extraction).
-The sign-off command's run on this layout after the round (run 23, at
-commit 341abcb with `-D variant=eco`) passes setup (+2.1 ps at SS) and
-hold (+6.1 ps at FF) at every corner and mode, so run 15's hold miss is
-gone, and the levels check, bench, coverage, mutants, equivalence, gate
-simulation, clocks, constraints, power, drop (1.33% and 1.43% against
-2.0%), routing and DRC markers. It fails on the slew at 4 pins of the key
-broadcast to column 3 (worst 0.392 ns against 0.32 ns at SS), which stays
-listed, and on the partition cell of the top's GDS, which the GDS merge
-had drawn with the shared standard cells twice. That is now mended after
-the merge (`flow/scripts/gds_dedupe.py`), and a second run on the
-mended GDS (run 24) had not ended when these figures were written.
+The sign-off command's second run on this layout after the round (run
+24, at commit 5d82f5a with `-D variant=eco`) ends SIGNOFF OPEN with 28
+checks passed and one open: setup (+2.1 ps at SS) and hold (+6.1 ps at
+FF) pass at every corner and mode, so run 15's hold miss is gone, and so
+do the levels check, LVS, DRC, bench, coverage, mutants, equivalence,
+gate simulation, clocks, constraints, power and drop (1.33% and 1.43%
+against 2.0%). The open item is the slew at 4 pins of the key broadcast
+to column 3 (worst 0.392 ns against 0.32 ns at SS), which stays listed in
+`signoff/pending`. Its first run (run 23) had also failed LVS, because
+the GDS merge drew the standard cells that the partition shares with the
+top twice; they are now redrawn from the partition's GDS after the merge
+(`flow/scripts/gds_dedupe.py`).
 
 The project's own checks on run 23's folders pass the floorplan rules on
 the routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%,
@@ -96,7 +97,7 @@ input-port class (387) were not reduced; five partition mutants survive
 with no specified output changed; the partition bench repeats the top
 bench's random and clock code and part of the top model;
 `flow/scripts/pin_insertion.tcl` repeats the port-register search of
-`scripts/clock_report.tcl`; the shared bench runner stops at the first
+`scripts/clock_report.tcl`; the clock gate walk of `flow/mtwara_acl/post_cts.tcl` repeats its branch walk; the shared bench runner stops at the first
 failing run; the ECO's hand-made mutants are scratch files.
 
 ## Targets and results
@@ -134,7 +135,7 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Partition pin registers | within 44.4 ps of the top's mean | 13.8 to 25.3 ps at SS | `make clock-report`, run 23 |
 | Slew | <= 0.32 ns | 0.392 ns at 4 pins (miss) | sign-off, run 23 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
-| DRC and LVS | clean | partition clean (run 20); top: no marker, but the partition cell of its GDS differs (run 23) | sign-off, runs 20 and 23 |
+| DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 24 |
 | Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
 
 ## Build and test
