@@ -25,7 +25,8 @@ run 22 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The design is not signed off: the top's sign-off ends OPEN on one slew item. The partition is signed off: its full sign-off run on
+The design is not signed off, because the top's sign-off ends OPEN on
+one slew item. The partition is signed off: its full sign-off run on
 the layout of run 16, now with its own bench as the sign-off bench, ended
 SIGNOFF PASS at commit 6018a3f (run 20), with setup +23.5 ps at SS, hold
 +5.1 ps at FF, drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and
@@ -105,8 +106,9 @@ failing run; the ECO's hand-made mutants are scratch files.
 The table gives each target of the specification against the latest
 measured figure and the run that made it (`runs/index.rst`). Run 20 is
 the partition's sign-off run at commit 6018a3f on the layout of run 16
-(the merged RTL, commit 639ddcd), on its own bench. Run 23 is the top's sign-off run at
-commit 341abcb on the layout of run 22, built on the run 16 partition. The SRAMs have typical-only timing views and
+(the merged RTL, commit 639ddcd), on its own bench. Runs 23 and 24 are the top's sign-off
+runs at commits 341abcb and 5d82f5a on the layout of run 22, built on
+the run 16 partition; the figures are the same in both. The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
