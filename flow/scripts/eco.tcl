@@ -36,7 +36,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set summary {}
 
-read_parasitics $::env(RESULTS_DIR)/$source/6_final.spef
+set parasitics $::env(RESULTS_DIR)/$source/6_final.spef
+read_parasitics $parasitics
 record_timing before
 
 # ==============================================================================

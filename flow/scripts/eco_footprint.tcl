@@ -115,4 +115,4 @@ utl::info FLW 552 "$hold_swaps cells swapped to a slower flavour for hold, $setu
 # Timing taken straight after the swaps read -1,517 ps of setup at the slow
 # corner, which the extraction after the round did not confirm (run 18), so
 # the unchanged parasitics are read again before the figures are taken.
-read_parasitics $::env(RESULTS_DIR)/$source/6_final.spef
+read_parasitics $parasitics
