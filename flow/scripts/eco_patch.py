@@ -697,9 +697,16 @@ def rewire(patch, solved, choice, context):
                 if any(n in changed for _, n in base.pins_of(name, "output"))]
     modified_set = set(modified)
 
-    mapped = {net: patch.gate(value, sources, net) for net, value in replaced.items()}
+    # A cell whose outputs are all substituted keeps its old value for its
+    # other loads, and the changed ones read the gate. Only copies that
+    # another changed cell or a solved register reads get a gate.
+    rebuilt = [name for name in modified if not all(n in replaced for _, n in base.pins_of(name, "output"))]
+    wanted = {t["base_net"] for t in solved}
+    for name in rebuilt:
+        wanted.update(n for _, n in base.pins_of(name, "input"))
+    mapped = {net: patch.gate(value, sources, net) for net, value in replaced.items() if net in wanted}
     solved_pins = {(t["register"], "D") for t in solved}
-    for name in modified:
+    for name in rebuilt:
         outputs = base.pins_of(name, "output")
         inputs = {p: mapped.get(n, n) for p, n in base.pins_of(name, "input")}
         outside = False
