@@ -65,6 +65,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 include $(FLOW_DIR)/partition.mk
 include $(FLOW_DIR)/top.mk
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/late_change.mk
 
 # ==============================================================================
 # Floorplan checks

@@ -1,0 +1,696 @@
+# ==============================================================================
+# eco_change.tcl : functional ECO of the late change on the routed partition
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  return $slacks
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# ==============================================================================
+# Routed base
+# ==============================================================================
+
+set base $::env(ECO_BASE)
+read_db $base/6_final.odb
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+read_parasitics $base/6_final.spef
+set summary [dict create slacks_before [worst_slacks]]
+
+remove_fillers
+
+# ==============================================================================
+# Snapshot
+# ==============================================================================
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+set placements {}
+foreach inst [$block getInsts] {
+  dict set placements [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# ==============================================================================
+# Patch
+# ==============================================================================
+
+# The patch is computed on the netlist of this very database, so every net
+# that it names exists here.
+set base_netlist $::env(OBJECTS_DIR)/6_eco_base.v
+write_verilog $base_netlist -remove_cells [find_physical_only_masters]
+
+set patch_file  $::env(OBJECTS_DIR)/6_eco_patch.tcl
+set patch_report $::env(REPORTS_DIR)/6_eco_patch.txt
+exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/scripts/eco_patch.py \
+  --base $base_netlist --new $::env(RESULTS_DIR)/1_2_yosys.v \
+  --liberty {*}$::env(SLOW_LIB_FILES) \
+  --patch $patch_file --report $patch_report >@ stdout 2>@ stderr
+
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [plain [$inst getName]] $inst
+}
+set nets {}
+foreach net [$block getNets] {
+  dict set nets [plain [$net getName]] $net
+}
+
+proc find_net {name} {
+  if {![dict exists $::nets $name]} {
+    utl::error FLW 601 "patch names an unknown net $name"
+  }
+  return [dict get $::nets $name]
+}
+
+proc find_inst {name} {
+  if {![dict exists $::instances $name]} {
+    utl::error FLW 602 "patch names an unknown cell $name"
+  }
+  return [dict get $::instances $name]
+}
+
+proc new_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 603 "no master $name"
+  }
+  return $master
+}
+
+set added_cells {}
+set added_flops {}
+set removed_cells {}
+
+proc eco_net {name} {
+  dict set ::nets $name [odb::dbNet_create $::block $name]
+}
+
+proc eco_cell {name master pins} {
+  set inst [odb::dbInst_create $::block [new_master $master] [escaped $name]]
+  dict set ::instances $name $inst
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect [find_net $net]
+  }
+  lappend ::added_cells $inst
+}
+
+proc eco_flop {name master pins} {
+  eco_cell $name $master $pins
+  lappend ::added_flops [dict get $::instances $name]
+}
+
+proc eco_connect {name pin net} {
+  set iterm [[find_inst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [find_net $net]
+}
+
+proc eco_remove {name} {
+  set inst [find_inst $name]
+  lappend ::removed_cells [$inst getName]
+  odb::dbInst_destroy $inst
+  dict unset ::instances $name
+}
+
+source $patch_file
+utl::info FLW 604 "patch: [llength $added_cells] cells added, [llength $removed_cells] removed"
+
+# ==============================================================================
+# Placement of the new cells
+# ==============================================================================
+
+# Each new cell starts at the mean of its nets' centres, placed pins fixed
+# and new cells moving, and is then legalized with every other cell locked.
+# The output net counts eight times. A gate on a hit then sits beside the
+# select that it feeds, and the long wire from a flag register far off
+# lies on a path with time to spare. Weighed equally, that gate stood 30 um
+# from its loads and its NAND2 took 104 ps after routing.
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::spot $inst]} {
+    return [dict get $::spot $inst]
+  }
+  return [$inst getLocation]
+}
+
+proc net_centre {net inst} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [pin_point $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  return [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : ""}]
+}
+
+set die  [$block getDieArea]
+set spot {}
+foreach inst $added_cells {
+  dict set spot $inst [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $added_cells {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set centre [net_centre $net $inst]
+      if {$centre eq ""} {
+        continue
+      }
+      set weight [expr {[$iterm isOutputSignal] ? 8 : 1}]
+      set x [expr {$x + $weight * [lindex $centre 0]}]
+      set y [expr {$y + $weight * [lindex $centre 1]}]
+      incr count $weight
+    }
+    if {$count} {
+      dict set spot $inst [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    }
+  }
+}
+foreach inst $added_cells {
+  $inst setLocation {*}[dict get $spot $inst]
+  $inst setPlacementStatus PLACED
+}
+
+proc legalize_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placements [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+legalize_new
+
+# ==============================================================================
+# Clock and scan enable of the new flops
+# ==============================================================================
+
+# A new flop takes the clock leaf and the scan enable branch of the nearest
+# existing flop.
+proc nearest_flop {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set reach 0
+  foreach other [$::block getInsts] {
+    if {[lsearch -exact $::added_flops $other] >= 0 || ![string match SDF* [[$other getMaster] getName]]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $reach} {
+      set best  $other
+      set reach $distance
+    }
+  }
+  return $best
+}
+
+foreach flop $added_flops {
+  set neighbour [nearest_flop $flop]
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+  }
+}
+
+# ==============================================================================
+# Scan chain
+# ==============================================================================
+
+# The chains are traced from their ports through the SI pins, passing hold
+# buffers on the hops.
+proc next_flop {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+          }
+        } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm B] eq "NULL" && [$inst findITerm Y] ne "NULL"} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return $bterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set hops  {}
+  for {set step 0} {$step < 100000} {incr step} {
+    set sink [next_flop $net]
+    if {$sink eq ""} {
+      utl::error FLW 611 "chain $chain breaks after [llength $hops] flops"
+    }
+    if {[string match *dbBTerm* $sink]} {
+      break
+    }
+    lappend hops $sink
+    set net [[[$sink getInst] findITerm QN] getNet]
+  }
+  dict set chains $chain $hops
+}
+
+# The run goes in where it adds the least wire: between two flops of one
+# chain, ordered by nearest neighbour from the first of them.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc span {a b} {
+  lassign [centre_of $a] ax ay
+  lassign [centre_of $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set best ""
+dict for {chain hops} $chains {
+  for {set index 1} {$index < [llength $hops]} {incr index} {
+    set from [[lindex $hops [expr {$index - 1}]] getInst]
+    set to   [[lindex $hops $index] getInst]
+    set cost 0
+    foreach flop $added_flops {
+      set cost [expr {$cost + [span $from $flop] + [span $flop $to]}]
+    }
+    set cost [expr {$cost - [llength $added_flops] * [span $from $to]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $chain $index]
+    }
+  }
+}
+
+set splice_nets {}
+if {[llength $added_flops]} {
+  lassign $best cost chain index
+  set hops [dict get $chains $chain]
+  set from [[lindex $hops [expr {$index - 1}]] getInst]
+  set to   [lindex $hops $index]
+
+  set order {}
+  set left  $added_flops
+  set here  $from
+  while {[llength $left]} {
+    set pick [lindex $left 0]
+    foreach flop $left {
+      if {[span $here $flop] < [span $here $pick]} {
+        set pick $flop
+      }
+    }
+    lappend order $pick
+    set left [lsearch -all -inline -not -exact $left $pick]
+    set here $pick
+  }
+
+  # The hop net, perhaps behind hold buffers, feeds the run, and the run's
+  # last flop feeds the hop's old sink.
+  set hop_net [$to getNet]
+  $to disconnect
+  set net $hop_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $to connect $net
+  lappend splice_nets $hop_net $net
+
+  set base_report $::env(ECO_BASE_REPORTS)/scan_chains.txt
+  set input  [open $base_report]
+  set output [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+) (.*)$} $line -> number in out length ends] && $number == $chain} {
+      set line "chain $number $in $out [expr {$length + [llength $order]}] $ends"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  utl::info FLW 612 "[llength $order] flops inserted into chain $chain after [$from getName]"
+} else {
+  file copy -force $::env(ECO_BASE_REPORTS)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains.txt
+}
+
+# ==============================================================================
+# Timing of the new logic
+# ==============================================================================
+
+# The resizer may touch only the new cells and the nets that they drive, so
+# that no start cell moves and no start net is split.
+foreach inst [$block getInsts] {
+  if {[dict exists $placements [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [dict exists $connections [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Start nets keep their extraction. read_spef drops the estimate of every
+# other net, which left the hit gates with no wire (46 ps, 104 ps after
+# routing), so each new net gets the capacitance of its half perimeter at
+# the platform's signal wire value.
+proc time_with_extraction {} {
+  estimate_parasitics -placement
+  read_parasitics $::base/6_final.spef
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $::connections [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+    set_load [expr {$length * $::wire_cap}] [get_nets [$net getName]]
+    dict set ::annotated [$net getName] 1
+  }
+}
+
+set dbu      [$block getDbUnitsPerMicron]
+set wire_cap 0.173
+set annotated {}
+time_with_extraction
+dict set summary slacks_patched [worst_slacks]
+report_checks -path_delay max -corner slow -digits 1
+
+# repair_design and repair_timing estimate the nets that they touch again.
+# Pin swaps and clones are left out, because they would take a start net
+# off a pin (ODB-0372).
+repair_design_helper
+time_with_extraction
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+time_with_extraction
+
+# Setup paths through start cells take faster flavours of the same
+# footprint. Hold keeps 3 ps through every swapped cell.
+set ::env(HOLD_SLACK_MARGIN) 3
+set parasitics $base/6_final.spef
+source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
+
+# ==============================================================================
+# Hold on the new flop inputs
+# ==============================================================================
+
+# The new scan hops run from flop to flop. Each flop input on a new or
+# rewired net that lies under the margin at the fast corner gets a buffer
+# beside it, as often as needed. repair_timing would also try the start
+# nets, whose loads it may not touch (RSZ-3009).
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# The pins are found on the extracted timing, and the buffers inserted
+# once the placement estimate is back, which insert_buffer needs (EST-0104).
+set hold_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach pin [concat [get_pins */SI] [get_pins */D]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set dbnet [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set name  [$dbnet getName]
+    if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $dbnet]} {
+      continue
+    }
+    if {[hold_slack $pin] < $::env(ECO_HOLD_MARGIN)} {
+      lappend short [list $pin $inst]
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+
+  estimate_parasitics -placement
+  foreach entry $short {
+    lassign $entry pin inst
+    lassign [$inst getLocation] x y
+    incr hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+  }
+  time_with_extraction
+}
+utl::info FLW 631 "$hold_buffers hold buffers on new flop inputs"
+
+legalize_new
+check_placement -verbose
+
+time_with_extraction
+dict set summary slacks_repaired [worst_slacks]
+report_checks -path_delay max -corner slow -digits 1
+report_checks -path_delay min -corner fast -digits 1
+
+# ==============================================================================
+# Wires
+# ==============================================================================
+
+set destroyed 0
+set unrouted  0
+set rerouted  {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name    [$net getName]
+  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  if {!$changed} {
+    continue
+  }
+  lappend rerouted $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  } else {
+    incr unrouted
+  }
+}
+utl::info FLW 621 "wires of $destroyed nets destroyed, $unrouted new or unrouted nets"
+
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+set route_args [list -output_drc $drc_report]
+append_env_var route_args dbProcessNode                -db_process_node         1
+append_env_var route_args OR_SEED                      -or_seed                 1
+append_env_var route_args OR_K                         -or_k                    1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer    1
+append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen         0
+append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias         1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter         1
+lappend route_args -verbose 1
+detailed_route {*}$route_args
+
+# ASAP7 has no antenna rules, but the check runs as on any level
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+if {![design_is_routed]} {
+  utl::error FLW 622 "the change left unrouted nets"
+}
+set file      [open $drc_report]
+set drc_count [regexp -all -line {^violation type} [read $file]]
+close $file
+
+# ==============================================================================
+# Fill and connect
+# ==============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The constraints are the base's, without the estimated loads
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+foreach name [dict keys $annotated] {
+  set_load 0 [get_nets $name]
+}
+
+# ==============================================================================
+# Summary
+# ==============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+read_parasitics $::env(OBJECTS_DIR)/6_eco.spef
+dict set summary slacks_routed [worst_slacks]
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+# ==============================================================================
+# Flavour swaps
+# ==============================================================================
+
+# A miss left after routing is mended by footprint swaps, which keep every
+# place and wire. The extraction has dropped the router's patches from this
+# session, so the swaps are copied into the written database by name.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[tcl::mathfunc::min {*}[dict get $summary slacks_routed]] < 0} {
+  set ::env(HOLD_SLACK_MARGIN) 0
+  set ::env(ECO_SETUP_MARGIN) 0
+  set parasitics $::env(OBJECTS_DIR)/6_eco.spef
+  source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
+}
+set swaps {}
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend swaps [$inst getName] [[$inst getMaster] getName]
+  }
+}
+if {[llength $swaps]} {
+  set written [odb::dbDatabase_create]
+  odb::read_db $written $::env(RESULTS_DIR)/6_1_fill.odb
+  set written_block [[$written getChip] getBlock]
+  foreach {name master} $swaps {
+    [$written_block findInst $name] swapMaster [$written findMaster $master]
+  }
+  odb::write_db $written $::env(RESULTS_DIR)/6_1_fill.odb
+}
+dict set summary slacks_final [worst_slacks]
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *FILLER* [[$inst getMaster] getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $placements $name]} {
+    incr added
+  } elseif {[lindex [dict get $placements $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+
+set file [open $::env(REPORTS_DIR)/6_eco_summary.txt w]
+foreach line [list \
+  [format "%-28s %s" "slack ps (setup hold) by corner" $::env(CORNERS)] \
+  [format "%-28s %s" before [dict get $summary slacks_before]] \
+  [format "%-28s %s" patched [dict get $summary slacks_patched]] \
+  [format "%-28s %s" repaired [dict get $summary slacks_repaired]] \
+  [format "%-28s %s" routed [dict get $summary slacks_routed]] \
+  [format "%-28s %s" final [dict get $summary slacks_final]] \
+  [format "%-28s %d" flavour_swaps [expr {[llength $swaps] / 2}]] \
+  [format "%-28s %d" cells_added $added] \
+  [format "%-28s %d" cells_removed [llength $removed_cells]] \
+  [format "%-28s %d" cells_resized $resized] \
+  [format "%-28s %d" nets_rerouted [llength $rerouted]] \
+  [format "%-28s %s" route_violations $drc_count]] {
+  puts $line
+  puts $file $line
+}
+close $file
