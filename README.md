@@ -85,9 +85,12 @@ The ECO partition's function groups pass in the sign-off command
 (27 of 30 and 18 of 20 mutants, 100% coverage). Only one drawn mutant
 lies in the new logic (caught), so 15 hand-made mutants of the new logic
 were run on scratch copies (the partition bench caught all 15, the top
-bench 14); they are not committed. The physical ECO of the partition,
-the top reassembled on it, the hand-off views of base and ECO and
-release 1.0 are open.
+bench 14); they are not committed. The physical ECO of the partition is
+scripted (`make eco-partition`, which patches the routed, signed-off
+database from the patched netlist with every base cell locked, and
+`eco-partition-paths` and `eco-partition-views`), but it has not been
+run to its own sign-off here. The top reassembled on the changed
+partition, the hand-off views of base and ECO and release 1.0 are open.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
