@@ -156,10 +156,9 @@ small netlists and their broken copies, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
 synthesized netlist. On a clean checkout with an empty `build/` and an
-empty `HOME` it passed in 33 minutes on this machine at commit 418648f,
-with `MUTANT_JOBS=3` beside a detailed route on 11 threads; alone it took
-24 minutes at commit 80cce31, before the partition's coverage and mutants
-were added (3.5 minutes at `-j 3`).
+empty `HOME` it passed in 18.5 minutes on this machine at commit 2b5088c,
+beside a helper's ECO run on 4 threads (33 minutes at 418648f, beside a
+detailed route on 11 threads).
 
 `make signoff` builds both levels to GDS, runs the top's ECO round, runs
 the sign-off command on the partition and then on the top after its round
