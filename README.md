@@ -157,7 +157,7 @@ partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
 synthesized netlist. On a clean checkout with an empty `build/` and an
 empty `HOME` it passed in 18.5 minutes on this machine at commit 2b5088c,
-beside a helper's ECO run on 4 threads (33 minutes at 418648f, beside a
+beside a partition ECO run on 4 threads (33 minutes at 418648f, beside a
 detailed route on 11 threads).
 
 `make signoff` builds both levels to GDS, runs the top's ECO round, runs
