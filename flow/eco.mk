@@ -2,7 +2,7 @@
 # eco.mk : repair rounds on a routed level
 # ==============================================================================
 
-.PHONY: top-eco partition-eco
+.PHONY: top-eco top-slew top-late-change partition-eco
 
 ECO_SCRIPT             = $(FLOW_DIR)/scripts/eco.tcl
 ECO_FOOTPRINT          = $(FLOW_DIR)/scripts/eco_footprint.tcl
@@ -57,3 +57,57 @@ partition-eco: partition-final
 	  $(orfs_partition) FLOW_VARIANT=$(ECO_VARIANT) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report && \
 	  $(orfs_partition) FLOW_VARIANT=$(ECO_VARIANT) do-gds && \
 	  cat $(call eco_summary,acl_partition))
+
+# ==============================================================================
+# Slew round of the top
+# ==============================================================================
+
+# Run 24 left four pins over the slow corner's 320 ps slew limit, each at
+# the end of a wire of about 115 um from a BUFx2 or BUFx3 repeater that
+# placement had sized on estimated wires. This round runs the resizer on
+# the footprint round's layout, with extracted parasitics, and routes the
+# nets that it changes. It aims 10% under the limit only, so that it
+# touches the nets near the limit and not the many that the placement's
+# 30% margin already covers.
+TOP_SLEW_VARIANT     = slew
+TOP_SIGNOFF_VARIANT  = $(TOP_SLEW_VARIANT)
+ECO_SLEW_MARGIN     ?= 10
+top_slew_settings    = resize $(ECO_HOLD_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_FLOOR)
+
+top-slew: top-eco
+	$(call stage,$(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT), \
+	  $(STAMPS)/mtwara_acl.$(ECO_VARIANT) $(ECO_SCRIPT) $(TOP_CONFIG) $(TOP_BACKEND) \
+	  $(FLOW_DIR)/mtwara_acl/final_rc.tcl $(PARTITION_GDS) $(TOP_REPORT), \
+	  $(top_slew_settings), \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_SLEW_VARIANT) ECO_SOURCE_VARIANT=$(ECO_VARIANT) \
+	    HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_MODE=resize SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	    run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_SLEW_VARIANT) do-6_report && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_SLEW_VARIANT) do-gds && \
+	  $(call gds_dedupe,$(TOP_SLEW_VARIANT)) && \
+	  $(call top_report,6_final) FLOW_VARIANT=$(TOP_SLEW_VARIANT) && \
+	  cat $(FLOW_BUILD)/mtwara_acl/reports/asap7/mtwara_acl/$(TOP_SLEW_VARIANT)/6_eco_summary.txt)
+
+# ==============================================================================
+# Top on the changed partition
+# ==============================================================================
+
+# The late change keeps the partition's outline, pins and abstract, so the
+# top keeps its routed layout. Its variant takes the slew round's database
+# as it is and merges the changed partition's GDS; sign-off times it with
+# the changed partition's Liberty.
+TOP_CHANGE_VARIANT   = late_change
+ECO_PARTITION_GDS    = $(FLOW_BUILD)/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds
+top_variant_results  = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(1)
+
+top-late-change: top-slew eco-partition-views
+	$(call stage,$(STAMPS)/mtwara_acl.$(TOP_CHANGE_VARIANT), \
+	  $(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT) $(STAMPS)/acl_partition_eco.views $(ECO_PARTITION_GDS) \
+	  $(FLOW_DIR)/scripts/gds_dedupe.py, \
+	  , \
+	  mkdir -p $(call top_variant_results,$(TOP_CHANGE_VARIANT)) && \
+	  cp $(addprefix $(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.,odb def v sdc spef) \
+	    $(call top_variant_results,$(TOP_CHANGE_VARIANT))/ && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_GDS=$(ECO_PARTITION_GDS) do-gds && \
+	  $(call gds_dedupe,$(TOP_CHANGE_VARIANT),$(ECO_PARTITION_GDS)))

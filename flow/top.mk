@@ -65,8 +65,9 @@ top-route: top-cts
 
 # The merged GDS draws the cells that the partition shares with the top from
 # the partition's GDS alone.
+# $(1) the top's variant, $(2) the partition's GDS if not the base's
 gds_dedupe = klayout -zz -r $(FLOW_DIR)/scripts/gds_dedupe.py \
-  -rd gds=$(call results,mtwara_acl)/../$(1)/6_final.gds -rd block=$(PARTITION_GDS) -rd name=acl_partition
+  -rd gds=$(call results,mtwara_acl)/../$(1)/6_final.gds -rd block=$(or $(2),$(PARTITION_GDS)) -rd name=acl_partition
 
 top-final: top-route
 	$(call stage,$(STAMPS)/mtwara_acl.final, \

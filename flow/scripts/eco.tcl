@@ -117,9 +117,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A new cell that abuts a routed one can leave that cell's pin without an
+# access point for the router (DRT-1231 on u_overflow.entry[5].zeros[127]
+# after the first slew round), so new and resized cells keep one site
+# clear on each side.
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set free {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dpl::set_padding_inst $inst 1 1
+    lappend free $inst
+  }
+}
 detailed_placement
 
 foreach inst $locked {
@@ -160,7 +171,36 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::info FLW 531 "wires of $destroyed nets destroyed, $unrouted nets without wires"
+
+# Neighbours' wires go too, since the router may find new access points for
+# cells beside a new one and rejects their old wires.
+set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+set windows [lmap inst $free {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]
+}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [[$inst getMaster] getType] in {CORE_SPACER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+utl::info FLW 531 "wires of $destroyed nets destroyed, $neighbours more beside new cells, $unrouted nets without wires"
+incr destroyed $neighbours
 
 if {![env_var_equals ECO_MODE footprint]} {
   global_route -end_incremental
