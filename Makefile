@@ -62,9 +62,9 @@ floorplan-check-bad: partition-place
 
 VIEWS = $(BUILD)/views
 
-TOP_RESULTS = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(ECO_VARIANT)
+TOP_RESULTS = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(TOP_SIGNOFF_VARIANT)
 
-views: partition-abstract top-eco
+views: partition-abstract top-slew
 	mkdir -p $(VIEWS)/acl_partition $(VIEWS)/mtwara_acl
 	cp $(call results,acl_partition)/6_final.gds $(VIEWS)/acl_partition/acl_partition.gds
 	cp $(call results,acl_partition)/6_final.v $(VIEWS)/acl_partition/acl_partition.v

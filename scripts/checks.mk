@@ -111,19 +111,38 @@ define verdict
 	  >> $(CHECKS)/signoff/parts.txt
 endef
 
-# The top is judged after its ECO round, which mends the last timing
-# misses of the routed layout.
-signoff: partition-abstract top-eco
+# The base is judged on the top's last repair round, the late change on the
+# changed partition and the top timed again on it. The project's checks run
+# on both; the changed design's read its sign-off folders through a root of
+# links, under the level names that the scripts expect.
+ECO_CHECKS       = $(CHECKS)/late_change
+ECO_SIGNOFF_ROOT = $(ECO_CHECKS)/signoff_root
+ECO_SCAN_REPORT  = $(or $(FLOW_BUILD),build/flow)/acl_partition_eco/reports/asap7/acl_partition/eco/scan_chains.txt
+
+signoff: partition-abstract top-slew top-late-change
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
 	$(call verdict,acl_partition)
-	$(call verdict,mtwara_acl,-D variant=$(ECO_VARIANT))
+	$(call verdict,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT))
+	$(call verdict,acl_partition_eco)
+	$(call verdict,mtwara_acl_eco)
 	$(call part,scan-shift,$(sub_make) scan-shift)
 	$(call part,bench-icarus,$(sub_make) bench-icarus)
 	$(call part,floorplan-final,$(sub_make) floorplan-final)
 	$(call part,flat-timing,$(sub_make) flat-timing)
 	$(call part,ir-sum,$(sub_make) ir-sum)
 	$(call part,clock-report,$(sub_make) clock-report)
+	@mkdir -p $(ECO_SIGNOFF_ROOT)
+	@ln -sfn $(abspath build/signoff/acl_partition_eco) $(ECO_SIGNOFF_ROOT)/acl_partition
+	@ln -sfn $(abspath build/signoff/mtwara_acl_eco) $(ECO_SIGNOFF_ROOT)/mtwara_acl
+	$(call part,scan-shift-eco,$(sub_make) scan-shift SCAN_DIR=$(ECO_CHECKS)/scan \
+	  SCAN_PARTITION_NETLIST=$(ECO_SIGNOFF_ROOT)/acl_partition/layout/final.v \
+	  SCAN_TOP_NETLIST=$(ECO_SIGNOFF_ROOT)/mtwara_acl/layout/final.v \
+	  SCAN_PARTITION_REPORT=$(ECO_SCAN_REPORT))
+	$(call part,bench-icarus-eco,$(sub_make) eco-bench-icarus)
+	$(call part,flat-timing-eco,$(sub_make) flat-timing CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
+	$(call part,ir-sum-eco,$(sub_make) ir-sum SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT) IR_OUT=$(ECO_CHECKS)/ir_sum)
+	$(call part,clock-report-eco,$(sub_make) clock-report CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
 	@echo "==== sign-off parts"
 	@cat $(CHECKS)/signoff/parts.txt
 	@! grep -v ' PASS$$' $(CHECKS)/signoff/parts.txt > /dev/null

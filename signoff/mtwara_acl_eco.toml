@@ -6,11 +6,27 @@ include  = ["signoff/mtwara_acl.limits.toml", "signoff/mtwara_acl.bumps.toml"]
 design   = "designs/mtwara_acl_eco.json"
 patience = 4
 
-# The flow build folder and the layout's variant; others are given with
-# -D flow=PATH and -D variant=eco (the layout after a repair round).
+# The flow build folder; another is given with -D flow=PATH.
 [vars]
-flow    = "build/flow"
-variant = "base"
+flow = "build/flow"
+
+# The late change keeps the partition's outline and pins, so the top keeps
+# the routed layout of its slew round and only its GDS takes the changed
+# partition's.
+[files]
+synth = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
+odb   = "$flow/mtwara_acl/results/asap7/mtwara_acl/late_change/6_final.odb"
+gds   = "$flow/mtwara_acl/results/asap7/mtwara_acl/late_change/6_final.gds"
+
+[frozen]
+start  = "$flow/mtwara_acl/results/asap7/mtwara_acl/slew/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "netlist"]
+reason = "the top is timed again on the changed partition's views and keeps its signed-off layout"
+
+# The top itself takes no cell for the change.
+[[goal]]
+figure = "cells_added"
+max    = 0
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -41,11 +57,13 @@ model = ["sim/fakeram7_256x34.sv"]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# The changed partition, judged by its own run
 [[macro]]
-name = "acl_partition"
-lef  = "$flow/acl_partition/abstract/acl_partition.lef"
-gds  = "$flow/acl_partition/results/asap7/acl_partition/base/6_final.gds"
-lib  = { slow = "$flow/acl_partition/abstract/acl_partition_slow.lib", fast = "$flow/acl_partition/abstract/acl_partition_fast.lib", typical = "$flow/acl_partition/abstract/acl_partition_typical.lib" }
+name   = "acl_partition"
+lef    = "$flow/acl_partition_eco/abstract/acl_partition.lef"
+gds    = "$flow/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds"
+lib    = { slow = "$flow/acl_partition_eco/abstract/acl_partition_slow.lib", fast = "$flow/acl_partition_eco/abstract/acl_partition_fast.lib", typical = "$flow/acl_partition_eco/abstract/acl_partition_typical.lib" }
+report = "build/signoff/acl_partition_eco/report.json"
 
 # ------------------------------------------------------------------------------
 # Scan
