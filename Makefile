@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 BUILD       := build
 
-.PHONY: all check lock-design-bench mutants early floorplan-check floorplan-check-bad views clean
+.PHONY: all check lock-design-bench mutants early floorplan-check floorplan-check-bad clean
 
 all: views
 
@@ -19,6 +19,7 @@ include tb/bench.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -55,27 +56,6 @@ floorplan-check-bad: partition-place
 	   openroad -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "floorplan check passed a broken placement"; exit 1; \
 	fi
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-VIEWS = $(BUILD)/views
-
-TOP_RESULTS = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(ECO_VARIANT)
-
-views: partition-abstract top-eco
-	mkdir -p $(VIEWS)/acl_partition $(VIEWS)/mtwara_acl
-	cp $(call results,acl_partition)/6_final.gds $(VIEWS)/acl_partition/acl_partition.gds
-	cp $(call results,acl_partition)/6_final.v $(VIEWS)/acl_partition/acl_partition.v
-	cp $(call results,acl_partition)/6_final.spef $(VIEWS)/acl_partition/acl_partition.spef
-	cp $(FLOW_BUILD)/acl_partition/abstract/acl_partition.lef $(VIEWS)/acl_partition/
-	cp $(FLOW_BUILD)/acl_partition/abstract/acl_partition_*.lib $(VIEWS)/acl_partition/
-	cp constraints/acl_partition.*.sdc pins/acl_partition.pins $(VIEWS)/acl_partition/
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/mtwara_acl/mtwara_acl.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/mtwara_acl/mtwara_acl.v
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/mtwara_acl/mtwara_acl.spef
-	cp constraints/mtwara_acl.*.sdc pins/mtwara_acl.pins $(VIEWS)/mtwara_acl/
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,88 @@
+# ==============================================================================
+# views.mk : hand-off views of base and ECO
+# ==============================================================================
+
+.PHONY: views views-base views-eco views-eco-partition views-eco-top views-check top-eco-views-gds
+
+VIEWS         = $(BUILD)/views
+VIEW_CORNERS  = slow typical fast
+VIEW_MODES    = func shift
+VIEW_SCRIPTS  = $(PROJECT_ROOT)/scripts
+
+# The top's views come from the variant that sign-off judges.
+# TOP_SIGNOFF_TARGET is the flow target that writes it.
+TOP_SIGNOFF_VARIANT ?= slew
+TOP_SIGNOFF_TARGET  ?= top-eco
+TOP_SIGNOFF_RESULTS  = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(TOP_SIGNOFF_VARIANT)
+
+PARTITION_ABSTRACT = $(FLOW_BUILD)/acl_partition/abstract
+
+views: views-base views-eco views-check
+
+# ==============================================================================
+# Views of one level
+# ==============================================================================
+
+# $(1) views folder, $(2) design, $(3) folder of its 6_final files. ASAP7 has
+# one RC rule set, so every corner's SPEF is the same extraction.
+define level_views
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(3)/6_final.gds $(1)/$(2).gds
+	cp $(3)/6_final.v $(1)/$(2).v
+	cp $(3)/6_final.spef $(1)/$(2).$(firstword $(VIEW_CORNERS)).spef
+	for corner in $(wordlist 2,9,$(VIEW_CORNERS)); do \
+	  ln -f $(1)/$(2).$(firstword $(VIEW_CORNERS)).spef $(1)/$(2).$$corner.spef; \
+	done
+	cp $(foreach mode,$(VIEW_MODES),$(PROJECT_ROOT)/constraints/$(2).$(mode).sdc) $(1)/
+	PINS_ODB=$(3)/6_final.odb PINS_ORDER=$(1)/$(2).pins.txt \
+	  openroad -no_splash -threads 1 -exit $(VIEW_SCRIPTS)/write_pin_order.tcl
+endef
+
+# $(1) views folder, $(2) abstract folder
+define partition_model
+	cp $(2)/acl_partition.lef $(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(2)/acl_partition_$(corner).lib) $(1)/
+endef
+
+# ==============================================================================
+# Base
+# ==============================================================================
+
+views-base: partition-abstract partition-final $(TOP_SIGNOFF_TARGET)
+	$(call level_views,$(VIEWS)/base/acl_partition,acl_partition,$(call results,acl_partition))
+	$(call partition_model,$(VIEWS)/base/acl_partition,$(PARTITION_ABSTRACT))
+	$(call level_views,$(VIEWS)/base/mtwara_acl,mtwara_acl,$(TOP_SIGNOFF_RESULTS))
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+views-eco-partition: eco-partition eco-partition-views
+	$(call level_views,$(VIEWS)/eco/acl_partition,acl_partition,$(eco_results))
+	$(call partition_model,$(VIEWS)/eco/acl_partition,$(ECO_VIEWS))
+
+# The top keeps its layout, netlist and extraction over the change. Only its
+# GDS takes the changed partition, merged into the base top's GDS.
+TOP_ECO_GDS ?= $(VIEWS)/eco/mtwara_acl.merged.gds
+
+top-eco-views-gds: views-base views-eco-partition
+	klayout -zz -r $(FLOW_DIR)/scripts/gds_replace.py -rd gds=$(VIEWS)/base/mtwara_acl/mtwara_acl.gds \
+	  -rd block=$(VIEWS)/eco/acl_partition/acl_partition.gds -rd name=acl_partition -rd out=$(TOP_ECO_GDS)
+	klayout -zz -r $(FLOW_DIR)/scripts/gds_dedupe.py -rd gds=$(TOP_ECO_GDS) \
+	  -rd block=$(VIEWS)/eco/acl_partition/acl_partition.gds -rd name=acl_partition
+
+views-eco-top: views-base top-eco-views-gds
+	rm -rf $(VIEWS)/eco/mtwara_acl
+	cp -a $(VIEWS)/base/mtwara_acl $(VIEWS)/eco/
+	cp $(TOP_ECO_GDS) $(VIEWS)/eco/mtwara_acl/mtwara_acl.gds
+
+views-eco: views-eco-partition views-eco-top
+
+# ==============================================================================
+# Partition pins and outline, base against ECO
+# ==============================================================================
+
+views-check: views-base views-eco-partition
+	VIEWS_BASE=$(VIEWS)/base/acl_partition VIEWS_ECO=$(VIEWS)/eco/acl_partition \
+	  VIEWS_OUT=$(VIEWS) tclsh $(VIEW_SCRIPTS)/check_views.tcl
