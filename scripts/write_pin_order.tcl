@@ -49,7 +49,8 @@ if {[llength $strayed]} {
 # North and south run west to east, west and east north to south.
 set lines [list \
   "# [$block getName] signal pin order, written from the layout by write_pin_order.tcl" \
-  "# die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] um" \
+  "# die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] um, pin centres from the west end of" \
+  "# the north and south edges and from the north end of the west and east edges" \
   [format "# %-24s %-6s %-6s %s" pin edge layer position_um]]
 foreach edge {north east south west} {
   foreach pin [lsort -integer -index 3 [lsearch -all -inline -index 1 $pins $edge]] {
