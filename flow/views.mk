@@ -64,9 +64,10 @@ views-eco-partition: eco-partition eco-partition-views
 
 # The top keeps its layout, netlist and extraction over the change. Only its
 # GDS takes the changed partition, merged into the base top's GDS.
-TOP_ECO_GDS ?= $(VIEWS)/eco/mtwara_acl.merged.gds
+TOP_ECO_GDS ?= $(BUILD)/merge/mtwara_acl_eco.gds
 
 top-eco-views-gds: views-base views-eco-partition
+	mkdir -p $(dir $(TOP_ECO_GDS))
 	klayout -zz -r $(FLOW_DIR)/scripts/gds_replace.py -rd gds=$(VIEWS)/base/mtwara_acl/mtwara_acl.gds \
 	  -rd block=$(VIEWS)/eco/acl_partition/acl_partition.gds -rd name=acl_partition -rd out=$(TOP_ECO_GDS)
 	klayout -zz -r $(FLOW_DIR)/scripts/gds_dedupe.py -rd gds=$(TOP_ECO_GDS) \
