@@ -663,7 +663,9 @@ are listed below.
    ===============  ==========================================  ==========================
 
 Flat timing reads one corner per session and the top's SDC of the mode.
-Its mean clock arrival therefore counts the partitions' registers as well.
+The clock root inside each partition copy is cut while the SDC measures
+the mean clock arrival, so that port budgets count from the top's own
+registers, as in sign-off.
 Hold inside each partition is reported beside the partition's own figure.
 
 The partition's pin registers are clocked through the top's tree and then

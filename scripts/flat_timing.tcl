@@ -5,7 +5,7 @@
 # Run from the project root, one corner and mode per session:
 #   FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
 # SIGNOFF_ROOT holds the sign-off folders of both levels, and FLAT_TOP or
-# FLAT_PARTITION replaces one of them.
+# FLAT_PARTITION replaces one of them. FLAT_SDC replaces the top's constraints.
 
 set root      [expr {[info exists ::env(SIGNOFF_ROOT)] ? $::env(SIGNOFF_ROOT) : "build/signoff"}]
 set mode      [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
@@ -100,7 +100,7 @@ line "flat timing, mode $mode, corner $corner"
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set flavours {LVT RVT SLVT}
 set srams    {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
-set sdc      constraints/mtwara_acl.$mode.sdc
+set sdc      [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mtwara_acl.$mode.sdc"}]
 
 set files {}
 foreach flavour $flavours {
@@ -185,13 +185,35 @@ if {$mode eq "shift"} {
   }
 }
 
-# The SDC counts port budgets from the mean clock arrival, which it reads
-# from the propagated tree only once this is set.
+# Sign-off times the top with the partitions as macros, so its port budgets
+# count from the mean clock arrival at the top's own registers. The clock
+# root inside each copy is cut while the SDC measures that mean, and joined
+# again once the port delays are set.
+set roots {}
+foreach copy $names {
+  set found [get_pins -quiet -of_objects [get_nets -quiet $copy/clk] -filter "direction == input"]
+  if {![llength $found]} {
+    fail "$copy/clk drives no cell inside the copy"
+  }
+  lappend roots {*}$found
+}
+if {[llength $failures]} {
+  finish
+}
+set_disable_timing $roots
+
+# The SDC reads the mean from the propagated tree only once this is set.
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   fail "read_sdc $sdc: $message"
   finish
 }
+set means {}
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  dict set means $name [mean_clock_arrival $name]
+}
+unset_disable_timing $roots
 set_propagated_clock [all_clocks]
 
 # Rising clock through every gate
@@ -203,12 +225,21 @@ foreach gate $gates {
   }
 }
 
-# The SDC's mean arrival now counts the partitions' registers as well.
-foreach name [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $name ,] clock label
-  set pin $::clock_arrival::chosen($name)
+# Port reference of each clock
+foreach clock [lsort [dict keys $means]] {
+  set chosen [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $chosen] != 1} {
+    fail "port delays of $clock have [llength $chosen] reference pins, not one"
+    continue
+  }
+  set label [lindex [split [lindex $chosen 0] ,] 1]
+  set pin   $::clock_arrival::chosen([lindex $chosen 0])
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  line [format "note  port delays of %s count from %s, clock arrival %.1f ps" $clock $label $arrival]
+  line [format "note  port delays of %s count from %s, clock arrival %.1f ps, mean of the top's registers %.1f ps" \
+    $clock $label $arrival [dict get $means $clock]]
+  if {[lindex [split $label /] 0] in $names} {
+    fail "port delays of $clock count from $label, inside a partition copy"
+  }
 }
 line "note  SRAM paths are estimates: their views are typical only, derated 10% by the SDC"
 
@@ -262,6 +293,16 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || \
 
 foreach side {max min} {
   judge "design" $side [worst $side]
+}
+
+# ==============================================================================
+# Port paths
+# ==============================================================================
+
+# These count from the port reference noted above.
+foreach side {max min} {
+  judge "ports in" $side [worst $side -from [all_inputs -no_clocks]]
+  judge "ports out" $side [worst $side -to [all_outputs]]
 }
 
 # ==============================================================================
