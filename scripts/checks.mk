@@ -163,10 +163,20 @@ checks-bad: partition-place
 	  FLAT_PARTITION=build/checks/bad/flat_timing/acl_partition FLAT_OUT=$(CHECKS)/bad/flat_timing \
 	  FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl, \
 	  drivers lack parasitics)
+	$(call bad_case,flat_reference_bad, \
+	  tclsh tests/cases/flat_reference_bad/break.tcl && \
+	  FLAT_SDC=build/checks/bad/flat_reference/mtwara_acl.func.sdc FLAT_OUT=$(CHECKS)/bad/flat_reference \
+	  FLAT_MODE=func FLAT_CORNER=FF sta -no_splash -exit scripts/flat_timing.tcl, \
+	  port delays of clk have 0 reference pins)
 	$(call bad_case,clock_report_bad, \
 	  CLOCK_SDC=tests/cases/clock_report_bad/acl_partition.func.sdc CLOCK_OUT=$(CHECKS)/bad/clock_report \
 	  CLOCK_LEVEL=acl_partition CLOCK_MODE=func CLOCK_CORNER=SS \
 	  openroad -threads 1 -no_splash -exit scripts/clock_report.tcl, \
 	  clock-tree pins over)
+	$(call bad_case,views_bad, \
+	  tclsh tests/cases/views_bad/break.tcl && \
+	  VIEWS_BASE=build/views/base/acl_partition VIEWS_ECO=build/checks/bad/views/acl_partition \
+	  VIEWS_OUT=$(CHECKS)/bad/views tclsh scripts/check_views.tcl, \
+	  pin order differs)
 	@cat $(CHECKS)/bad/cases.txt
 	@! grep -v ' PASS (' $(CHECKS)/bad/cases.txt > /dev/null
