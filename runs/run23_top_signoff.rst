@@ -117,3 +117,72 @@ ECO stages now do), the top hold and levels rows removed, and
 Every check passes except the slew of the column 3 key broadcast, which
 stays listed in the pending file with its figure, so the top is not
 signed off. ``runs/signoff.csv`` holds the figures of this run.
+
+Flat timing on the folders of runs 24 and 20
+--------------------------------------------
+
+Flat timing on run 23's folders had failed one input port path at FF in
+both modes (-14.5 ps from ``key_data[37]``). The top's SDC counts port
+budgets from the register nearest the mean clock arrival, which the
+sign-off command's SDC helper measures over every register of the
+session. Sign-off times the top with the partitions as macros, so it
+counts from the top's own registers. In the flat session the helper took
+in the partitions' registers as well and chose a register inside a copy,
+clocked 30.2 ps before the top's reference at FF:
+
+.. code-block:: text
+
+   note  port delays of clk count from u_part4/on_path_pipe[11]$_DFF_P_/CLK, clock arrival 333.1 ps
+   hold   design               -14.5 ps  key_data[37] -> u_ingress.key[37]$_DFF_P_/D
+
+``scripts/flat_timing.tcl`` now disables timing through the cell input
+that each copy's ``clk`` drives while the SDC is read, so the mean
+arrival and the reference come from the top's registers alone, and
+enables it again before any path is timed. It reports each clock's reference with the
+top's mean, fails when a clock has no reference or one inside a copy,
+and reports the worst paths from and to the ports apart. It fails on
+constraints whose port delays have no reference (the case
+``flat_reference_bad`` of ``make checks-bad``), and still on the
+partition SPEF with a net left out (``flat_timing_bad``), each run by its
+case's commands on the same folders:
+
+.. code-block:: text
+
+   FAIL  port delays of clk have 0 reference pins, not one
+   FAIL  ports in hold slack -325.7 ps
+   FAIL  8 loaded drivers lack parasitics: {u_part0/u_way2.hit$_DFF_P_/QN} ...
+
+``make flat-timing`` then ran on copies of the sign-off folders of run 24
+(top) and run 20 (partition) at commit f374d55, four sessions three at a
+time, in 12 minutes. Every session passes:
+
+.. code-block:: text
+
+   note  port delays of clk count from u_overflow.entry[8].ones[89]$_DFF_P_/CLK, clock arrival 363.3 ps, mean of the top's registers 363.3 ps
+   hold   ports in              12.0 ps  key_data[37] -> u_ingress.key[37]$_DFF_P_/D
+   flat_timing func_FF: PASS
+
+The references are the registers that sign-off's run 24 counts from at
+each corner. Paths through the partition boundaries and inside the
+copies are unchanged, because none of them starts at a port.
+
+.. table:: Flat timing, run 23 folders before and runs 24 and 20 after
+
+   ======================================  =========================  =========================
+   Item                                    Before                     After
+   ======================================  =========================  =========================
+   clk reference, SS                       526.3 ps, in ``u_part0``   588.6 ps, top
+   clk reference, FF                       333.1 ps, in ``u_part4``   363.3 ps, top
+   ctl_clk reference, SS and FF            599.9 and 368.1 ps, top    599.9 and 368.1 ps, top
+   Setup through boundaries, SS, func      +39.3 ps                   +39.3 ps
+   Hold through boundaries, FF, both       +6.8 ps                    +6.8 ps
+   Hold inside each copy, FF, both         +5.1 ps (alone +5.1)       +5.1 ps (alone +5.1)
+   Setup from input ports, SS, func        not reported               +49.2 ps
+   Hold from input ports, FF, both         -14.5 ps                   +12.0 ps
+   Worst setup, SS, func                   +2.1 ps                    +2.1 ps
+   Verdict                                 FF sessions fail           all four pass
+   ======================================  =========================  =========================
+
+The shift sessions have setup of more than 6 ns at both corners. The
+SRAM paths rest on typical-only views, so these figures are estimates.
+The changed partition of the late change has not been timed flat.
