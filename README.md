@@ -64,14 +64,15 @@ The project's own checks on run 23's folders pass the floorplan rules on
 the routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%,
 VSS 2.02% against 3.0%) and the clock report (every partition's pin
 registers within 25.3 ps of the top's mean at SS, against 44.4 ps). Flat
-timing passes every path through a partition boundary (setup at least
-+39.3 ps at SS, hold at least +6.8 ps at FF) and finds hold inside each
-copy equal to the partition's own +5.1 ps, but fails on one input port
-path (-14.5 ps at FF, `key_data[37]`), because in the flat session the
-mean clock arrival that port budgets count from takes in the partitions'
-registers (333.1 ps against the top's own 363.3 ps, which sign-off uses
-and where that path holds). The scan shift passes through all 20 chains
-of run 22's netlists, the partition's in all eight places.
+timing on the sign-off folders of runs 24 and 20 passes in every mode and
+corner: setup at least +39.3 ps at SS and hold at least +6.8 ps at FF
+through the partition boundaries, hold inside each copy equal to the
+partition's own +5.1 ps, and hold from the input ports +12.0 ps at FF. Its
+port budgets now count from the top's own registers, as in sign-off
+(363.3 ps at FF), where on run 23's folders they had counted from a
+partition register at 333.1 ps and one input path missed by 14.5 ps.
+The scan shift passes through all 20 chains of run 22's netlists, the
+partition's in all eight places.
 
 The late change is specified (plan section 9, interface section 4.3), and
 its specification was reviewed by working cases through it; the four
@@ -89,8 +90,12 @@ bench 14); they are not committed. The physical ECO of the partition is
 scripted (`make eco-partition`, which patches the routed, signed-off
 database from the patched netlist with every base cell locked, and
 `eco-partition-paths` and `eco-partition-views`), but it has not been
-run to its own sign-off here. The top reassembled on the changed
-partition, the hand-off views of base and ECO and release 1.0 are open.
+run to its own sign-off here. `make views` writes the hand-off views of
+base and ECO. Its base part was run on the partition of run 16 and the
+top's `eco` variant, standing in for the variant that sign-off will judge.
+Its ECO part has not run, because the changed partition has not been
+built here. The top reassembled on the changed partition and release 1.0
+are open.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
@@ -164,9 +169,14 @@ detailed route on 11 threads).
 the sign-off command on the partition and then on the top after its round
 (`-D variant=eco`), and runs the project's own checks (scan shift,
 four-state run, floorplan on the routed databases, flat timing, IR sum and
-clock report), printing one line per part. `make views` copies the
-hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders) into
-`build/views`. `make checks-bad` shows each own check failing on its bad
+clock report), printing one line per part. `make views` writes the
+hand-off views of base and ECO into `build/views/base` and
+`build/views/eco`, a folder per level: GDS, netlist, SPEF per corner, SDC
+per mode and the pin order read from the layout, with the partition's LEF
+and Liberty per corner. The top's base views come from the variant that
+sign-off judges (`TOP_SIGNOFF_VARIANT`, by default `slew`). It fails
+unless the partition's pin order and outline are the same in base and
+ECO. `make checks-bad` shows each own check failing on its bad
 input. `make partition-abstract` and `make top-final` build the levels
 stage by stage; a stage reruns only when the content of one of its inputs
 changes. `make top-eco` (or `partition-eco`) runs the ECO round on a routed
