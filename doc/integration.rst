@@ -205,8 +205,8 @@ hold the same extraction. The constraints count port budgets from the mean
 clock arrival and read it through the sign-off command's SDC helper
 (``/opt/signoff/sdc.tcl``), which must be present where they are read.
 
-``make views`` fails unless the partition's pin order and its LEF outline
-are the same in base and ECO.
+``make views`` fails unless the partition's pin order, its LEF outline and
+its LEF pins are the same in base and ECO.
 
 8 Estimates
 ===========

@@ -22,6 +22,24 @@ proc rows {file} {
   return [split [string trimright $text "\n"] "\n"]
 }
 
+# PIN sections of a LEF, signal and supply
+proc pin_sections {file} {
+  set found {}
+  set inside 0
+  foreach row [rows $file] {
+    if {[regexp {^\s*PIN\s} $row]} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend found [string trim $row]
+    }
+    if {[regexp {^\s*END\s} $row] && ![regexp {^\s*END\s*$} $row]} {
+      set inside 0
+    }
+  }
+  return $found
+}
+
 # Outline lines of the macro in a LEF
 proc outline {file} {
   set found {}
@@ -90,6 +108,25 @@ if {![llength [lsearch -all -regexp $before {^SIZE }]]} {
   fail "LEF outline differs: base {[join $before {; }]}, ECO {[join $after {; }]}"
 } else {
   line "lef   [join $before {; }]"
+}
+
+# ==============================================================================
+# LEF pins
+# ==============================================================================
+
+set before [pin_sections $base/acl_partition.lef]
+set after  [pin_sections $eco/acl_partition.lef]
+set count  [llength [lsearch -all -regexp $before {^PIN }]]
+if {$count == 0} {
+  fail "$base/acl_partition.lef has no PIN"
+} elseif {$before ne $after} {
+  set index 0
+  while {[lindex $before $index] eq [lindex $after $index]} {
+    incr index
+  }
+  fail "LEF pins differ, first at base {[lindex $before $index]}, ECO {[lindex $after $index]}"
+} else {
+  line "lef   $count pins with the same shapes"
 }
 
 finish

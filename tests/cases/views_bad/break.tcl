@@ -4,7 +4,8 @@
 
 # Run from the project root with tclsh after the base views are written.
 # Copies the base partition's pin order and LEF with kb_data[0] one M5 track
-# (0.048 um) east of its place and the outline one row (0.27 um) taller.
+# (0.048 um) east of its place in both and the outline one row (0.27 um)
+# taller.
 
 set source build/views/base/acl_partition
 set target build/checks/bad/views/acl_partition
@@ -38,6 +39,13 @@ if {![regsub {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text "SIZE \\1 BY [format %.3f 182
   puts "no SIZE in $source/acl_partition.lef"
   exit 1
 }
+set pattern {(?n)(PIN kb_data\[0\]\n(?:.*\n)*?\s+RECT\s+)([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)}
+if {![regexp $pattern $text -> head left bottom right top]} {
+  puts "no RECT for kb_data\[0\] in $source/acl_partition.lef"
+  exit 1
+}
+set moved "[format %.3f [expr {$left + 0.048}]] $bottom [format %.3f [expr {$right + 0.048}]] $top"
+regsub $pattern $text "\\1$moved" text
 set handle [open $target/acl_partition.lef w]
 puts -nonewline $handle $text
 close $handle

@@ -175,8 +175,8 @@ hand-off views of base and ECO into `build/views/base` and
 per mode and the pin order read from the layout, with the partition's LEF
 and Liberty per corner. The top's base views come from the variant that
 sign-off judges (`TOP_SIGNOFF_VARIANT`, by default `slew`). It fails
-unless the partition's pin order and outline are the same in base and
-ECO. `make checks-bad` shows each own check failing on its bad
+unless the partition's pin order, outline and LEF pins are the same in
+base and ECO. `make checks-bad` shows each own check failing on its bad
 input. `make partition-abstract` and `make top-final` build the levels
 stage by stage; a stage reruns only when the content of one of its inputs
 changes. `make top-eco` (or `partition-eco`) runs the ECO round on a routed
