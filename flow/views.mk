@@ -86,4 +86,4 @@ views-eco: views-eco-partition views-eco-top
 
 views-check: views-base views-eco-partition
 	VIEWS_BASE=$(VIEWS)/base/acl_partition VIEWS_ECO=$(VIEWS)/eco/acl_partition \
-	  VIEWS_OUT=$(VIEWS) tclsh $(VIEW_SCRIPTS)/check_views.tcl
+	  VIEWS_OUT=$(CHECKS)/views tclsh $(VIEW_SCRIPTS)/check_views.tcl
