@@ -63,7 +63,7 @@ edge, within 44.4 ps of that mean for ``clk`` and 88.9 ps for ``ctl_clk``
    ``rst_n``, test ports
    ``res_*``, ``scan_out``     ``clk``      output delay 400 ps
    ``s_axi_*``                 ``ctl_clk``  input and output delay 980 ps
-   every port, shift mode      ``clk``      3.0 ns each way
+   every port, shift mode      both         3.0 ns each way
    ==========================  ===========  =========================================
 
 Inputs are timed with a BUFx2 driver and outputs with a 5 fF load. The
