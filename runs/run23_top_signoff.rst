@@ -143,8 +143,8 @@ top's mean, fails when a clock has no reference or one inside a copy,
 and reports the worst paths from and to the ports apart. It fails on
 constraints whose port delays have no reference (the case
 ``flat_reference_bad`` of ``make checks-bad``), and still on the
-partition SPEF with a net left out (``flat_timing_bad``), each run by its
-case's commands on the same folders:
+partition SPEF with a net left out (``flat_timing_bad``). ``make
+checks-bad`` on the same folders saw all six cases fail as they must:
 
 .. code-block:: text
 
