@@ -188,17 +188,18 @@ netlist and extraction, and only its GDS takes the changed partition.
 
 .. table:: Hand-off views per level
 
-   ============================  =========  ==============================================
-   File                          Level      Content
-   ============================  =========  ==============================================
-   ``NAME.gds``                  both       layout, the block's with the partitions in it
-   ``NAME.v``                    both       routed netlist
-   ``NAME.CORNER.spef``          both       parasitics for slow, typical and fast
-   ``NAME.MODE.sdc``             both       constraints for func and shift
-   ``NAME.pins.txt``             both       pin order from the layout (section 4)
-   ``acl_partition.lef``         partition  abstract with the real obstructions
-   ``acl_partition_CORNER.lib``  partition  timing model for slow, typical and fast
-   ============================  =========  ==============================================
+   ==================================  =========  ==============================================
+   File                                Level      Content
+   ==================================  =========  ==============================================
+   ``NAME.gds``                        both       layout, the block's with the partitions in it
+   ``NAME.v``                          both       routed netlist
+   ``NAME.CORNER.spef``                both       parasitics for slow, typical and fast
+   ``NAME.MODE.sdc``                   both       constraints for func and shift
+   ``NAME.pins.txt``                   both       pin order from the layout (section 4)
+   ``acl_partition.lef``               partition  abstract with the real obstructions
+   ``acl_partition_CORNER.lib``        partition  timing model for slow, typical and fast
+   ``acl_partition_CORNER.insertion``  partition  pin-register insertion in ps, slow and fast
+   ==================================  =========  ==============================================
 
 The ASAP7 platform has one RC rule set, so the three SPEF files of a level
 hold the same extraction. The constraints count port budgets from the mean

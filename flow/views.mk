@@ -39,10 +39,12 @@ define level_views
 	  openroad -no_splash -threads 1 -exit $(VIEW_SCRIPTS)/write_pin_order.tcl
 endef
 
-# $(1) views folder, $(2) abstract folder
+# $(1) views folder, $(2) abstract folder. The pin registers' clock
+# insertion is measured at the slow and fast corners only.
 define partition_model
 	cp $(2)/acl_partition.lef $(1)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(2)/acl_partition_$(corner).lib) $(1)/
+	cp $(2)/acl_partition_slow.insertion $(2)/acl_partition_fast.insertion $(1)/
 endef
 
 # ==============================================================================
