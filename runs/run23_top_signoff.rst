@@ -175,14 +175,18 @@ copies are unchanged, because none of them starts at a port.
    clk reference, FF                       333.1 ps, in ``u_part4``   363.3 ps, top
    ctl_clk reference, SS and FF            599.9 and 368.1 ps, top    599.9 and 368.1 ps, top
    Setup through boundaries, SS, func      +39.3 ps                   +39.3 ps
+   Setup through boundaries, SS, shift     +9,150.5 ps                +9,150.5 ps
    Hold through boundaries, FF, both       +6.8 ps                    +6.8 ps
    Hold inside each copy, FF, both         +5.1 ps (alone +5.1)       +5.1 ps (alone +5.1)
+   Hold inside each copy, SS, both         +27.6 ps (alone +27.6)     +27.6 ps (alone +27.6)
    Setup from input ports, SS, func        not reported               +49.2 ps
    Hold from input ports, FF, both         -14.5 ps                   +12.0 ps
    Worst setup, SS, func                   +2.1 ps                    +2.1 ps
    Verdict                                 FF sessions fail           all four pass
    ======================================  =========================  =========================
 
-The shift sessions have setup of more than 6 ns at both corners. The
-SRAM paths rest on typical-only views, so these figures are estimates.
-The changed partition of the late change has not been timed flat.
+The shift sessions have setup of more than 6 ns at both corners. Each
+boundary figure is the worst over the eight copies, and the worst
+boundary paths are those of ``u_part7``. The SRAM paths rest on
+typical-only views, so these figures are estimates. The changed partition
+of the late change has not been timed flat.
