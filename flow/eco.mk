@@ -66,13 +66,16 @@ partition-eco: partition-final
 # the end of a wire of about 115 um from a BUFx2 or BUFx3 repeater that
 # placement had sized on estimated wires. This round runs the resizer on
 # the footprint round's layout, with extracted parasitics, and routes the
-# nets that it changes. It aims 10% under the limit only, so that it
-# touches the nets near the limit and not the many that the placement's
-# 30% margin already covers.
+# nets that it changes. It repairs to the limit itself, so that it touches
+# only the nets over it. The router stopped three times on DRT-1231 at
+# u_overflow.entry[5].zeros[127]/D, whether or not the round had changed
+# that pin's net (net3969, the overflow array's write data), so that net
+# is routed afresh.
 TOP_SLEW_VARIANT     = slew
 TOP_SIGNOFF_VARIANT  = $(TOP_SLEW_VARIANT)
-ECO_SLEW_MARGIN     ?= 10
-top_slew_settings    = resize $(ECO_HOLD_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_FLOOR)
+ECO_SLEW_MARGIN     ?= 0
+ECO_REROUTE_NETS    ?= net3969
+top_slew_settings    = resize $(ECO_HOLD_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_REROUTE_NETS)
 
 top-slew: top-eco
 	$(call stage,$(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT), \
@@ -82,7 +85,7 @@ top-slew: top-eco
 	  $(orfs_top) FLOW_VARIANT=$(TOP_SLEW_VARIANT) ECO_SOURCE_VARIANT=$(ECO_VARIANT) \
 	    HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_MODE=resize SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
-	    run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco && \
+	    ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_SLEW_VARIANT) do-6_report && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_SLEW_VARIANT) do-gds && \
 	  $(call gds_dedupe,$(TOP_SLEW_VARIANT)) && \

@@ -202,8 +202,52 @@ foreach inst [$block getInsts] {
 utl::info FLW 531 "wires of $destroyed nets destroyed, $neighbours more beside new cells, $unrouted nets without wires"
 incr destroyed $neighbours
 
+# Nets that the level's settings name are routed afresh as well, where the
+# router found no access point at a pin that their old wires reach
+# (DRT-1231).
+if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 537 "no net $name to route afresh"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 538 "wires of $::env(ECO_REROUTE_NETS) destroyed as named"
+}
+
 if {![env_var_equals ECO_MODE footprint]} {
   global_route -end_incremental
+}
+
+# ==============================================================================
+# Pin access
+# ==============================================================================
+
+# The router stops forty minutes into its first pass at the top when a pin
+# of a net that it must route has no access point (DRT-1231), so every such
+# pin is checked before it starts.
+if {$destroyed + $unrouted > 0 && ![env_var_equals ECO_MODE footprint]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  pin_access
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isBlock] && [llength [$iterm getPrefAccessPoints]] == 0} {
+        lappend blocked [$iterm getName]
+      }
+    }
+  }
+  if {[llength $blocked]} {
+    utl::error FLW 535 "[llength $blocked] pins of nets to be routed have no access point: $blocked"
+  }
+  utl::info FLW 536 "every pin of the nets to be routed has an access point"
 }
 
 # ==============================================================================
