@@ -252,30 +252,42 @@ legalize_new
 # Clock and scan enable of the new flops
 # ==============================================================================
 
-# A new flop takes the clock leaf and the scan enable branch of the nearest
-# existing flop.
-proc nearest_flop {inst} {
+# A new flop joins the clock leaf and the scan enable branch whose driver
+# stands nearest to it. Taken from the nearest flop instead, one new flop
+# hung on a leaf buffer 38 um away.
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $added_flops $inst] >= 0} {
+    continue
+  }
+  foreach pin {CLK SE} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set branches $pin [$net getName] [[$iterm getInst] getLocation]
+      }
+    }
+  }
+}
+
+proc nearest_branch {pin inst} {
   lassign [$inst getLocation] x y
   set best ""
   set reach 0
-  foreach other [$::block getInsts] {
-    if {[lsearch -exact $::added_flops $other] >= 0 || ![string match SDF* [[$other getMaster] getName]]} {
-      continue
-    }
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+  dict for {name location} [dict get $::branches $pin] {
+    lassign $location bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $reach} {
-      set best  $other
+      set best  $name
       set reach $distance
     }
   }
-  return $best
+  return [$::block findNet $best]
 }
 
 foreach flop $added_flops {
-  set neighbour [nearest_flop $flop]
   foreach pin {CLK SE} {
-    [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    [$flop findITerm $pin] connect [nearest_branch $pin $flop]
   }
 }
 
