@@ -425,6 +425,64 @@ if {[llength $added_flops]} {
 }
 
 # ==============================================================================
+# Far loads of start nets
+# ==============================================================================
+
+# A start net that gains loads far from its driver passes them through a
+# new buffer beside the driver, which the resizer may then size. Hung on a
+# flag register directly, the counter's loads 40 um off gave its hit gate
+# beside the select 214 ps of input slew and -43.6 ps at SS.
+set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set far_buffers 0
+set sta_nets {}
+foreach sta_net [get_nets *] {
+  dict set sta_nets [sta::sta_to_db_net $sta_net] $sta_net
+}
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $connections $name]} {
+    continue
+  }
+  set old [dict get $connections $name]
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $old [$iterm getName]] < 0} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sta_net [dict get $sta_nets $net]
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[lsearch -exact $far [sta::sta_to_db_pin $pin]] >= 0} {
+      lappend loads $pin
+    }
+  }
+  incr far_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $sta_net -load_pins $loads \
+    -location [list [expr {double($dx) / [$block getDbUnitsPerMicron]}] [expr {double($dy) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_far_$far_buffers -net_name eco_far_net_$far_buffers
+}
+utl::info FLW 625 "$far_buffers start nets pass their far new loads through a buffer"
+legalize_new
+
+# ==============================================================================
 # Timing of the new logic
 # ==============================================================================
 
