@@ -68,8 +68,6 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
-
 # ==============================================================================
 # Patch
 # ==============================================================================
@@ -499,15 +497,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Start nets keep their extraction. read_spef drops the estimate of every
-# other net, which left the hit gates with no wire (46 ps, 104 ps after
-# routing), so each new net gets the capacitance of its half perimeter at
-# the platform's signal wire value.
+# Unchanged nets keep their extraction. read_spef drops the estimate of
+# every other net, which left the hit gates with no wire (46 ps, 104 ps
+# after routing), so each new or changed net but the clock's gets the
+# capacitance of its half perimeter at the platform's signal wire value.
+# set_load takes precedence over the extraction, so it stays out of the
+# routed timing, which eco_finish.tcl takes in a session of its own.
 proc time_with_extraction {} {
   estimate_parasitics -placement
   read_parasitics $::base/6_final.spef
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $::connections [$net getName]]} {
+  foreach sta_net [get_nets *] {
+    set net  [sta::sta_to_db_net $sta_net]
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || ([dict exists $::connections $name] && [dict get $::connections $name] eq [net_pins $net])} {
       continue
     }
     set xs {}
@@ -522,14 +525,12 @@ proc time_with_extraction {} {
     }
     set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
-    set_load [expr {$length * $::wire_cap}] [get_nets [$net getName]]
-    dict set ::annotated [$net getName] 1
+    set_load [expr {$length * $::wire_cap}] $sta_net
   }
 }
 
 set dbu      [$block getDbUnitsPerMicron]
 set wire_cap 0.173
-set annotated {}
 time_with_extraction
 dict set summary slacks_patched [worst_slacks]
 report_checks -path_delay max -corner slow -digits 1
@@ -639,127 +640,32 @@ foreach net [$block getNets] {
 }
 utl::info FLW 621 "wires of $destroyed nets destroyed, $unrouted new or unrouted nets"
 
-global_route -end_incremental
-
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [list -output_drc $drc_report]
-append_env_var route_args dbProcessNode                -db_process_node         1
-append_env_var route_args OR_SEED                      -or_seed                 1
-append_env_var route_args OR_K                         -or_k                    1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer    1
-append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen         0
-append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias         1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter         1
-lappend route_args -verbose 1
-detailed_route {*}$route_args
-
-# ASAP7 has no antenna rules, but the check runs as on any level
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-if {![design_is_routed]} {
-  utl::error FLW 622 "the change left unrouted nets"
-}
-set file      [open $drc_report]
-set drc_count [regexp -all -line {^violation type} [read $file]]
-close $file
-
 # ==============================================================================
 # Fill and connect
 # ==============================================================================
 
+# Fill goes in before routing, so that its supply pins are joined here,
+# where the grid's connection rules are.
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# The constraints are the base's, without the estimated loads
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
-foreach name [dict keys $annotated] {
-  set_load 0 [get_nets $name]
-}
+# The changed layout goes to eco_route.tcl as a DEF. The router's last
+# step crashed in a session read from the database with nets held
+# (dbITerm::setAccessPoint), and it runs in one read from the DEF.
+write_def $::env(OBJECTS_DIR)/6_eco_patched.def
+set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
+puts $file [join [lsort $rerouted] "\n"]
+close $file
 
-# ==============================================================================
-# Summary
-# ==============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco.spef
-read_parasitics $::env(OBJECTS_DIR)/6_eco.spef
-dict set summary slacks_routed [worst_slacks]
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-
-# ==============================================================================
-# Flavour swaps
-# ==============================================================================
-
-# A miss left after routing is mended by footprint swaps, which keep every
-# place and wire. The extraction has dropped the router's patches from this
-# session, so the swaps are copied into the written database by name.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-if {[tcl::mathfunc::min {*}[dict get $summary slacks_routed]] < 0} {
-  set ::env(HOLD_SLACK_MARGIN) 0
-  set ::env(ECO_SETUP_MARGIN) 0
-  set parasitics $::env(OBJECTS_DIR)/6_eco.spef
-  source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
-}
-set swaps {}
-foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    lappend swaps [$inst getName] [[$inst getMaster] getName]
-  }
-}
-if {[llength $swaps]} {
-  set written [odb::dbDatabase_create]
-  odb::read_db $written $::env(RESULTS_DIR)/6_1_fill.odb
-  set written_block [[$written getChip] getBlock]
-  foreach {name master} $swaps {
-    [$written_block findInst $name] swapMaster [$written findMaster $master]
-  }
-  odb::write_db $written $::env(RESULTS_DIR)/6_1_fill.odb
-}
-dict set summary slacks_final [worst_slacks]
-
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *FILLER* [[$inst getMaster] getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  if {![dict exists $placements $name]} {
-    incr added
-  } elseif {[lindex [dict get $placements $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-
-set file [open $::env(REPORTS_DIR)/6_eco_summary.txt w]
+set file [open $::env(REPORTS_DIR)/6_eco_change.txt w]
 foreach line [list \
   [format "%-28s %s" "slack ps (setup hold) by corner" $::env(CORNERS)] \
   [format "%-28s %s" before [dict get $summary slacks_before]] \
   [format "%-28s %s" patched [dict get $summary slacks_patched]] \
-  [format "%-28s %s" repaired [dict get $summary slacks_repaired]] \
-  [format "%-28s %s" routed [dict get $summary slacks_routed]] \
-  [format "%-28s %s" final [dict get $summary slacks_final]] \
-  [format "%-28s %d" flavour_swaps [expr {[llength $swaps] / 2}]] \
-  [format "%-28s %d" cells_added $added] \
-  [format "%-28s %d" cells_removed [llength $removed_cells]] \
-  [format "%-28s %d" cells_resized $resized] \
-  [format "%-28s %d" nets_rerouted [llength $rerouted]] \
-  [format "%-28s %s" route_violations $drc_count]] {
+  [format "%-28s %s" placed [dict get $summary slacks_repaired]] \
+  [format "%-28s %d" hold_buffers $hold_buffers] \
+  [format "%-28s %d" far_buffers $far_buffers]] {
   puts $line
   puts $file $line
 }

@@ -1,0 +1,121 @@
+# ==============================================================================
+# eco_finish.tcl : routed timing and footprint swaps after the change
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  return $slacks
+}
+
+# ==============================================================================
+# Routed change
+# ==============================================================================
+
+# A fresh session, so that no estimated load of the change's own session
+# stands in for the extraction
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set parasitics $::env(OBJECTS_DIR)/6_eco.spef
+read_parasitics $parasitics
+set routed [worst_slacks]
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+# ==============================================================================
+# Flavour swaps
+# ==============================================================================
+
+# A miss is mended by footprint swaps, which keep every place and wire, so
+# the extraction stays valid and the database is written again as read.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[tcl::mathfunc::min {*}$routed] < 0} {
+  set ::env(HOLD_SLACK_MARGIN) 0
+  set ::env(ECO_SETUP_MARGIN) 0
+  source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
+}
+set swaps 0
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr swaps
+  }
+}
+if {$swaps} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+set final [worst_slacks]
+
+# ==============================================================================
+# Against the base
+# ==============================================================================
+
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)/6_final.odb
+set base_block [[$base_db getChip] getBlock]
+
+set added   0
+set resized 0
+set moved   0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set old [$base_block findInst [$inst getName]]
+  if {$old eq "NULL"} {
+    incr added
+    continue
+  }
+  if {[[$old getMaster] getName] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[$old getLocation] ne [$inst getLocation] || [$old getOrient] ne [$inst getOrient]} {
+    incr moved
+  }
+}
+set removed 0
+foreach inst [$base_block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" && [$block findInst [$inst getName]] eq "NULL"} {
+    incr removed
+  }
+}
+
+set change [open $::env(REPORTS_DIR)/6_eco_change.txt]
+set lines  [split [string trimright [read $change]] "\n"]
+close $change
+lappend lines \
+  [format "%-28s %s" routed $routed] \
+  [format "%-28s %s" final $final] \
+  [format "%-28s %d" flavour_swaps $swaps] \
+  [format "%-28s %d" cells_added $added] \
+  [format "%-28s %d" cells_removed $removed] \
+  [format "%-28s %d" cells_resized $resized] \
+  [format "%-28s %d" cells_moved $moved]
+
+set file [open $::env(REPORTS_DIR)/6_eco_summary.txt w]
+foreach line $lines {
+  puts $line
+  puts $file $line
+}
+close $file
