@@ -258,6 +258,11 @@ The lane that carries the masked key into the channels also carries the
 SRAM write data. The top keeps its own 128-bit delay line of the key from
 cycle 1 to cycle 8 for the overflow probe.
 
+The four distribution banks hold equal registers, which synthesis would
+merge into one bank driving every column across the strip. The top's
+synthesis therefore keeps every distribution register, so each column's
+partitions are driven from the bank placed beside them.
+
 Within a partition, the way hits are resolved by the larger priority and
 then the lower way number. Only one way can hit, except while a rule is
 being moved (both copies are equal) or after raw writes.
@@ -502,6 +507,13 @@ left out of the top's own chains. Their SI is tied to their D, so they pass
 a partition chain in both modes. The stitching writes each chain's ports,
 length and end flops to a report, which the scan shift simulation reads.
 
+Once the top's tree is built, its own chains are stitched again by clock
+leaf. The flops of each leaf net stay together in nearest-neighbour order,
+and the leaves follow the same bands, so a chain leaves a leaf net only
+once per leaf. Stitched by location alone, most hops ran between the
+column taps and the overflow array's gated branches, whose arrivals differ
+by up to 20 ps, and nearly every such hop took hold buffers.
+
 Clock gates are behind the wrapper ``acl_clock_gate`` (an ICG cell whose
 test pin is ``scan_en``). The SRAMs are behind the ``acl_sram_*``
 wrappers. While ``test_mode`` is high the partitions hold every SRAM enable
@@ -573,13 +585,18 @@ middle, with a repeater every half column pitch, and splits into a west and
 an east half. Each half feeds one buffer at each of its two columns, at the
 x of the columns' partition clock pins, so every branch begins behind the
 same nine buffers, the same length of wire and the same load. The
-trunk and column nets are routed with double width and double spacing from
-M4 up, which keeps their coupling low and alike in both halves. Each column
+trunk and column nets are routed with double spacing from M4 up, which
+keeps their coupling low and alike in both halves. Their width stays at
+the default, because the kit's width tables allow 24 nm and then only 120
+nm and up on M4 and M5. Each column
 buffer drives three branches: the north and south partition clock pins, the
 column's clock gates (``u_ctl_clock`` among those of the first column) and
 the column's registers. The tree builder adds buffers below the register
 and gate branches only. Each branch is then delayed at its start until its
-mean clock arrival meets that of the latest branch.
+mean clock arrival meets that of the latest branch. The gated branches of
+a column take most of their delay ahead of the gates, on the column's gate
+net, because a gate balanced only behind itself is clocked about 320 ps
+before its registers and its enable path loses that time.
 
 A partition branch counts with the mean clock arrival at the partition's
 pin registers, because every path through a partition pin starts or ends
@@ -880,8 +897,8 @@ partition's sign-off.
 A SystemVerilog reference model of the rule set and the commands comes
 before the RTL and is the testbench's scoreboard. The self-checking
 top-level testbench is written from this specification and the interface
-specification. The partitions are tested where they stand, by the top's
-testbench. Its workload run sends keys in 15 of every 16 cycles with
+specification. It tests every partition where it stands, in all eight
+places. Its workload run sends keys in 15 of every 16 cycles with
 inserts in the idle slots and prints ``FIGURE lookup_rate_pct``, ``FIGURE
 latency_cycles`` and ``FIGURE insert_cycles``.
 
@@ -896,19 +913,40 @@ uncorrectable and the way beside it must be the victim.
 Some partition behaviour cannot be seen at the top's ports. A Bloom
 counter never passes the number of overflow entries (11), so counter
 saturation and the choice of counter do not show there, and Bloom false
-positives are masked by the overflow array's full key compare. A second
-testbench therefore drives one partition at its own ports as the top
-does, against a model of its table and Bloom filter, and checks every
-result, every response beat and ``rs_bloom_hit`` exactly. It runs three
-times. The table run covers inserts, updates, walks, spills, deletes and
-masks. The Bloom run spills one rule until its counters reach 15, so that
-the sixteenth spill ends as full, then brings the counters back to zero,
-and looks up keys one bit away from spilled rules. The error run places
-every single error and a double error on each data position in every way.
-The sign-off command counts this bench in its mutant score but not at a
-release. The top holds commands until the partitions' clear has ended,
-and no lookup result is defined while ``test_mode`` is high, so neither
-is tested at the partition.
+positives are masked by the overflow array's full key compare. The
+partition therefore has a testbench of its own, which is the bench of its
+sign-off configuration. It drives one partition at its own ports as the
+top does, against a model of its table and Bloom filter, and checks every
+result, every response beat and ``rs_bloom_hit`` exactly. Its runs are
+listed below.
+
+.. table:: Partition testbench runs
+
+   ===============  ==============================================================
+   Run              Content
+   ===============  ==============================================================
+   workload         Keys in 15 of every 16 slots and commands only in the
+                    sixteenth, as the top sends them, over inserts with walks
+                    and spills, deletes, updates and reads. Its activity gives
+                    the partition's power.
+   table            Inserts, updates, walks, spills, deletes and masks. The way
+                    that move 0 prefers is flagged uncorrectable in each of the
+                    four ways in turn. Rows 0 and 255 are written before a reset
+                    and read after it, with the all-ones mask.
+   Bloom            One rule is spilled until its counters reach 15, so that the
+                    sixteenth spill ends as full, and is brought back to zero.
+                    Each counter number is spilled alone as first and as second
+                    counter. Keys one bit away from spilled rules are looked up.
+   errors           Every single error and a double error on each data position,
+                    in every way.
+   random start     The table run from random register and memory contents.
+   ===============  ==============================================================
+
+At a release the sign-off command counts only a design's own bench, so the
+partition's mutant draw and coverage rest on this testbench alone. The top
+holds commands until the partitions' clear has ended and sends none while
+a response is in progress, and no lookup result is defined while
+``test_mode`` is high, so none of these is tested at the partition.
 
 10.1 Scan shift and four-state runs
 -----------------------------------

@@ -19,110 +19,129 @@ that covers each, are in `doc/design_review.rst`.
 
 ![Routed partition](runs/acl_partition_routed.png)
 
-The routed partition of run 16, signed off in run 19: SRAMs in blue, flops
+The routed partition of run 16, signed off in runs 19 and 20: SRAMs in blue, flops
 in orange, logic in green, pins on the north edge in red. The routed top of
-run 14 is in `runs/mtwara_acl_routed.png`.
+run 22 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The partition is signed off: the sign-off command's full run on the
-layout of run 16 at commit aa505a9 (run 19) ends SIGNOFF PASS, with
-setup +23.5 ps at SS, hold +5.1 ps at FF and drop 0.59% and 0.56%
-against its 1.0% share. The partition is tested where it stands, by the
-top's bench, and also at its own ports by a second bench, which the
-command counts in its mutant draw (27 of 30 and 18 of 20) but not at a
-release. At a release the partition's full draw would stand at 23 of 30
-again, because the surviving mutants change nothing at the top's ports.
+The design is not signed off, because the top's sign-off ends OPEN on
+one slew item. The partition is signed off: its full sign-off run on
+the layout of run 16, now with its own bench as the sign-off bench, ended
+SIGNOFF PASS at commit 6018a3f (run 20), with setup +23.5 ps at SS, hold
++5.1 ps at FF, drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and
+18 of 20 mutants and 99.5% of lines and branches on that bench alone,
+which is what a release counts.
 
-The top is not signed off. Its last full run of the sign-off command is
-run 15, on the layout of run 14, which holds the run 10 partition. It
-passes routing, DRC, LVS, drop (1.29% and 1.43% against 2.0%), clocks,
-electrical, setup (+15.2 ps at SS), bench, coverage, mutants, gate
-simulation and equivalence, and misses hold (-6.4 ps at FF on three scan
-hops between columns) and the levels check, whose partition run must be
-of the same GDS. The footprint ECO round took that layout to +4.2 ps of
-hold at FF with seven threshold-voltage swaps and no rewiring (run 18,
-flow figures on a fresh extraction, not judged by the sign-off command).
+The top was rebuilt on that partition from synthesis (run 21). A census
+of its hold endpoints by class showed that most of its 8,020 hold buffers
+of run 17 sat on scan hops between clock branches, so the chains are now
+stitched again by clock leaf once the tree is built, and the top added
+2,641 after the tree. Synthesis had merged the four columns'
+distribution banks into one, which is now prevented. The overflow array's
+clock gates take most of their branches' delay ahead of the gates, which
+took setup after the tree from -1.3 ps to +22.1 ps at SS. The partitions
+are kept out of M6 as well, and global route ended with no overflow
+without any setting that allows it. Detailed routing then ended with no
+violation, and the footprint ECO round mended the one setup miss of the
+routed top (-24.0 ps at SS, a key bit broadcast 390 um to column 3's
+bank) with two SLVT swaps, leaving setup +2.1 ps at SS and hold +6.1 ps
+at FF with no wire changed (run 22, flow figures on a fresh extraction).
+The sign-off command's second run on this layout after the round (run
+24, at commit 5d82f5a with `-D variant=eco`) ends SIGNOFF OPEN with 28
+checks passed and one open: setup (+2.1 ps at SS) and hold (+6.1 ps at
+FF) pass at every corner and mode, so run 15's hold miss is gone, and so
+do the levels check, LVS, DRC, bench, coverage, mutants, equivalence,
+gate simulation, clocks, constraints, power and drop (1.33% and 1.43%
+against 2.0%). The open item is the slew at 4 pins of the key broadcast
+to column 3 (worst 0.392 ns against 0.32 ns at SS), which stays listed in
+`signoff/pending`. Its first run (run 23) had also failed LVS, because
+the GDS merge drew the standard cells that the partition shares with the
+top twice; they are now redrawn from the partition's GDS after the merge
+(`flow/scripts/gds_dedupe.py`).
 
-Run 17 rebuilt the top on the signed-off partition with the clock trunk
-balanced against the partitions' pin registers. After the tree the pin
-registers sat 10 to 19 ps before the top's mean arrival, against 54 ps after
-it in run 15 (flow figures). The run was stopped in detailed routing,
-because its double-width trunk wires are illegal under the kit's width
-tables and left 54 errors on M5. The rule now doubles only the spacing,
-and that rerun had not finished routing when these figures were written.
+The project's own checks on run 23's folders pass the floorplan rules on
+the routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%,
+VSS 2.02% against 3.0%) and the clock report (every partition's pin
+registers within 25.3 ps of the top's mean at SS, against 44.4 ps). Flat
+timing passes every path through a partition boundary (setup at least
++39.3 ps at SS, hold at least +6.8 ps at FF) and finds hold inside each
+copy equal to the partition's own +5.1 ps, but fails on one input port
+path (-14.5 ps at FF, `key_data[37]`), because in the flat session the
+mean clock arrival that port budgets count from takes in the partitions'
+registers (333.1 ps against the top's own 363.3 ps, which sign-off uses
+and where that path holds). The scan shift passes through all 20 chains
+of run 22's netlists, the partition's in all eight places.
 
-The project's own checks ran last on runs 13 and 15. The scan shift
-passes through all 20 chains, and flat timing agrees with sign-off (the
-same -6.4 ps hold miss, +36.7 ps setup and +5.9 ps hold across partition
-boundaries). The drop sum fails on VSS (4.05% against 3.0%) on the run 10
-partition's share, which run 16 brought to 0.56%. The clock report finds
-the pin registers of four partitions 54 ps after the top's mean arrival at
-SS, against 44.4 ps, which run 17 addresses. The four-state Icarus run
-passes on the RTL in CI.
+The late change is specified (plan section 9, interface section 4.3), and
+its specification was reviewed by working cases through it; the four
+faults found (the count now counts flagged ways, not lookups) are in
+`doc/design_review.rst` section 3 with their fixes and tests. The RTL,
+model and bench changes are patches in `eco/`, applied by `make
+eco-sources` to a copy in `build/eco/src`, so the base still rebuilds as
+signed off. On the patched copy the top bench passes 12 of 12 runs and
+the partition bench 5 of 5, and the patched benches fail on the base RTL.
+The ECO partition's function groups pass in the sign-off command
+(27 of 30 and 18 of 20 mutants, 100% coverage). Only one drawn mutant
+lies in the new logic (caught), so 15 hand-made mutants of the new logic
+were run on scratch copies (the partition bench caught all 15, the top
+bench 14); they are not committed. The physical ECO of the partition is
+scripted (`make eco-partition`, which patches the routed, signed-off
+database from the patched netlist with every base cell locked, and
+`eco-partition-paths` and `eco-partition-views`), but it has not been
+run to its own sign-off here. The top reassembled on the changed
+partition, the hand-off views of base and ECO and release 1.0 are open.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
-partition. Every later RTL change names its reason: a report, a review
-finding or a failing test. No RTL has changed since.
+partition. No RTL has changed since; the late change stands only as a
+patch.
 
-Closed: the specification and interface, the RTL of both levels at full
-size, the reference model, the self-checking top bench (twelve runs) and
-the partition bench (three runs), coverage above 90% (also in CI), scan
-chains stitched at both levels and flushed in simulation, the partition's
-clock tree with the SRAMs on the register tree, the top's clock trunk
-balanced against the partitions' pin registers, the bump feed points,
-constraints for both levels and modes, the project's own checks (scan
-shift, four-state run, flat timing, IR sum, clock report, floorplan and
-SLVT share), each shown failing on a bad input, the partition's sign-off,
-and a scripted ECO round on the routed database that mends the last
-timing misses by swapping threshold-voltage flavours of the same
-footprint, with no rerouting. Open: the top's routing on the signed-off
-partition with the spacing-only trunk rule, its sign-off run after the
-ECO round, and the project's checks on it (flat timing, drop sum, clock
-report, scan shift), the resizer mode of the ECO round at the top, which
-has not completed a routed trial, and the late change. Known weaknesses:
-run 17's setup after global route (+3.1 ps) and its 8,020 hold buffers
-after the tree have causes that were reasoned, not read from paths; the
-partition bench repeats the top bench's random and clock code and part of
-the top model, and `flow/scripts/pin_insertion.tcl` repeats the
-port-register search of `scripts/clock_report.tcl`.
+Known weaknesses: the partition-pin hold class (404 buffers) and the
+input-port class (387) were not reduced; five partition mutants survive
+with no specified output changed; the partition bench repeats the top
+bench's random and clock code and part of the top model;
+`flow/scripts/pin_insertion.tcl` repeats the port-register search of
+`scripts/clock_report.tcl`; the clock gate walk of `flow/mtwara_acl/post_cts.tcl` repeats its branch walk; the shared bench runner stops at the first
+failing run; the ECO's hand-made mutants are scratch files.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/index.rst`). Run 19 is
-the partition's sign-off run at commit aa505a9 on the layout of run 16
-(the merged RTL, commit 639ddcd). Run 15 is the top's sign-off run at
-commit e043151 on the layout of run 14 (commit f77f307), built on the run
-10 partition, whose own run is run 13 (commit deae4c6). The SRAMs have typical-only timing views and
+measured figure and the run that made it (`runs/index.rst`). Run 20 is
+the partition's sign-off run at commit 6018a3f on the layout of run 16
+(the merged RTL, commit 639ddcd), on its own bench. Runs 23 and 24 are the top's sign-off
+runs at commits 341abcb and 5d82f5a on the layout of run 22, built on
+the run 16 partition; the figures are the same in both. The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 19 |
-| Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 19 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +15.2 ps | sign-off, run 15 |
-| Hold at FF, top | >= 0 | -6.4 ps, 3 endpoints | sign-off, run 15 |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 15 |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 15 |
-| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 15 and commit 18bc055 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
+| Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +2.1 ps | sign-off, run 23 |
+| Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 23 |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 23 |
+| Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 23 |
 | Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 10 |
 | Partition starting utilization | 53% | 52.9% | floorplan check, run 5 |
 | Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
 | Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 14 |
 | SLVT share | <= 32% per level | 11.9% partition, 8.2% top | floorplan check, runs 10 and 14 |
-| Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 19 |
-| Cells, top own logic | about 18,000 | 17,907 synthesized, 19,385 placed | sign-off run 15, floorplan check run 14 |
-| Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 15 |
-| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) with the partition bench; 77% (23 of 30) on the top's bench alone | sign-off, runs 19 and 16 |
-| Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 15 |
-| Static IR drop, partition share | 1.0% per rail | VDD 0.59%, VSS 0.56% | sign-off, run 19 |
-| Static IR drop, top share | 2.0% per rail | VDD 1.29%, VSS 1.43% | sign-off, run 15 |
-| Static IR drop, sum | 3% per rail | VDD 2.94%, VSS 4.05% | `make ir-sum`, runs 13 and 15 |
-| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.6 ps and 7.5 ps at SS | sign-off, run 15 |
+| Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 20 |
+| Cells, top own logic | about 18,000 | 19,096 synthesized, 17,936 without buffers and ties, 25,276 placed | sign-off, run 23 |
+| Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 23 |
+| Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) on the partition bench alone | sign-off, run 20 |
+| Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 23 |
+| Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
+| Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 23 |
+| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 23 |
+| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.3 ps and 5.1 ps at SS | sign-off, run 23 |
+| Partition pin registers | within 44.4 ps of the top's mean | 13.8 to 25.3 ps at SS | `make clock-report`, run 23 |
+| Slew | <= 0.32 ns | 0.392 ns at 4 pins (miss) | sign-off, run 23 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
-| DRC and LVS | clean | clean at both levels | sign-off, runs 13 and 15 |
-| Power | reported | 650.5 mW at TT, 636.7 mW of it SRAM (given) | sign-off, run 15 |
+| DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 24 |
+| Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
 
 ## Build and test
 
@@ -131,14 +150,15 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run --only lock,design,bench` on both levels (the
-partition's with its own bench as well), coverage and mutants at the top,
+partition's on its own bench), coverage and mutants at both levels,
 the four-state Icarus run and its failing case, the scan shift check on
 small netlists and their broken copies, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
 synthesized netlist. On a clean checkout with an empty `build/` and an
-empty `HOME` it took 24 minutes on this machine, beside a routing run on
-12 threads (commit 80cce31).
+empty `HOME` it passed in 18.5 minutes on this machine at commit 2b5088c,
+beside a partition ECO run on 4 threads (33 minutes at 418648f, beside a
+detailed route on 11 threads).
 
 `make signoff` builds both levels to GDS, runs the top's ECO round, runs
 the sign-off command on the partition and then on the top after its round
