@@ -39,9 +39,10 @@ orfs_eco = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 # Synthesis of the patched RTL
 # ==============================================================================
 
+# As for the base, only the design file's source list feeds synthesis.
 eco-partition-synth: $(ECO_SOURCES)
 	$(call stage,$(STAMPS)/acl_partition_eco.synth, \
-	  $(call design_files,$(ECO_JSON)) $(ECO_JSON) \
+	  $(call design_files,$(ECO_JSON)) \
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(PARTITION_CONFIG), \
 	  $(FLOW_DONT_USE), \
 	  $(orfs_eco) do-yosys-canonicalize do-yosys do-1_synth)
