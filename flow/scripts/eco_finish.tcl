@@ -21,18 +21,88 @@ proc worst_slacks {} {
 }
 
 # ==============================================================================
+# Splice
+# ==============================================================================
+
+# The patched DEF takes the wiring of every net that the router was free
+# to route from the routed DEF, and keeps all other wiring as it was.
+proc net_entries {file_name} {
+  set entries {}
+  set input [open $file_name]
+  set in_nets 0
+  while {[gets $input line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+      set current $name
+    }
+    dict append entries $current "$line\n"
+  }
+  close $input
+  return $entries
+}
+
+set routed_nets [net_entries $::env(OBJECTS_DIR)/6_eco_routed.def]
+set input   [open $::env(OBJECTS_DIR)/6_eco_patched.def]
+set output  [open $::env(OBJECTS_DIR)/6_eco_spliced.def w]
+set in_nets 0
+set skip    0
+set spliced 0
+while {[gets $input line] >= 0} {
+  if {$in_nets && [regexp {^END NETS} $line]} {
+    set in_nets 0
+    set skip 0
+  } elseif {$in_nets && [regexp {^\s*-\s+(\S+)} $line -> name]} {
+    set skip [dict exists $routed_nets $name]
+    if {$skip} {
+      puts -nonewline $output [dict get $routed_nets $name]
+      incr spliced
+    }
+  } elseif {!$in_nets && [regexp {^NETS } $line]} {
+    set in_nets 1
+  }
+  if {!$skip} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+utl::info FLW 627 "$spliced routed nets spliced into the patched DEF"
+
+# ==============================================================================
 # Routed change
 # ==============================================================================
 
-# A fresh session, so that no estimated load of the change's own session
-# stands in for the extraction
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(OBJECTS_DIR)/6_eco_spliced.def
+if {![design_is_routed]} {
+  utl::error FLW 628 "the spliced layout has unrouted nets"
+}
+
+# The constraints are the base's
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
 
 set block [ord::get_db_block]
 set parasitics $::env(OBJECTS_DIR)/6_eco.spef

@@ -9,8 +9,10 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(OBJECTS_DIR)/6_eco_patched.def
+set def_file $::env(OBJECTS_DIR)/6_eco_patched.def
+read_def $def_file
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 
 set file     [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt]
 set rerouted [split [string trim [read $file]] "\n"]
@@ -23,13 +25,19 @@ close $file
 # Every unchanged net is held for the router as a special net, its wires
 # copied to special wires, so that only the changed nets are routed and no
 # other wire moves. The router otherwise rerouted 73 untouched nets beside
-# the new cells. The copies go again after routing. The wire path iterator
-# leaves out the router's patches, and the decoder gives them only through
-# output arguments that Tcl cannot take, so they are read from a DEF.
-set def_file $::env(OBJECTS_DIR)/6_eco_patched.def
+# the new cells. The router drops the wires of held nets, so this session
+# only routes, and eco_finish.tcl splices the routed nets into the patched
+# DEF, where every held net keeps its own wiring.
+#
+# The wire path iterator leaves out the router's patches, and the decoder
+# gives them only through output arguments that Tcl cannot take, so they
+# are read from the DEF. So are the whole wires of the clock nets under a
+# non-default rule, on whose tapered pin segments the iterator crashes.
 set patches {}
+set rule_wires {}
 set input [open $def_file]
 set in_nets 0
+set current ""
 while {[gets $input line] >= 0} {
   if {!$in_nets} {
     set in_nets [regexp {^NETS } $line]
@@ -41,37 +49,113 @@ while {[gets $input line] >= 0} {
   if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
     set current $name
   }
+  if {[string match "*+ NONDEFAULTRULE*" $line] || [dict exists $rule_wires $current]} {
+    dict append rule_wires $current " $line"
+    continue
+  }
   if {[regexp {(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
          $line -> layer x y x1 y1 x2 y2]} {
     dict lappend patches $current [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
   }
 }
 close $input
-set tech [ord::get_db_tech]
 
-proc hold_net {net} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::new_dbWirePathItr]
-  set path  [odb::new_dbWirePath]
-  set item  [odb::new_dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [odb::dbWirePathShape_shape_get $item]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        odb::dbSBox_create $swire $via $x $y NONE
+proc find_via {name} {
+  set via [$::tech findVia $name]
+  return [expr {$via ne "NULL" ? $via : [$::block findVia $name]}]
+}
+
+# DEF wiring of one net as special boxes: each statement is a layer, an
+# optional TAPER, points with an optional extension, and a via or a patch
+# at the last point. Segments are as wide as the net's rule on that layer.
+proc hold_def_wires {net swire text} {
+  set rule [$net getNonDefaultRule]
+  set text [string map {"(" " ( " ")" " ) " ";" " "} [lindex [split $text "+"] end]]
+  regsub {^\s*ROUTED} $text "" text
+  foreach statement [regsplit $text] {
+    set tokens [regexp -all -inline {\S+} $statement]
+    set layer [$::tech findLayer [lindex $tokens 0]]
+    set tokens [lrange $tokens 1 end]
+    set taper 0
+    if {[lindex $tokens 0] eq "TAPER"} {
+      set taper 1
+      set tokens [lrange $tokens 1 end]
+    }
+    set width [$layer getWidth]
+    if {!$taper && $rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+      set width [[$rule getLayerRule $layer] getWidth]
+    }
+    set half   [expr {$width / 2}]
+    set points {}
+    while {[llength $tokens]} {
+      set token [lindex $tokens 0]
+      if {$token eq "("} {
+        set close  [lsearch -exact $tokens ")"]
+        set values [lrange $tokens 1 [expr {$close - 1}]]
+        set tokens [lrange $tokens [expr {$close + 1}] end]
+        lassign [lindex $points end] px py
+        set x [expr {[lindex $values 0] eq "*" ? $px : [lindex $values 0]}]
+        set y [expr {[lindex $values 1] eq "*" ? $py : [lindex $values 1]}]
+        set extension [expr {[llength $values] > 2 ? [lindex $values 2] : $half}]
+        lappend points [list $x $y $extension]
+      } elseif {$token eq "RECT"} {
+        lassign [lrange $tokens 2 5] x1 y1 x2 y2
+        lassign [lindex $points end] x y
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+        set tokens [lrange $tokens 7 end]
       } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        lassign [lindex $points end] x y
+        odb::dbSBox_create $swire [find_via $token] $x $y NONE
+        set tokens [lrange $tokens 1 end]
+      }
+    }
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      lassign [lindex $points [expr {$index - 1}]] x1 y1 e1
+      lassign [lindex $points $index] x2 y2 e2
+      if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
+      }
+      if {$y1 == $y2} {
+        odb::dbSBox_create $swire $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y2 + $half}] NONE
+      } else {
+        odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x2 + $half}] [expr {$y2 + $e2}] NONE
       }
     }
   }
-  if {[dict exists $::patches [$net getName]]} {
-    foreach patch [dict get $::patches [$net getName]] {
-      lassign $patch layer x1 y1 x2 y2
-      odb::dbSBox_create $swire [$::tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+}
+
+proc regsplit {text} {
+  return [split [string map {" NEW " "\x01"} $text] "\x01"]
+}
+
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set name  [$net getName]
+  if {[dict exists $::rule_wires $name]} {
+    hold_def_wires $net $swire [dict get $::rule_wires $name]
+  } else {
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set item  [odb::new_dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    if {[dict exists $::patches $name]} {
+      foreach patch [dict get $::patches $name] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$::tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
     }
   }
   set guides {}
@@ -80,14 +164,19 @@ proc hold_net {net} {
     lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
       [$guide isCongested] [$guide isConnectedToTerm]]
   }
-  dict set ::saved_guides [$net getName] $guides
+  dict set ::saved_guides $name $guides
   $net clearGuides
   $net setSpecial
 }
 
+# A released net goes back to the router with its guides, and without
+# wires, which the router rejects on a net without guides (DRT-0218).
 proc release_net {net} {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   $net clearSpecial
   foreach guide [dict get $::saved_guides [$net getName]] {
@@ -97,15 +186,11 @@ proc release_net {net} {
   }
 }
 
-# The path iterator crashes on a wire under a non-default rule, so the
-# three top clock nets stay free. Held nets lose their global route guides,
-# which the router would otherwise reject (DRT-0218).
 set held {}
 set saved_guides {}
 set changed_nets [lsort $rerouted]
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"
-      && [lsearch -sorted -exact $changed_nets [$net getName]] < 0} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -sorted -exact $changed_nets [$net getName]] < 0} {
     hold_net $net
     lappend held $net
   }
@@ -132,11 +217,10 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter         
 lappend route_args -verbose 1
 
 # Held wires over the new cells' pins leave shorts that only they can
-# mend (49 markers, mostly M2 shorts, stayed after six passes). A short
-# first route names them in its report, and those held nets alone are
-# released and routed afresh with the changed ones. Global routing skips a
-# net that has wires, and the router rejects a net without guides
-# (DRT-0218), so their wires go first.
+# mend (66 markers, all M2 shorts and spacing, stayed after six passes). A
+# short first route names them in its report, and those held nets alone
+# are released and routed afresh with the changed ones, along the guides
+# of the base.
 set first_args {}
 foreach {key value} $route_args {
   if {$key ne "-droute_end_iter"} {
@@ -144,45 +228,30 @@ foreach {key value} $route_args {
   }
 }
 detailed_route {*}$first_args -droute_end_iter 6
-proc marked_nets {report} {
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set names $name 1
-        }
+
+set marked {}
+set file [open $drc_report]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set marked $name 1
       }
     }
   }
-  close $file
-  return [dict keys $names]
 }
-set bare [llength [lmap net $held {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
-if {$bare} {
-  utl::error FLW 626 "$bare held nets lost their wires in the first route"
-}
+close $file
+
 set released {}
-foreach name [marked_nets $drc_report] {
+foreach name [dict keys $marked] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [lsearch -exact $held $net] >= 0} {
+  if {$net ne "NULL" && [dict exists $saved_guides [$net getName]]} {
     release_net $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend released $name
+    lappend released [$net getName]
   }
 }
-set held [lmap net $held {expr {[lsearch -exact $released [$net getName]] < 0 ? $net : [continue]}}]
 utl::info FLW 624 "[llength $released] held nets released for the router: $released"
 lappend rerouted {*}$released
-if {[llength $released]} {
-  global_route
-}
-set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
-puts $file [join [lsort $rerouted] "\n"]
-close $file
 detailed_route {*}$route_args
 
 # ASAP7 has no antenna rules, but the check runs as on any level
@@ -194,10 +263,6 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
-foreach net $held {
-  release_net $net
-}
-
 if {![design_is_routed]} {
   utl::error FLW 622 "the change left unrouted nets"
 }
@@ -205,20 +270,16 @@ set file      [open $drc_report]
 set drc_count [regexp -all -line {^violation type} [read $file]]
 close $file
 
-
 # ==============================================================================
-# Routed change
+# Routed nets
 # ==============================================================================
 
-# The extraction is written before the database goes on, for the routed
-# timing of eco_finish.tcl. The constraints are the base's.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco.spef
+# Held nets are written as special nets here, so the NETS section of this
+# DEF holds exactly the nets that the router was free to route.
+write_def $::env(OBJECTS_DIR)/6_eco_routed.def
+set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
+puts $file [join [lsort $rerouted] "\n"]
+close $file
 
 set file [open $::env(REPORTS_DIR)/6_eco_change.txt a]
 puts $file [format "%-28s %d" nets_rerouted [llength $rerouted]]
