@@ -19,7 +19,7 @@ eco_base_stage    = $(if $(filter $(FLOW_BUILD),$(ECO_BASE_BUILD)),partition-fin
 
 ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco_change.tcl $(FLOW_DIR)/scripts/eco_patch.py \
               $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_finish.tcl \
-              $(FLOW_DIR)/scripts/eco_footprint.tcl
+              $(FLOW_DIR)/scripts/eco_footprint.tcl $(FLOW_DIR)/scripts/eco_slacks.tcl
 
 # The patched RTL is synthesized with the partition's own settings in a work
 # folder of its own, and every later step of the change writes variant eco
@@ -67,8 +67,8 @@ eco-partition: eco-partition-synth $(eco_base_stage)
 	  $(orfs_eco) ECO_BASE=$(eco_base_results) ECO_BASE_REPORTS=$(eco_base_reports) \
 	    ECO_HOLD_MARGIN=$(ECO_CHANGE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN) \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_change.tcl RUN_LOG_NAME_STEM=6_eco_change && \
-	  $(orfs_eco) ECO_BASE=$(eco_base_results) \
-	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route && \
+	  $(orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_1 && \
+	  $(orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_2 && \
 	  $(orfs_eco) ECO_BASE=$(eco_base_results) \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish && \
 	  $(orfs_eco) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report && \

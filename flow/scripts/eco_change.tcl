@@ -3,22 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc worst_slacks {} {
-  set slacks {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  return $slacks
-}
+source $::env(FLOW_DIR)/scripts/eco_slacks.tcl
 
 proc plain {name} {
   return [string map {\\ {}} $name]
@@ -227,10 +212,17 @@ foreach inst $added_cells {
   $inst setPlacementStatus PLACED
 }
 
+# A new cell keeps four free sites on each side while it is legalized, so
+# that it lands in a wider gap. Packed into the nearest gaps, the new cells
+# put their pins under held M2 wires, and 23 base nets had to be rerouted
+# around them.
 proc legalize_new {} {
   set locked {}
+  set new    {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placements [$inst getName]]} {
+    if {![dict exists $::placements [$inst getName]]} {
+      lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -238,7 +230,13 @@ proc legalize_new {} {
   set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  foreach inst $new {
+    dpl::set_padding_inst $inst 4 4
+  }
   detailed_placement
+  foreach inst $new {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -652,8 +650,11 @@ global_connect
 
 # The changed layout goes to eco_route.tcl as a DEF. The router's last
 # step crashed in a session read from the database with nets held
-# (dbITerm::setAccessPoint), and it runs in one read from the DEF.
+# (dbITerm::setAccessPoint), and it runs in one read from the DEF. The
+# list of released nets of an earlier run goes, so that routing starts
+# with its first pass.
 write_def $::env(OBJECTS_DIR)/6_eco_patched.def
+file delete $::env(OBJECTS_DIR)/6_eco_released.txt
 set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
 puts $file [join [lsort $rerouted] "\n"]
 close $file

@@ -3,22 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc worst_slacks {} {
-  set slacks {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  return $slacks
-}
+source $::env(FLOW_DIR)/scripts/eco_slacks.tcl
 
 # ==============================================================================
 # Splice

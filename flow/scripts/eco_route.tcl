@@ -158,53 +158,43 @@ proc hold_net {net} {
       }
     }
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm]]
-  }
-  dict set ::saved_guides $name $guides
-  $net clearGuides
   $net setSpecial
 }
 
-# A released net goes back to the router with its guides, and without
-# wires, which the router rejects on a net without guides (DRT-0218).
-proc release_net {net} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearSpecial
-  foreach guide [dict get $::saved_guides [$net getName]] {
-    lassign $guide layer via x1 y1 x2 y2 congested term
-    set made [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $made setIsConnectedToTerm $term
-  }
+# The first pass names the held nets that block the change, and the second
+# pass routes them afresh with the changed nets.
+set released_file $::env(OBJECTS_DIR)/6_eco_released.txt
+set pass [expr {[file exists $released_file] ? 2 : 1}]
+set released {}
+if {$pass == 2} {
+  set file [open $released_file]
+  set released [split [string trim [read $file]] "\n"]
+  close $file
 }
+set free [lsort [concat $rerouted $released]]
 
-set held {}
-set saved_guides {}
-set changed_nets [lsort $rerouted]
+set held 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -sorted -exact $changed_nets [$net getName]] < 0} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[lsearch -sorted -exact $free [$net getName]] >= 0} {
+    odb::dbWire_destroy [$net getWire]
+  } else {
     hold_net $net
-    lappend held $net
+    incr held
   }
 }
-utl::info FLW 623 "[llength $held] unchanged nets held for the router"
+utl::info FLW 623 "pass $pass: $held unchanged nets held for the router, [llength $released] released"
 
-# Guides for the changed nets, with the held ones as obstacles
+# Guides for the free nets, with the held ones as obstacles
 global_route
 
 # ==============================================================================
 # Detailed route
 # ==============================================================================
 
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/6_eco_drc_$pass.rpt
 set route_args [list -output_drc $drc_report]
 append_env_var route_args dbProcessNode                -db_process_node         1
 append_env_var route_args OR_SEED                      -or_seed                 1
@@ -213,45 +203,41 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer 
 append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer    1
 append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen         0
 append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias         1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter         1
 lappend route_args -verbose 1
 
 # Held wires over the new cells' pins leave shorts that only they can
-# mend (66 markers, all M2 shorts and spacing, stayed after six passes). A
-# short first route names them in its report, and those held nets alone
-# are released and routed afresh with the changed ones, along the guides
-# of the base.
-set first_args {}
-foreach {key value} $route_args {
-  if {$key ne "-droute_end_iter"} {
-    lappend first_args $key $value
-  }
-}
-detailed_route {*}$first_args -droute_end_iter 6
-
-set marked {}
-set file [open $drc_report]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        dict set marked $name 1
+# mend (31 M2 shorts stayed after six passes and did not move in 54 more).
+# A short first pass names them in its report, and those held nets alone
+# are released for the second. A second route in the same session left
+# them unrouted, so each pass is a session of its own.
+if {$pass == 1} {
+  detailed_route {*}$route_args -droute_end_iter 6
+  set marked {}
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set marked $name 1
+        }
       }
     }
   }
-}
-close $file
-
-set released {}
-foreach name [dict keys $marked] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [dict exists $saved_guides [$net getName]]} {
-    release_net $net
-    lappend released [$net getName]
+  close $file
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -sorted -exact $free [$net getName]] < 0} {
+      lappend released [$net getName]
+    }
   }
+  utl::info FLW 624 "[llength $released] held nets to release: $released"
+  set file [open $released_file w]
+  puts $file [join [lsort $released] "\n"]
+  close $file
+  exit
 }
-utl::info FLW 624 "[llength $released] held nets released for the router: $released"
-lappend rerouted {*}$released
+
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
 # ASAP7 has no antenna rules, but the check runs as on any level
@@ -278,11 +264,11 @@ close $file
 # DEF holds exactly the nets that the router was free to route.
 write_def $::env(OBJECTS_DIR)/6_eco_routed.def
 set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
-puts $file [join [lsort $rerouted] "\n"]
+puts $file [join $free "\n"]
 close $file
 
 set file [open $::env(REPORTS_DIR)/6_eco_change.txt a]
-puts $file [format "%-28s %d" nets_rerouted [llength $rerouted]]
+puts $file [format "%-28s %d" nets_rerouted [llength $free]]
 puts $file [format "%-28s %d" nets_released [llength $released]]
 puts $file [format "%-28s %s" route_violations $drc_count]
 close $file
