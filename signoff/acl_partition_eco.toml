@@ -5,6 +5,38 @@
 include = "signoff/acl_partition.limits.toml"
 design  = "designs/acl_partition_eco.json"
 
+# The flow build folders of the change and of its signed-off base; others
+# are given with -D flow=PATH and -D base=PATH.
+[vars]
+flow = "build/flow"
+base = "build/flow"
+
+[files]
+synth = "$flow/acl_partition_eco/results/asap7/acl_partition/eco/1_2_yosys.v"
+odb   = "$flow/acl_partition_eco/results/asap7/acl_partition/eco/6_final.odb"
+gds   = "$flow/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Late change
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$base/acl_partition/results/asap7/acl_partition/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["place3904"]
+reason = """The late change lands as an ECO on the signed-off layout, so that all \
+eight placements at the top keep their outline, pins and SRAMs. Only new \
+cells are placed, and no start cell moves. The placement buffer place3904 \
+fed only the old hit inputs of the priority select and is removed with them."""
+
+[[goal]]
+figure = "cells_added"
+max    = 160
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
