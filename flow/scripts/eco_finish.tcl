@@ -10,7 +10,8 @@ source $::env(FLOW_DIR)/scripts/eco_slacks.tcl
 # ==============================================================================
 
 # The patched DEF takes the wiring of every net that the router was free
-# to route from the routed DEF, and keeps all other wiring as it was.
+# to route from the routed DEF, and keeps all other wiring as it was. The
+# routed DEF lists held nets under NETS too, without their wires.
 proc net_entries {file_name} {
   set entries {}
   set input [open $file_name]
@@ -32,7 +33,12 @@ proc net_entries {file_name} {
   return $entries
 }
 
-set routed_nets [net_entries $::env(OBJECTS_DIR)/6_eco_routed.def]
+set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt]
+set free [split [string trim [read $file]] "\n"]
+close $file
+set routed_nets [dict filter [net_entries $::env(OBJECTS_DIR)/6_eco_routed.def] script {name entry} {
+  expr {$name in $free}
+}]
 set input   [open $::env(OBJECTS_DIR)/6_eco_patched.def]
 set output  [open $::env(OBJECTS_DIR)/6_eco_spliced.def w]
 set in_nets 0
@@ -57,6 +63,9 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
+if {$spliced != [llength $free]} {
+  utl::error FLW 629 "$spliced of [llength $free] rerouted nets found in both DEFs"
+}
 utl::info FLW 627 "$spliced routed nets spliced into the patched DEF"
 
 # ==============================================================================
