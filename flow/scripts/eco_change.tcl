@@ -655,6 +655,13 @@ global_connect
 # with its first pass.
 write_def $::env(OBJECTS_DIR)/6_eco_patched.def
 file delete $::env(OBJECTS_DIR)/6_eco_released.txt
+set file [open $::env(OBJECTS_DIR)/6_eco_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $placements [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $file [$inst getName]
+  }
+}
+close $file
 set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
 puts $file [join [lsort $rerouted] "\n"]
 close $file

@@ -173,7 +173,7 @@ if {$pass == 2} {
 }
 set free [lsort [concat $rerouted $released]]
 
-set held 0
+set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -182,10 +182,112 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   } else {
     hold_net $net
-    incr held
+    lappend held $net
   }
 }
-utl::info FLW 623 "pass $pass: $held unchanged nets held for the router, [llength $released] released"
+
+# ==============================================================================
+# Held wires on new cells
+# ==============================================================================
+
+# The router reports no short between a held wire and the pin or
+# obstruction of a cell, so a held net whose wire up to M2 comes within
+# spacing of a new cell's own shapes is released before routing. The
+# scan flops carry M2 in their pins, and 14 such shorts reached the GDS.
+set file [open $::env(OBJECTS_DIR)/6_eco_new_cells.txt]
+set new_cells [split [string trim [read $file]] "\n"]
+close $file
+
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set low_layers {M1 V1 M2}
+set cell_shapes {}
+foreach name $new_cells {
+  set inst   [$block findInst $name]
+  set master [$inst getMaster]
+  set box    [$inst getBBox]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach shape $shapes {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $low_layers} {
+      continue
+    }
+    set x1 [$shape xMin]
+    set x2 [$shape xMax]
+    set y1 [$shape yMin]
+    set y2 [$shape yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    set placed [list [$layer getName] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+                  [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
+    dict lappend cell_shapes [expr {[$box yMin] / $row_height}] $placed
+  }
+}
+
+proc touches_new_cell {layer x1 y1 x2 y2} {
+  set bloat [$layer getSpacing]
+  set name  [$layer getName]
+  for {set row [expr {($y1 - $bloat) / $::row_height - 1}]} {$row <= ($y2 + $bloat) / $::row_height} {incr row} {
+    if {![dict exists $::cell_shapes $row]} {
+      continue
+    }
+    foreach shape [dict get $::cell_shapes $row] {
+      lassign $shape shape_layer sx1 sy1 sx2 sy2
+      if {$shape_layer eq $name && $x1 < $sx2 + $bloat && $sx1 < $x2 + $bloat && $y1 < $sy2 + $bloat && $sy1 < $y2 + $bloat} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set touching {}
+foreach net $held {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$sbox getTechLayer]]
+      }
+      foreach layer $layers {
+        if {[$layer getName] in $low_layers && [touches_new_cell $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+          lappend touching $net
+          break
+        }
+      }
+      if {[lindex $touching end] eq $net} {
+        break
+      }
+    }
+  }
+}
+
+foreach net $touching {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  odb::dbWire_destroy [$net getWire]
+  lappend released [$net getName]
+}
+set released [lsort -unique $released]
+set free [lsort -unique [concat $free $released]]
+utl::info FLW 623 "pass $pass: [expr {[llength $held] - [llength $touching]}] unchanged nets held for the router,\
+  [llength $touching] released on new cells' shapes, [llength $released] released in all"
 
 # Guides for the free nets, with the held ones as obstacles
 global_route
@@ -207,11 +309,11 @@ lappend route_args -verbose 1
 
 # Held wires over the new cells' pins leave shorts that only they can
 # mend (31 M2 shorts stayed after six passes and did not move in 54 more).
-# A short first pass names them in its report, and those held nets alone
-# are released for the second. A second route in the same session left
+# A first pass of five iterations names them in its report, and those held
+# nets alone are released for the second. A second route in the same session left
 # them unrouted, so each pass is a session of its own.
 if {$pass == 1} {
-  detailed_route {*}$route_args -droute_end_iter 6
+  detailed_route {*}$route_args -droute_end_iter 5
   set marked {}
   set file [open $drc_report]
   foreach line [split [read $file] "\n"] {
