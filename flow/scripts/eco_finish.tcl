@@ -82,6 +82,14 @@ if {![design_is_routed]} {
   utl::error FLW 628 "the spliced layout has unrouted nets"
 }
 
+# A DEF gives no core area, and the database takes it from the rows, which
+# moved the core's edges by a row. The base's is set again.
+set block      [ord::get_db_block]
+set base_db    [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)/6_final.odb
+set base_block [[$base_db getChip] getBlock]
+$block setCoreArea [$base_block getCoreArea]
+
 # The constraints are the base's
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -98,7 +106,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_eco.spef
 
-set block [ord::get_db_block]
 set parasitics $::env(OBJECTS_DIR)/6_eco.spef
 read_parasitics $parasitics
 set routed [worst_slacks]
@@ -134,10 +141,6 @@ set final [worst_slacks]
 # ==============================================================================
 # Against the base
 # ==============================================================================
-
-set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $::env(ECO_BASE)/6_final.odb
-set base_block [[$base_db getChip] getBlock]
 
 set added   0
 set resized 0
