@@ -6,7 +6,8 @@
 
 import pya
 
-colours = {"die": 0x808080, "macro": 0x3060c0, "cell": 0x40a040, "flop": 0xe0a020, "pin": 0xe03030}
+colours = {"die": 0x808080, "macro": 0x3060c0, "cell": 0x40a040, "flop": 0xe0a020, "pin": 0xe03030,
+           "new": 0xc020c0}
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -19,8 +20,8 @@ with open(boxes) as handle:
     for line in handle:
         kind, *values = line.split()
         x0, y0, x1, y1 = (float(value) for value in values)
-        # Pins are drawn larger, so that they show at this scale
-        if kind == "pin":
+        # Pins and new cells are drawn larger, so that they show at this scale
+        if kind in ("pin", "new"):
             x0, y0, x1, y1 = x0 - 0.3, y0 - 0.3, x1 + 0.3, y1 + 0.3
         top.shapes(layers[kind]).insert(pya.DBox(x0, y0, x1, y1))
 

@@ -2,7 +2,7 @@
 # layout_picture.tcl : outline, macro, cell and pin boxes of a database
 # ==============================================================================
 
-# Usage: LAYOUT_ODB=X.odb LAYOUT_BOXES=X.txt openroad -no_splash -exit scripts/layout_picture.tcl
+# Usage: LAYOUT_ODB=X.odb LAYOUT_BOXES=X.txt [LAYOUT_BASE_ODB=B.odb] openroad -no_splash -exit scripts/layout_picture.tcl
 # Each line is KIND XMIN YMIN XMAX YMAX in microns, for layout_picture.py.
 
 read_db $::env(LAYOUT_ODB)
@@ -17,9 +17,19 @@ proc box_line {out kind box} {
 
 box_line $out die [$block getDieArea]
 
+# With LAYOUT_BASE_ODB, cells that the base lacks are drawn as new
+set base_block ""
+if {[info exists ::env(LAYOUT_BASE_ODB)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(LAYOUT_BASE_ODB)
+  set base_block [[$base_db getChip] getBlock]
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {$base_block ne "" && [$master getType] eq "CORE" && [$base_block findInst [$inst getName]] eq "NULL"} {
+    box_line $out new [$inst getBBox]
+  } elseif {[$master isBlock]} {
     box_line $out macro [$inst getBBox]
   } elseif {[$master getType] eq "CORE"} {
     if {[$master isSequential]} {
