@@ -289,7 +289,15 @@ set free [lsort -unique [concat $free $released]]
 utl::info FLW 623 "pass $pass: [expr {[llength $held] - [llength $touching]}] unchanged nets held for the router,\
   [llength $touching] released on new cells' shapes, [llength $released] released in all"
 
-# Guides for the free nets, with the held ones as obstacles
+# Guides for the free nets, with the held ones as obstacles. The routing
+# layers are kept in the database, not in a DEF, so they are set again as
+# the floorplan did. Without them a released net went up to M7.
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 global_route
 
 # ==============================================================================
