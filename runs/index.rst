@@ -44,6 +44,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    22   mtwara_acl      eco        +2.1       0         +6.1         0         0      n/a       routed; two SLVT swaps
    23   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    slew 4 pins, GDS cells doubled
    24   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    OPEN on slew only
+   25   acl_partition   eco        +17.8      0         +5.1         n/a       1      23,183    late change; 232 nets, 1 short
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -72,12 +73,17 @@ the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run15_top_signoff.rst``, ``run16_partition_third_pass.rst``,
 ``run17_top_trunk_balance.rst``, ``run18_footprint_eco_trial.rst``,
 ``run19_partition_signoff.rst``, ``run20_partition_own_bench.rst`` and
-``run21_top_hold_and_global_route.rst`` ``run22_top_routed.rst`` and
-``run23_top_signoff.rst`` (runs 23 and 24). Run 21's figures are of
+``run21_top_hold_and_global_route.rst`` ``run22_top_routed.rst``,
+``run23_top_signoff.rst`` (runs 23 and 24) and
+``run25_partition_eco.rst``. Run 25 is the late change as an ECO on the
+run 16 layout at commit c34b414, on 4 threads; its row gives the flow's
+figures on a fresh extraction and the router's marker count, and its
+record the sign-off command's. Run 21's figures are of
 placement parasitics on the global-route database. Run 12 is the sign-off command's partial run on
 run 11; its setup column says only that no setup item failed. The
 layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
-are of runs 5 and 6, ``acl_partition_routed.png`` is of run 16 and ``mtwara_acl_routed.png`` of
-run 22 (blue
-SRAMs and partitions, orange flops, green logic, red pins), drawn by
+are of runs 5 and 6, ``acl_partition_routed.png`` is of run 16,
+``mtwara_acl_routed.png`` of run 22 and ``acl_partition_eco_routed.png``
+of run 25 (blue SRAMs and partitions, orange flops, green logic, red pins,
+magenta the cells that the late change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

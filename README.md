@@ -85,12 +85,30 @@ The ECO partition's function groups pass in the sign-off command
 (27 of 30 and 18 of 20 mutants, 100% coverage). Only one drawn mutant
 lies in the new logic (caught), so 15 hand-made mutants of the new logic
 were run on scratch copies (the partition bench caught all 15, the top
-bench 14); they are not committed. The physical ECO of the partition is
-scripted (`make eco-partition`, which patches the routed, signed-off
-database from the patched netlist with every base cell locked, and
-`eco-partition-paths` and `eco-partition-views`), but it has not been
-run to its own sign-off here. The top reassembled on the changed
-partition, the hand-off views of base and ECO and release 1.0 are open.
+bench 14); they are not committed. The physical ECO of the partition
+ran in run 25 (`make eco-partition` at commit c34b414, 58 minutes on 4
+threads). It patches the routed database of run 16 from the patched
+netlist, places only the new cells (145, with one placement buffer
+removed) with every base cell locked,
+stitches the 16 counter flops into one chain, and routes only the
+changed nets while every other net is held by the router. No base cell
+moved, no cell was resized, and the outline, the pins and their order
+and the nine SRAMs equal the base's (`make eco-partition-views` compares
+every pin shape). On the flow's own extraction setup is +17.8 ps at SS
+and hold +5.1 ps at FF, against +23.5 ps and +5.1 ps before; the SRAM read
+and compare paths are unchanged, and the gated select (+17.8 ps, way 0)
+is now the worst path (`make eco-partition-paths`). Its sign-off
+(`signoff/acl_partition_eco.toml`, run 25) passes the frozen ports,
+pins, pin order, outline and placement, setup, hold, slew, drop, bench
+and coverage, but ends SIGNOFF FAIL, so the changed partition is not signed
+off. Open are one M2 short and 26 corner spacing markers between
+rerouted and held wires beside the new cells, one released net routed on
+M7 (the routing layers are set again since, not yet run), 55 hash
+registers that the equivalence check leaves undecided against the
+resynthesized RTL, and the rerouted nets, 232 against the goal of 200,
+44 of them unchanged nets over the new cells' pins. The top reassembled
+on the changed partition, the hand-off views of base and ECO and release
+1.0 are open.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
@@ -102,7 +120,9 @@ with no specified output changed; the partition bench repeats the top
 bench's random and clock code and part of the top model;
 `flow/scripts/pin_insertion.tcl` repeats the port-register search of
 `scripts/clock_report.tcl`; the clock gate walk of `flow/mtwara_acl/post_cts.tcl` repeats its branch walk; the shared bench runner stops at the first
-failing run; the ECO's hand-made mutants are scratch files.
+failing run; the ECO's hand-made mutants are scratch files; the ECO
+route scripts read the DEF's nets section in two places, and their
+router arguments repeat those of the top's ECO round.
 
 ## Targets and results
 
@@ -118,6 +138,9 @@ estimated power, so every slack, power and drop figure is an estimate.
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
 | Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
+| Late change, partition setup and hold | >= 0 at SS and FF | +17.8 ps and +5.1 ps | sign-off, run 25 |
+| Late change, cells added | <= 160 | 145 | flow, run 25 |
+| Late change, nets rerouted | <= 200 | 232 (miss) | flow, run 25 |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +2.1 ps | sign-off, run 23 |
 | Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 23 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
