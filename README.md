@@ -82,7 +82,7 @@ eco-sources` to a copy in `build/eco/src`, so the base still rebuilds as
 signed off. On the patched copy the top bench passes 12 of 12 runs and
 the partition bench 5 of 5, and the patched benches fail on the base RTL.
 The ECO partition's function groups pass in the sign-off command
-(27 of 30 and 18 of 20 mutants, 100% coverage). Only one drawn mutant
+(27 of 30 and 18 of 20 mutants, 99.5% of lines and branches in run 25). Only one drawn mutant
 lies in the new logic (caught), so 15 hand-made mutants of the new logic
 were run on scratch copies (the partition bench caught all 15, the top
 bench 14); they are not committed. The physical ECO of the partition
