@@ -3,22 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc worst_slacks {} {
-  set slacks {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    lappend slacks [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  return $slacks
-}
+source $::env(FLOW_DIR)/scripts/eco_slacks.tcl
 
 proc plain {name} {
   return [string map {\\ {}} $name]
@@ -67,8 +52,6 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
   }
 }
-
-global_route -start_incremental
 
 # ==============================================================================
 # Patch
@@ -229,10 +212,17 @@ foreach inst $added_cells {
   $inst setPlacementStatus PLACED
 }
 
+# A new cell keeps four free sites on each side while it is legalized, so
+# that it lands in a wider gap. Packed into the nearest gaps, the new cells
+# put their pins under held M2 wires, and 23 base nets had to be rerouted
+# around them.
 proc legalize_new {} {
   set locked {}
+  set new    {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placements [$inst getName]]} {
+    if {![dict exists $::placements [$inst getName]]} {
+      lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -240,7 +230,13 @@ proc legalize_new {} {
   set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  foreach inst $new {
+    dpl::set_padding_inst $inst 4 4
+  }
   detailed_placement
+  foreach inst $new {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -252,30 +248,42 @@ legalize_new
 # Clock and scan enable of the new flops
 # ==============================================================================
 
-# A new flop takes the clock leaf and the scan enable branch of the nearest
-# existing flop.
-proc nearest_flop {inst} {
+# A new flop joins the clock leaf and the scan enable branch whose driver
+# stands nearest to it. Taken from the nearest flop instead, one new flop
+# hung on a leaf buffer 38 um away.
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $added_flops $inst] >= 0} {
+    continue
+  }
+  foreach pin {CLK SE} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set branches $pin [$net getName] [[$iterm getInst] getLocation]
+      }
+    }
+  }
+}
+
+proc nearest_branch {pin inst} {
   lassign [$inst getLocation] x y
   set best ""
   set reach 0
-  foreach other [$::block getInsts] {
-    if {[lsearch -exact $::added_flops $other] >= 0 || ![string match SDF* [[$other getMaster] getName]]} {
-      continue
-    }
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+  dict for {name location} [dict get $::branches $pin] {
+    lassign $location bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $reach} {
-      set best  $other
+      set best  $name
       set reach $distance
     }
   }
-  return $best
+  return [$::block findNet $best]
 }
 
 foreach flop $added_flops {
-  set neighbour [nearest_flop $flop]
   foreach pin {CLK SE} {
-    [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    [$flop findITerm $pin] connect [nearest_branch $pin $flop]
   }
 }
 
@@ -413,6 +421,64 @@ if {[llength $added_flops]} {
 }
 
 # ==============================================================================
+# Far loads of start nets
+# ==============================================================================
+
+# A start net that gains loads far from its driver passes them through a
+# new buffer beside the driver, which the resizer may then size. Hung on a
+# flag register directly, the counter's loads 40 um off gave its hit gate
+# beside the select 214 ps of input slew and -43.6 ps at SS.
+set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set far_buffers 0
+set sta_nets {}
+foreach sta_net [get_nets *] {
+  dict set sta_nets [sta::sta_to_db_net $sta_net] $sta_net
+}
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $connections $name]} {
+    continue
+  }
+  set old [dict get $connections $name]
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $old [$iterm getName]] < 0} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sta_net [dict get $sta_nets $net]
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[lsearch -exact $far [sta::sta_to_db_pin $pin]] >= 0} {
+      lappend loads $pin
+    }
+  }
+  incr far_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $sta_net -load_pins $loads \
+    -location [list [expr {double($dx) / [$block getDbUnitsPerMicron]}] [expr {double($dy) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_far_$far_buffers -net_name eco_far_net_$far_buffers
+}
+utl::info FLW 625 "$far_buffers start nets pass their far new loads through a buffer"
+legalize_new
+
+# ==============================================================================
 # Timing of the new logic
 # ==============================================================================
 
@@ -429,15 +495,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Start nets keep their extraction. read_spef drops the estimate of every
-# other net, which left the hit gates with no wire (46 ps, 104 ps after
-# routing), so each new net gets the capacitance of its half perimeter at
-# the platform's signal wire value.
+# Unchanged nets keep their extraction. read_spef drops the estimate of
+# every other net, which left the hit gates with no wire (46 ps, 104 ps
+# after routing), so each new or changed net but the clock's gets the
+# capacitance of its half perimeter at the platform's signal wire value.
+# set_load takes precedence over the extraction, so it stays out of the
+# routed timing, which eco_finish.tcl takes in a session of its own.
 proc time_with_extraction {} {
   estimate_parasitics -placement
   read_parasitics $::base/6_final.spef
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $::connections [$net getName]]} {
+  foreach sta_net [get_nets *] {
+    set net  [sta::sta_to_db_net $sta_net]
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || ([dict exists $::connections $name] && [dict get $::connections $name] eq [net_pins $net])} {
       continue
     }
     set xs {}
@@ -452,14 +523,12 @@ proc time_with_extraction {} {
     }
     set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
-    set_load [expr {$length * $::wire_cap}] [get_nets [$net getName]]
-    dict set ::annotated [$net getName] 1
+    set_load [expr {$length * $::wire_cap}] $sta_net
   }
 }
 
 set dbu      [$block getDbUnitsPerMicron]
 set wire_cap 0.173
-set annotated {}
 time_with_extraction
 dict set summary slacks_patched [worst_slacks]
 report_checks -path_delay max -corner slow -digits 1
@@ -569,127 +638,42 @@ foreach net [$block getNets] {
 }
 utl::info FLW 621 "wires of $destroyed nets destroyed, $unrouted new or unrouted nets"
 
-global_route -end_incremental
-
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [list -output_drc $drc_report]
-append_env_var route_args dbProcessNode                -db_process_node         1
-append_env_var route_args OR_SEED                      -or_seed                 1
-append_env_var route_args OR_K                         -or_k                    1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer    1
-append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen         0
-append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias         1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter         1
-lappend route_args -verbose 1
-detailed_route {*}$route_args
-
-# ASAP7 has no antenna rules, but the check runs as on any level
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-if {![design_is_routed]} {
-  utl::error FLW 622 "the change left unrouted nets"
-}
-set file      [open $drc_report]
-set drc_count [regexp -all -line {^violation type} [read $file]]
-close $file
-
 # ==============================================================================
 # Fill and connect
 # ==============================================================================
 
+# Fill goes in before routing, so that its supply pins are joined here,
+# where the grid's connection rules are.
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# The constraints are the base's, without the estimated loads
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
-foreach name [dict keys $annotated] {
-  set_load 0 [get_nets $name]
-}
-
-# ==============================================================================
-# Summary
-# ==============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco.spef
-read_parasitics $::env(OBJECTS_DIR)/6_eco.spef
-dict set summary slacks_routed [worst_slacks]
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-
-# ==============================================================================
-# Flavour swaps
-# ==============================================================================
-
-# A miss left after routing is mended by footprint swaps, which keep every
-# place and wire. The extraction has dropped the router's patches from this
-# session, so the swaps are copied into the written database by name.
-set masters {}
+# The changed layout goes to eco_route.tcl as a DEF. The router's last
+# step crashed in a session read from the database with nets held
+# (dbITerm::setAccessPoint), and it runs in one read from the DEF. The
+# list of released nets of an earlier run goes, so that routing starts
+# with its first pass.
+write_def $::env(OBJECTS_DIR)/6_eco_patched.def
+file delete $::env(OBJECTS_DIR)/6_eco_released.txt
+set file [open $::env(OBJECTS_DIR)/6_eco_new_cells.txt w]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-if {[tcl::mathfunc::min {*}[dict get $summary slacks_routed]] < 0} {
-  set ::env(HOLD_SLACK_MARGIN) 0
-  set ::env(ECO_SETUP_MARGIN) 0
-  set parasitics $::env(OBJECTS_DIR)/6_eco.spef
-  source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
-}
-set swaps {}
-foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    lappend swaps [$inst getName] [[$inst getMaster] getName]
+  if {![dict exists $placements [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $file [$inst getName]
   }
 }
-if {[llength $swaps]} {
-  set written [odb::dbDatabase_create]
-  odb::read_db $written $::env(RESULTS_DIR)/6_1_fill.odb
-  set written_block [[$written getChip] getBlock]
-  foreach {name master} $swaps {
-    [$written_block findInst $name] swapMaster [$written findMaster $master]
-  }
-  odb::write_db $written $::env(RESULTS_DIR)/6_1_fill.odb
-}
-dict set summary slacks_final [worst_slacks]
+close $file
+set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
+puts $file [join [lsort $rerouted] "\n"]
+close $file
 
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *FILLER* [[$inst getMaster] getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  if {![dict exists $placements $name]} {
-    incr added
-  } elseif {[lindex [dict get $placements $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-
-set file [open $::env(REPORTS_DIR)/6_eco_summary.txt w]
+set file [open $::env(REPORTS_DIR)/6_eco_change.txt w]
 foreach line [list \
   [format "%-28s %s" "slack ps (setup hold) by corner" $::env(CORNERS)] \
   [format "%-28s %s" before [dict get $summary slacks_before]] \
   [format "%-28s %s" patched [dict get $summary slacks_patched]] \
-  [format "%-28s %s" repaired [dict get $summary slacks_repaired]] \
-  [format "%-28s %s" routed [dict get $summary slacks_routed]] \
-  [format "%-28s %s" final [dict get $summary slacks_final]] \
-  [format "%-28s %d" flavour_swaps [expr {[llength $swaps] / 2}]] \
-  [format "%-28s %d" cells_added $added] \
-  [format "%-28s %d" cells_removed [llength $removed_cells]] \
-  [format "%-28s %d" cells_resized $resized] \
-  [format "%-28s %d" nets_rerouted [llength $rerouted]] \
-  [format "%-28s %s" route_violations $drc_count]] {
+  [format "%-28s %s" placed [dict get $summary slacks_repaired]] \
+  [format "%-28s %d" hold_buffers $hold_buffers] \
+  [format "%-28s %d" far_buffers $far_buffers]] {
   puts $line
   puts $file $line
 }
