@@ -72,18 +72,19 @@ the runs that decided something are ``run01_pdn.rst``, ``run02_outline.rst``,
 ``run13_partition_recorded.rst``, ``run14_top_second_pass.rst``,
 ``run15_top_signoff.rst``, ``run16_partition_third_pass.rst``,
 ``run17_top_trunk_balance.rst``, ``run18_footprint_eco_trial.rst``,
-``run19_partition_signoff.rst``, ``run20_partition_own_bench.rst`` and
-``run21_top_hold_and_global_route.rst`` ``run22_top_routed.rst``,
-``run23_top_signoff.rst`` (runs 23 and 24) and
-``run25_partition_eco.rst``. Run 25 is the late change as an ECO on the
-run 16 layout at commit c34b414, on 4 threads; its row gives the flow's
-figures on a fresh extraction and the router's marker count, and its
-record the sign-off command's. Run 21's figures are of
-placement parasitics on the global-route database. Run 12 is the sign-off command's partial run on
-run 11; its setup column says only that no setup item failed. The
-layout pictures ``acl_partition_placed.png`` and ``mtwara_acl_placed.png``
-are of runs 5 and 6, ``acl_partition_routed.png`` is of run 16,
-``mtwara_acl_routed.png`` of run 22 and ``acl_partition_eco_routed.png``
-of run 25 (blue SRAMs and partitions, orange flops, green logic, red pins,
-magenta the cells that the late change added), drawn by
+``run19_partition_signoff.rst``, ``run20_partition_own_bench.rst``,
+``run21_top_hold_and_global_route.rst``, ``run22_top_routed.rst``,
+``run23_top_signoff.rst`` (runs 23 and 24), ``run25_partition_eco.rst``
+and ``run26_top_slew_round.rst``. Run 25 is the late change as an ECO on
+the run 16 layout at commit c34b414, on 4 threads; its row gives the
+flow's figures on a fresh extraction and the router's marker count, and
+its record the sign-off command's. Run 21's figures are of placement
+parasitics on the global-route database. Run 12 is the sign-off command's
+partial run on run 11; its setup column says only that no setup item
+failed. The layout pictures ``acl_partition_placed.png`` and
+``mtwara_acl_placed.png`` are of runs 5 and 6, ``acl_partition_routed.png``
+is of run 16, ``mtwara_acl_routed.png`` of run 22 and
+``acl_partition_eco_routed.png`` of run 25 (blue SRAMs and partitions,
+orange flops, green logic, red pins, magenta the cells that the late
+change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

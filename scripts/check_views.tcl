@@ -23,21 +23,28 @@ proc rows {file} {
 }
 
 # PIN sections of a LEF, signal and supply
+# The order of PIN statements in a LEF carries no meaning, and the
+# abstract writer puts the supply pins first in one run and last in
+# another, so sections are compared by pin name.
 proc pin_sections {file} {
-  set found {}
-  set inside 0
+  set sections {}
+  set name ""
   foreach row [rows $file] {
-    if {[regexp {^\s*PIN\s} $row]} {
-      set inside 1
+    if {[regexp {^\s*PIN\s+(\S+)} $row -> found]} {
+      set name $found
     }
-    if {$inside} {
-      lappend found [string trim $row]
+    if {$name ne ""} {
+      dict lappend sections $name [string trim $row]
     }
     if {[regexp {^\s*END\s} $row] && ![regexp {^\s*END\s*$} $row]} {
-      set inside 0
+      set name ""
     }
   }
-  return $found
+  set ordered {}
+  foreach name [lsort [dict keys $sections]] {
+    lappend ordered {*}[dict get $sections $name]
+  }
+  return $ordered
 }
 
 # Outline lines of the macro in a LEF
