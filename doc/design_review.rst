@@ -70,17 +70,17 @@ configurations.
      - major
      - One feed point per bump does not hold the top's 2.0% IR share.
      - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
-     - ``signoff run`` of the top on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: the top of run 22 reads VDD 1.33% and VSS 1.43% against 2.0% (run 23), the partition 0.61% and 0.59% against 1.0% (run 20), and the sums 1.94% and 2.02% pass against 3.0%
+     - ``signoff run`` of the top on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: the top of run 22 reads VDD 1.33% and VSS 1.43% against 2.0% (runs 23 and 24), the partition 0.61% and 0.59% against 1.0% (run 20), and the sums 1.94% and 2.02% pass against 3.0%
    * - R10
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.
      - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
-     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in run 23 (port skew 8.3 ps for clk and 5.1 ps for ctl_clk at SS); ``make scan-shift`` flushes all 20 chains of run 22's netlists, whose chain ends sit at the mouth
+     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 23 and 24 (port skew 8.3 ps for clk and 5.1 ps for ctl_clk at SS); ``make scan-shift`` flushes all 20 chains of run 22's netlists, whose chain ends sit at the mouth
    * - R11
      - minor
      - An AXI budget longer than a core period leaves no time for a path into ``clk``.
      - Every ``s_axi`` port meets only ``ctl_clk`` registers.
-     - ``signoff run`` of the top: in run 23 the sdc check (AXI budgets of 980 ps) and every setup and hold item pass at every corner and mode
+     - ``signoff run`` of the top: in runs 23 and 24 the sdc check (AXI budgets of 980 ps) and every setup and hold item pass at every corner and mode
    * - R12
      - none
      - Locked cell ceilings are twice the estimates.
@@ -149,19 +149,19 @@ in the benches.
      - major
      - A lookup that reads two flagged ways added one to the count, so the count gave affected lookups rather than the errors that each partition must count.
      - Each qualified lookup adds the number of its four ways flagged uncorrectable (0 to 4), and an addition that would pass 0xFFFF leaves 0xFFFF. The status read loads the increment of its own cycle (specification 9.2, 9.4).
-     - ``errors`` run of the partition bench (lookups with one to four flagged ways, 16,384 lookups of four flagged ways past 0xFFFF) and of the top bench, to be added to the top bench and the partition bench
+     - ``errors`` run of the partition bench (lookups with one to four flagged ways, 16,384 lookups of four flagged ways past 0xFFFF) and of the top bench in the patched benches (``eco/tb.patch``), which pass 12 of 12 and 5 of 5 runs
    * - L2
      - major
      - A double error in the valid bit of a rule's only copy leaves a slot that a reinsert does not find, so the reinsert places a second rule, against the promise that a reinsert or delete recovers every flagged rule.
      - Update and delete take only a valid slot whose value as read equals the command's. Recovery by reinsert or delete is limited to errors that leave the valid bit and value intact. The other outcomes are stated, with the clear by write raw of the all-zero word and the resident count that stays one too high (specification 9.1).
-     - ``errors`` run of the partition bench (valid bit of the only copy flipped, then reinsert, delete, raw clear and a refused care mask write), to be added to the partition bench
+     - ``errors`` run of the partition bench (valid bit of the only copy flipped, then reinsert, delete, raw clear and a refused care mask write) in the patched benches (``eco/tb.patch``), which pass 12 of 12 and 5 of 5 runs
    * - L3
      - minor
      - Lookups of a flagged row in the three cycles before a one-cycle ``rst_n`` at the partition pins are still in the count after the reset, and the qualifier of the increment was not named.
      - The increment takes the P5 lookup valid that is qualified with the table clear and gates ``rs_hit``. ``rst_n`` must be low for 6 cycles at the partition pins, which the top's 16-cycle minimum gives with 14, and the count is undefined after ``test_mode`` until ``rst_n`` (specification 9.2).
-     - ``errors`` run of the partition bench (lookups of a flagged row in the six cycles up to a 6-cycle ``rst_n``, and during the clear), to be added to the partition bench
+     - ``errors`` run of the partition bench (lookups of a flagged row in the six cycles up to a 6-cycle ``rst_n``, and during the clear) in the patched benches (``eco/tb.patch``), which pass 12 of 12 and 5 of 5 runs
    * - L4
      - minor
      - With the count at 0xFFFF, flagged ways read between two status commands are returned by no read, so the top bench's check that the reads of a partition sum to the model's count fails.
      - The meeting row states that a flagged way is returned by exactly one status read unless the count stands at 0xFFFF or ``rst_n`` comes first. The models keep the saturating count over each interval between reads (interface 3, specification 9.2, 10.2).
-     - ``errors`` run of both benches (more than 65,535 flagged way reads between two status commands), to be added to the top bench and the partition bench
+     - ``errors`` run of both benches (more than 65,535 flagged way reads between two status commands) in the patched benches (``eco/tb.patch``), which pass 12 of 12 and 5 of 5 runs

@@ -201,8 +201,11 @@ timing across both levels with the change is not measured. The views of
 in a session of its own, GDS and pin order file) are written and their
 pin listing equals the base's, but no top has read them; their Liberty
 rests on typical-only SRAM views, so its figures are estimates. The
-project's scan shift and four-state runs have not been run on the changed
-netlist, whose chain 1 is 16 flops longer. The sign-off draw of mutants
+project's scan shift was run afterwards on the sign-off run's final
+netlist of the changed partition, with the stage's chain report, and
+passed through both chains (chain 1 now 1,983 flops, 124 s); the
+four-state Icarus run on the patched RTL (``make eco-bench-icarus``)
+passed with 342 results from cycle 28. The sign-off draw of mutants
 holds only one mutant in the new logic, which is caught; the 15
 hand-made mutants of the new logic were run on scratch copies and are not
 committed. The stage ran once at commit c34b414. The earlier run of the

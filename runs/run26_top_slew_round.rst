@@ -1,0 +1,79 @@
+.. =============================================================================
+.. run26_top_slew_round.rst : slew round on the routed top
+.. =============================================================================
+
+==============================================
+Run 26: slew round on the routed top of run 22
+==============================================
+
+Run 24 left the top SIGNOFF OPEN on one item, the slew at four pins at
+the slow corner (worst 0.392 ns against 0.32 ns). Each sits at the end
+of a wire of about 115 um driven by a BUFx2 or BUFx3 repeater that
+placement had sized on estimated wires:
+
+.. code-block:: text
+
+   column[3].u_distribution.kb_data[81]$_DFF_P_/D    0.320000    0.391599   -0.071599 (VIOLATED)
+   _29024_/A1                                        0.320000    0.352095   -0.032095 (VIOLATED)
+   _16958_/B                                         0.320000    0.339954   -0.019954 (VIOLATED)
+   column[2].u_distribution.kb_data[81]$_DFF_P_/D    0.320000    0.333899   -0.013899 (VIOLATED)
+
+The footprint round cannot size a driver, so ``make top-slew`` runs the
+resizer on the footprint round's layout (variant ``eco``) with the
+extracted parasitics, places only the new cells with every other cell
+locked, and routes the nets that it changed (variant ``slew``). It is
+the first routed trial of the resizer mode (``ECO_MODE=resize``).
+
+Attempts
+========
+
+Four attempts ran on the same database, at commits db61ebc to this
+record's, on 8 and then 10 threads. The table below gives what each
+changed and where it ended.
+
+.. table:: Attempts of the slew round
+
+   =======  ===============================================  =============================================
+   Attempt  Round                                            End
+   =======  ===============================================  =============================================
+   1        repair to 10% under the limit: 11 buffers in     DRT-1231 at u_overflow.entry[5].zeros[127]/D
+            10 nets, 21 nets routed                          after 34 minutes of the router's first pass
+   2        as 1, new cells one site clear of others and     DRT-1231 at the same pin
+            9 neighbours' nets routed afresh
+   3        as 2, repair to the limit itself: 4 buffers      DRT-1231 at the same pin; the access check
+            in 3 nets, 7 nets routed                         before routing had passed every pin
+   4        as 3, that pin's net (net3969) routed afresh     see below
+   =======  ===============================================  =============================================
+
+The router stopped at the same pin whether or not the round had changed
+its net, so the fault lies with the old wire of ``net3969`` (the overflow
+array's write data bit 127, twelve loads) and not with the new cells. The
+sign-off command's notes on ECOs give the remedy, to route such a net
+afresh, which the fourth attempt does through ``ECO_REROUTE_NETS``. The
+pin access check that now runs ahead of the router (FLW-0536) found an
+access point at every pin in attempts 3 and 4, so it does not catch this
+case.
+
+The router's first pass at the top takes about 40 minutes however small
+the change, because it visits every region with a route; the first
+attempt's pass found 454 violations at 90%, against 8,613 in the route
+from scratch of run 22.
+
+Result
+======
+
+The fourth attempt (commit 708874a's scripts, on 10 threads) passed the
+point where the others had stopped. Its first pass ended with 304
+violations after 33 minutes, against 12,461 in the route from scratch of
+run 22, and its second pass was still running when the session's work was
+committed, so the round has no final figures and no sign-off run has
+judged it. Route from scratch took six passes and two hours in run 22;
+the passes here start from far fewer violations. The round's summary
+(``reports/asap7/mtwara_acl/slew/6_eco_summary.txt``) and the sign-off
+command's run on variant ``slew`` are the next steps, with
+``signoff run signoff/mtwara_acl.toml -D variant=slew --record``, since
+the layout changed.
+
+Not checked: the slack and slew of the routed round, its DRC and LVS,
+and whether a net beside the new buffers was moved by the router.
+

@@ -25,91 +25,76 @@ run 22 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The design is not signed off, because the top's sign-off ends OPEN on
-one slew item. The partition is signed off: its full sign-off run on
-the layout of run 16, now with its own bench as the sign-off bench, ended
-SIGNOFF PASS at commit 6018a3f (run 20), with setup +23.5 ps at SS, hold
-+5.1 ps at FF, drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and
-18 of 20 mutants and 99.5% of lines and branches on that bench alone,
-which is what a release counts.
+The design is not signed off, and release 1.0 has not been made. The
+figures below are of commit 676451a and earlier, each naming its run.
 
-The top was rebuilt on that partition from synthesis (run 21). A census
-of its hold endpoints by class showed that most of its 8,020 hold buffers
-of run 17 sat on scan hops between clock branches, so the chains are now
-stitched again by clock leaf once the tree is built, and the top added
-2,641 after the tree. Synthesis had merged the four columns'
-distribution banks into one, which is now prevented. The overflow array's
-clock gates take most of their branches' delay ahead of the gates, which
-took setup after the tree from -1.3 ps to +22.1 ps at SS. The partitions
-are kept out of M6 as well, and global route ended with no overflow
-without any setting that allows it. Detailed routing then ended with no
-violation, and the footprint ECO round mended the one setup miss of the
-routed top (-24.0 ps at SS, a key bit broadcast 390 um to column 3's
-bank) with two SLVT swaps, leaving setup +2.1 ps at SS and hold +6.1 ps
-at FF with no wire changed (run 22, flow figures on a fresh extraction).
-The sign-off command's second run on this layout after the round (run
-24, at commit 5d82f5a with `-D variant=eco`) ends SIGNOFF OPEN with 28
-checks passed and one open: setup (+2.1 ps at SS) and hold (+6.1 ps at
-FF) pass at every corner and mode, so run 15's hold miss is gone, and so
-do the levels check, LVS, DRC, bench, coverage, mutants, equivalence,
-gate simulation, clocks, constraints, power and drop (1.33% and 1.43%
-against 2.0%). The open item is the slew at 4 pins of the key broadcast
-to column 3 (worst 0.392 ns against 0.32 ns at SS), which stays listed in
-`signoff/pending`. Its first run (run 23) had also failed LVS, because
-the GDS merge drew the standard cells that the partition shares with the
-top twice; they are now redrawn from the partition's GDS after the merge
-(`flow/scripts/gds_dedupe.py`).
+Closed:
 
-The project's own checks on run 23's folders pass the floorplan rules on
-the routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%,
-VSS 2.02% against 3.0%) and the clock report (every partition's pin
-registers within 25.3 ps of the top's mean at SS, against 44.4 ps). Flat
-timing on the sign-off folders of runs 24 and 20 passes in every mode and
-corner: setup at least +39.3 ps at SS and hold at least +6.8 ps at FF
-through the partition boundaries, hold inside each copy equal to the
-partition's own +5.1 ps, and hold from the input ports +12.0 ps at FF. Its
-port budgets now count from the top's own registers, as in sign-off
-(363.3 ps at FF), where on run 23's folders they had counted from a
-partition register at 333.1 ps and one input path missed by 14.5 ps.
-The scan shift passes through all 20 chains of run 22's netlists, the
-partition's in all eight places.
+* The base partition is signed off. Its full sign-off run on the layout
+  of run 16, with its own bench as the sign-off bench, ended SIGNOFF PASS
+  at commit 6018a3f (run 20): setup +23.5 ps at SS, hold +5.1 ps at FF,
+  drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and 18 of 20
+  mutants and 99.5% of lines and branches on that bench alone, which is
+  what a release counts.
+* The base top, rebuilt on that partition (runs 21 and 22), passes every
+  sign-off check but one. Its last full sign-off run (run 24, commit
+  5d82f5a, `-D variant=eco`) ended SIGNOFF OPEN with 28 checks passed:
+  setup +2.1 ps at SS and hold +6.1 ps at FF in both modes, the levels
+  check, LVS, DRC, bench, coverage, mutants, equivalence, gate simulation,
+  clocks, constraints, power and drop (1.33% and 1.43% against 2.0%).
+* The project's own checks pass on the base: the floorplan rules on the
+  routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%, VSS
+  2.02% against 3.0%) and the clock report (every partition's pin
+  registers within 25.3 ps of the top's mean at SS, against 44.4 ps) on
+  run 23's folders; flat timing of the top with all eight partition
+  copies on the folders of runs 24 and 20 in both modes (setup at least
+  +39.3 ps at SS and hold at least +6.8 ps at FF through the partition
+  boundaries, hold inside each copy equal to the partition's own +5.1
+  ps, hold from the input ports +12.0 ps at FF, with port budgets counted
+  from the top's own registers as in sign-off); and the scan shift
+  through all 20 chains of run 22's netlists.
+* The late change is specified (plan section 9, interface section 4.3)
+  and reviewed (`doc/design_review.rst` section 3). Its RTL, model and
+  bench changes are patches in `eco/`, applied by `make eco-sources` to a
+  copy, so the base still rebuilds as signed off. Both patched benches
+  pass (12 of 12 and 5 of 5 runs) and fail on the base RTL.
+* The late change's physical ECO runs from make (run 25, `make
+  eco-partition`, 58 minutes on 4 threads): 145 cells added with every
+  base cell locked, only the changed nets routed while every other net is
+  held, setup +17.8 ps at SS and hold +5.1 ps at FF. The SRAM read and
+  compare paths keep their slack, and the gated way select becomes the
+  worst path. The changed partition's outline and all 262 pins equal the
+  base's: the sign-off command's frozen check passes ports, pins, pin
+  order, outline and placement, and `make views-check` on run 25's views
+  finds the same pin order and the same 264 LEF pin shapes. The scan
+  shift passes through both chains of its final netlist (chain 1 is 16
+  flops longer) and the four-state run passes on the patched RTL.
 
-The late change is specified (plan section 9, interface section 4.3), and
-its specification was reviewed by working cases through it; the four
-faults found (the count now counts flagged ways, not lookups) are in
-`doc/design_review.rst` section 3 with their fixes and tests. The RTL,
-model and bench changes are patches in `eco/`, applied by `make
-eco-sources` to a copy in `build/eco/src`, so the base still rebuilds as
-signed off. On the patched copy the top bench passes 12 of 12 runs and
-the partition bench 5 of 5, and the patched benches fail on the base RTL.
-The ECO partition's function groups pass in the sign-off command
-(27 of 30 and 18 of 20 mutants, 99.5% of lines and branches in run 25). Only one drawn mutant
-lies in the new logic (caught), so 15 hand-made mutants of the new logic
-were run on scratch copies (the partition bench caught all 15, the top
-bench 14); they are not committed. The physical ECO of the partition
-ran in run 25 (`make eco-partition` at commit c34b414, 58 minutes on 4
-threads). It patches the routed database of run 16 from the patched
-netlist, places only the new cells (145, with one placement buffer
-removed) with every base cell locked,
-stitches the 16 counter flops into one chain, and routes only the
-changed nets while every other net is held by the router. No base cell
-moved, no cell was resized, and the outline, the pins and their order
-and the nine SRAMs equal the base's (`make eco-partition-views` compares
-every pin shape). On the flow's own extraction setup is +17.8 ps at SS
-and hold +5.1 ps at FF, against +23.5 ps and +5.1 ps before; the SRAM read
-and compare paths are unchanged, and the gated select (+17.8 ps, way 0)
-is now the worst path (`make eco-partition-paths`). Its sign-off
-(`signoff/acl_partition_eco.toml`, run 25) passes the frozen ports,
-pins, pin order, outline and placement, setup, hold, slew, drop, bench
-and coverage, but ends SIGNOFF FAIL, so the changed partition is not signed
-off. Open are one M2 short and 26 corner spacing markers between
-rerouted and held wires beside the new cells, one released net routed on
-M7 (the routing layers are set again since, not yet run), 55 hash
-registers that the equivalence check leaves undecided against the
-resynthesized RTL, and the rerouted nets, 232 against the goal of 200,
-44 of them unchanged nets over the new cells' pins. The top reassembled
-on the changed partition, the hand-off views of base and ECO and release
-1.0 are open.
+Open:
+
+* Top slew. Run 24 left 4 pins over the 0.32 ns slew limit at SS (worst
+  0.392 ns), at the ends of wires of about 115 um from BUFx2 and BUFx3
+  repeaters. The slew round (`make top-slew`, run 26) is the resizer
+  mode's first routed trial: it adds 4 buffers in 3 nets. Three attempts
+  stopped on the router's DRT-1231 at one pin whose net none of them had
+  changed; the fourth, which routes that net afresh, was still in
+  detailed routing when this commit was made, so the top has no sign-off
+  run after the round and the slew stays in `signoff/pending`.
+* Changed partition. Its sign-off (run 25) ends SIGNOFF FAIL: one M2
+  short and 26 corner spacing markers between rerouted and held wires
+  beside the new cells, one released net on M7 (the routing layers are
+  set again since, not yet run), 55 hash registers that equivalence
+  leaves undecided against the resynthesized RTL, the missing record row,
+  and 232 rerouted nets against the goal of 200. Each is a row of
+  `signoff/pending` with its cause.
+* The top on the changed partition (`make top-late-change`,
+  `signoff/mtwara_acl_eco.toml`, which freezes the base top's ports,
+  pins, pin order, outline, placement and netlist) is scripted but has
+  not run, since its levels check needs the changed partition's PASS. The
+  project's checks on the changed design, release 1.0 and a `make
+  signoff` from a clean checkout have not run.
+* `make views` has run its base part (on the top's `eco` variant) and its
+  partition check on run 25; the ECO top's views have not been written.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
@@ -117,13 +102,18 @@ patch.
 
 Known weaknesses: the partition-pin hold class (404 buffers) and the
 input-port class (387) were not reduced; five partition mutants survive
-with no specified output changed; the partition bench repeats the top
-bench's random and clock code and part of the top model;
-`flow/scripts/pin_insertion.tcl` repeats the port-register search of
-`scripts/clock_report.tcl`; the clock gate walk of `flow/mtwara_acl/post_cts.tcl` repeats its branch walk; the shared bench runner stops at the first
-failing run; the ECO's hand-made mutants are scratch files; the ECO
-route scripts read the DEF's nets section in two places, and their
-router arguments repeat those of the top's ECO round.
+with no specified output changed; only one drawn mutant lies in the late
+change's logic, and the 15 hand-made mutants of it (the partition bench
+caught all 15, the top bench 14) are scratch files, not committed; the
+partition bench repeats the top bench's random and clock code and part of
+the top model; `flow/scripts/pin_insertion.tcl` repeats the port-register
+search of `scripts/clock_report.tcl`; the clock gate walk of
+`flow/mtwara_acl/post_cts.tcl` repeats its branch walk; the shared bench
+runner stops at the first failing run; the ECO route scripts read the
+DEF's nets section in two places, and their router arguments repeat those
+of the top's ECO round; the router's first pass at the top takes about 40
+minutes however small an ECO is, and its access check before routing
+(FLW-0536) did not foresee the DRT-1231 stops.
 
 ## Targets and results
 
@@ -142,6 +132,7 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Late change, partition setup and hold | >= 0 at SS and FF | +17.8 ps and +5.1 ps | sign-off, run 25 |
 | Late change, cells added | <= 160 | 145 | flow, run 25 |
 | Late change, nets rerouted | <= 200 | 232 (miss) | flow, run 25 |
+| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check and `make views-check`, run 25 |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +2.1 ps | sign-off, run 23 |
 | Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 23 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
@@ -162,7 +153,8 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 23 |
 | Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.3 ps and 5.1 ps at SS | sign-off, run 23 |
 | Partition pin registers | within 44.4 ps of the top's mean | 13.8 to 25.3 ps at SS | `make clock-report`, run 23 |
-| Slew | <= 0.32 ns | 0.392 ns at 4 pins (miss) | sign-off, run 23 |
+| Slew | <= 0.32 ns | 0.392 ns at 4 pins (miss) | sign-off, runs 23 and 24 |
+| Flat timing, both levels | slack >= 0 | boundaries +39.3 ps setup at SS and +6.8 ps hold at FF, input ports +12.0 ps hold at FF | `make flat-timing`, runs 24 and 20 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
 | DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 24 |
 | Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
@@ -184,10 +176,13 @@ empty `HOME` it passed in 18.5 minutes on this machine at commit 2b5088c,
 beside a partition ECO run on 4 threads (33 minutes at 418648f, beside a
 detailed route on 11 threads).
 
-`make signoff` builds both levels to GDS, runs the top's ECO round, runs
-the sign-off command on the partition and then on the top after its round
-(`-D variant=eco`), and runs the project's own checks (scan shift,
-four-state run, floorplan on the routed databases, flat timing, IR sum and
+`make signoff` builds both levels to GDS, runs the top's footprint and
+slew rounds, the late change on the partition and the top on the changed
+partition, runs the sign-off command on all four configurations
+(`acl_partition`, `mtwara_acl` with `-D variant=slew`,
+`acl_partition_eco`, `mtwara_acl_eco`), and runs the project's own checks
+on base and changed design (scan shift, four-state run, floorplan on the
+routed databases, flat timing, IR sum and
 clock report), printing one line per part. `make views` writes the
 hand-off views of base and ECO into `build/views/base` and
 `build/views/eco`, a folder per level: GDS, netlist, SPEF per corner, SDC
@@ -202,8 +197,9 @@ changes. `make top-eco` (or `partition-eco`) runs the ECO round on a routed
 level and writes the flow variant `eco`. By default (`ECO_MODE=footprint`)
 it swaps cells on failing hold and setup paths to another threshold
 voltage of the same footprint and leaves every wire, so the router does
-not run. `ECO_MODE=resize` runs the resizer and the router instead, which
-at the top takes about two hours and has not completed a trial.
+not run. `make top-slew` runs the resizer on that round's layout
+(`ECO_MODE=resize`) and routes what it changed; at the top the router's
+first pass takes about 40 minutes however small the change (run 26).
 `make -f tb/bench.mk bench` and `bench-partition` run the two benches
 outside the sign-off command.
 
