@@ -45,7 +45,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    23   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    slew 4 pins, GDS cells doubled
    24   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    OPEN on slew only
    25   acl_partition   eco        +17.8      0         +5.1         n/a       1      23,183    late change; 232 nets, 1 short
-   26   mtwara_acl      eco        n/a        n/a       n/a          n/a       stop   n/a       slew round; DRT-1231 three times
+   26   mtwara_acl      eco        +1.5       0         +6.1         n/a       0      n/a       slew round; 4 buffers, 0 slew
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -81,8 +81,9 @@ the run 16 layout at commit c34b414, on 4 threads; its row gives the
 flow's figures on a fresh extraction and the router's marker count, and
 its record the sign-off command's. Run 26 is the top's slew round on
 the footprint round's layout, at commits db61ebc to 708874a on 8 and 10
-threads: three attempts stopped in detailed routing ("stop") and the
-fourth had not ended. Run 21's figures are of placement
+threads: three attempts stopped in detailed routing on DRT-1231 and the
+fourth, whose figures the row gives (the flow's on a fresh extraction),
+routed clean. Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
 failed. The layout pictures ``acl_partition_placed.png`` and

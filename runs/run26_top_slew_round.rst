@@ -62,18 +62,32 @@ from scratch of run 22.
 Result
 ======
 
-The fourth attempt (commit 708874a's scripts, on 10 threads) passed the
-point where the others had stopped. Its first pass ended with 304
-violations after 33 minutes, against 12,461 in the route from scratch of
-run 22, and its second pass was still running when the session's work was
-committed, so the round has no final figures and no sign-off run has
-judged it. Route from scratch took six passes and two hours in run 22;
-the passes here start from far fewer violations. The round's summary
-(``reports/asap7/mtwara_acl/slew/6_eco_summary.txt``) and the sign-off
-command's run on variant ``slew`` are the next steps, with
-``signoff run signoff/mtwara_acl.toml -D variant=slew --record``, since
-the layout changed.
+The fourth attempt (commit 708874a's scripts, on 10 threads) routed
+clean. The router's first pass ended with 304 violations after 33
+minutes, against 12,461 in the route from scratch of run 22, and its
+fourth pass with none, after 1 h 34 min in all. The round's own summary,
+the flow's timing on a fresh extraction of the routed result, is given
+below.
 
-Not checked: the slack and slew of the routed round, its DRC and LVS,
-and whether a net beside the new buffers was moved by the router.
+.. code-block:: text
+
+   value                  before   repaired      final
+   setup_slow                2.1        2.1        1.5
+   hold_slow                18.2       18.2       18.2
+   setup_fast              264.3      264.3      263.7
+   hold_fast                 6.1        6.1        6.1
+   slew_violations             4          0          0
+   cap_violations              0          0          0
+   route_violations            -          -          0
+   rewired_nets                -          -         10
+
+The four slew misses are gone at the cost of 0.6 ps of setup at SS, on
+the column 3 key paths that the new buffers lengthen. Ten nets were
+rewired: the three that the resizer split, their four new halves,
+``net3969`` and the two nets of the cells beside the new buffers.
+
+Not checked here: the sign-off command's run on variant ``slew``
+(``signoff run signoff/mtwara_acl.toml -D variant=slew --record``, since
+the layout changed), and how many untouched nets the router moved while
+it repaired its first pass's violations.
 

@@ -77,9 +77,10 @@ Open:
   repeaters. The slew round (`make top-slew`, run 26) is the resizer
   mode's first routed trial: it adds 4 buffers in 3 nets. Three attempts
   stopped on the router's DRT-1231 at one pin whose net none of them had
-  changed; the fourth, which routes that net afresh, was still in
-  detailed routing when this commit was made, so the top has no sign-off
-  run after the round and the slew stays in `signoff/pending`.
+  changed; the fourth routes that net afresh and routed clean, with no
+  slew miss, setup +1.5 ps at SS and hold +6.1 ps at FF in the flow's
+  timing on a fresh extraction. No sign-off run has judged that layout
+  yet, so the slew stays in `signoff/pending`.
 * Changed partition. Its sign-off (run 25) ends SIGNOFF FAIL: one M2
   short and 26 corner spacing markers between rerouted and held wires
   beside the new cells, one released net on M7 (the routing layers are
