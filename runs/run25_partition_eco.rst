@@ -214,3 +214,28 @@ the same placed slacks line for line, but the routed result of this
 commit has not been rebuilt a second time. The second routing pass also rerouted one
 clock leaf net (``clknet_leaf_203_clk``), whose wires covered a new
 cell's pins.
+
+Rerun with the routing layers set again
+---------------------------------------
+
+The stage ran a second time at commit 740904e, whose scripts set the routing
+layers (M2 to M6) again in the session read from the DEF, on 4 threads in
+the same build folder. Its summary differs from run 25's, because the
+released nets now route under M7:
+
+.. table:: Run 25 and its rerun (flow figures on a fresh extraction)
+
+   ===========================  ==========  ==========
+   Item                         Run 25      Rerun
+   ===========================  ==========  ==========
+   Setup, SS                    +17.8 ps    +8.3 ps
+   Hold, FF                     +5.1 ps     +4.8 ps
+   Nets rerouted                232         228
+   Held nets released           44          40
+   Router markers left          1           1
+   Cells added and removed      145 and 1   145 and 1
+   ===========================  ==========  ==========
+
+The rerun's hold at FF lies under the base's +5.1 ps and the stage's own
+10 ps aim for new paths, and one router marker is left again. Its layout
+has not been judged by the sign-off command.
