@@ -16,16 +16,16 @@ acl_partition,wire_length_um,227082
 mtwara_acl,bench_insert_cycles,118
 mtwara_acl,bench_latency_cycles,14
 mtwara_acl,bench_lookup_rate_pct,100
-mtwara_acl,cell_area_um2,4211.74
+mtwara_acl,cell_area_um2,4212.61
 mtwara_acl,core_area_um2,187394
 mtwara_acl,die_area_um2,187394
 mtwara_acl,excepted_endpoints,0
 mtwara_acl,exceptions,4
-mtwara_acl,hold_slack_ns,0.006131
+mtwara_acl,hold_slack_ns,0.006104
 mtwara_acl,latency_spread_cycles,0
 mtwara_acl,period_ns,0.8888
-mtwara_acl,power_mw,671.493
-mtwara_acl,setup_slack_ns,0.002146
+mtwara_acl,power_mw,671.495
+mtwara_acl,setup_slack_ns,0.001546
 mtwara_acl,synth_cells,19096
 mtwara_acl,timed_endpoints,29972
-mtwara_acl,wire_length_um,377727
+mtwara_acl,wire_length_um,377707
