@@ -46,6 +46,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    24   mtwara_acl      sign-off   +2.1       0         +6.1         0         0      25,276    OPEN on slew only
    25   acl_partition   eco        +17.8      0         +5.1         n/a       1      23,183    late change; 232 nets, 1 short
    26   mtwara_acl      eco        +1.5       0         +6.1         n/a       0      n/a       slew round; 4 buffers, 0 slew
+   27   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    PASS; project checks pass
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -83,7 +84,9 @@ its record the sign-off command's. Run 26 is the top's slew round on
 the footprint round's layout, at commits db61ebc to 708874a on 8 and 10
 threads: three attempts stopped in detailed routing on DRT-1231 and the
 fourth, whose figures the row gives (the flow's on a fresh extraction),
-routed clean. Run 21's figures are of placement
+routed clean. Run 27 is the sign-off command's full run on run 26's
+layout at commit ac5b01c, recorded in ``run26_top_slew_round.rst``.
+Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
 failed. The layout pictures ``acl_partition_placed.png`` and

@@ -86,8 +86,67 @@ the column 3 key paths that the new buffers lengthen. Ten nets were
 rewired: the three that the resizer split, their four new halves,
 ``net3969`` and the two nets of the cells beside the new buffers.
 
-Not checked here: the sign-off command's run on variant ``slew``
-(``signoff run signoff/mtwara_acl.toml -D variant=slew --record``, since
-the layout changed), and how many untouched nets the router moved while
-it repaired its first pass's violations.
+Sign-off (run 27)
+=================
+
+The sign-off command judged the round's layout at commit ac5b01c with
+``-D variant=slew --record`` (the layout changed, so its figures were
+recorded anew). Its first start still listed the slew as pending, and
+the electrical check failed on that row alone ("nothing fails under the
+pending row"), so the row was removed and the run started again. It
+took 40 minutes and ended as follows (the worst slew, at
+``_18842_/A2``, is 0.314 ns at SS, and the drop 1.33% and 1.43%):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 164 s
+   PASS  slack        30 of 30 items passed, 167 s
+   PASS  ir           2 of 2 items passed, 674 s
+   PASS  lvs          7 of 7 items passed, 755 s
+   PASS  drc          3 of 3 items passed, 2116 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS mtwara_acl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The three worst setup paths at SS and hold paths at FF, from its reports
+(``scripts/worst_paths.py``), are given below.
+
+.. code-block:: text
+
+   setup, func, SS
+   u_ingress.valid -> column[3].u_distribution.kb_data[71]   +1.5 ps  depth 8  launch 638.2  capture 518.4
+   u_ingress.valid -> column[3].u_distribution.kb_data[76]   +3.1 ps  depth 8  launch 638.2  capture 516.4
+   u_ingress.valid -> column[3].u_distribution.kb_data[100] +13.8 ps  depth 8  launch 638.2  capture 517.5
+   hold, func, FF
+   u_merge.column_source_code[25] -> u_merge.source_code[8]   +6.1 ps  depth 3  launch 326.2  capture 396.5
+   u_merge.source_code[48] -> u_overflow.result_code[3]       +7.5 ps  depth 3  launch 328.4  capture 398.1
+   u_merge.column_priority[39] -> u_merge.east_rank[6]        +8.5 ps  depth 2  launch 329.0  capture 397.3
+
+The setup margin still sits on the key broadcast to column 3, whose bank
+is clocked about 120 ps before the mouth's ingress register; it is the
+next place to gain margin, by the tree or by a register stage.
+
+The project's checks then ran on the folders of runs 27 and 20, all
+passing:
+
+.. table:: Project checks on the signed-off base
+
+   =========================  ==================================================================
+   Check                      Result
+   =========================  ==================================================================
+   ``make flat-timing``       boundaries setup +36.5 ps at SS and hold +6.8 ps at FF, hold
+                              inside each copy +5.1 ps, design +1.5 ps setup, input ports
+                              +12.0 ps hold at FF, in func and shift
+   ``make ir-sum``            VDD 1.94%, VSS 2.02% against 3.0%
+   ``make clock-report``      pin registers of every copy within 25.8 ps of the top's mean
+                              (589.2 ps at SS), against 44.4 ps
+   ``make floorplan-final``   every rule passes on the routed databases
+   ``make scan-shift``        all 20 chains of the sign-off netlists of runs 27 and 20 flushed,
+                              the partition's in all eight places (511 s)
+   =========================  ==================================================================
+
+Not checked here: how many untouched nets the router moved while it
+repaired its first pass's violations, and a ``make signoff`` from a clean
+checkout, which would rebuild both levels and run these checks in one go.
+``make floorplan-final`` reads the top's base variant, whose placement the
+round changed by four buffers.
 

@@ -25,8 +25,12 @@ run 22 is in `runs/mtwara_acl_routed.png`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The
-figures below are of commit 676451a and earlier, each naming its run.
+The base design is signed off at both levels: the partition's sign-off
+run ended SIGNOFF PASS in run 20 and the top's in run 27, and the
+project's own checks pass on those layouts. A `make signoff` from a clean
+checkout has not been run, the late change is not signed off, and release
+1.0 has not been made. The figures below are of commit 4352c94 and
+earlier, each naming its run.
 
 Closed:
 
@@ -36,23 +40,29 @@ Closed:
   drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and 18 of 20
   mutants and 99.5% of lines and branches on that bench alone, which is
   what a release counts.
-* The base top, rebuilt on that partition (runs 21 and 22), passes every
-  sign-off check but one. Its last full sign-off run (run 24, commit
-  5d82f5a, `-D variant=eco`) ended SIGNOFF OPEN with 28 checks passed:
-  setup +2.1 ps at SS and hold +6.1 ps at FF in both modes, the levels
-  check, LVS, DRC, bench, coverage, mutants, equivalence, gate simulation,
-  clocks, constraints, power and drop (1.33% and 1.43% against 2.0%).
-* The project's own checks pass on the base: the floorplan rules on the
-  routed databases (SLVT 7.5% at the top), the drop sum (VDD 1.94%, VSS
-  2.02% against 3.0%) and the clock report (every partition's pin
-  registers within 25.3 ps of the top's mean at SS, against 44.4 ps) on
-  run 23's folders; flat timing of the top with all eight partition
-  copies on the folders of runs 24 and 20 in both modes (setup at least
-  +39.3 ps at SS and hold at least +6.8 ps at FF through the partition
-  boundaries, hold inside each copy equal to the partition's own +5.1
-  ps, hold from the input ports +12.0 ps at FF, with port budgets counted
-  from the top's own registers as in sign-off); and the scan shift
-  through all 20 chains of run 22's netlists.
+* The base top is signed off. Rebuilt on that partition (runs 21 and
+  22), it had ended run 24 SIGNOFF OPEN on the slew at 4 pins (worst
+  0.392 ns against 0.32 ns at SS), at the ends of wires of about 115 um
+  from BUFx2 and BUFx3 repeaters. The slew round (`make top-slew`, run
+  26), the resizer mode's first routed trial, adds 4 buffers in 3 nets
+  and routes only what it changed. Three attempts stopped on the
+  router's DRT-1231 at one pin whose net none of them had changed; the
+  fourth routes that net afresh and routed clean. Its sign-off run (run
+  27, commit ac5b01c, `-D variant=slew --record`) ended SIGNOFF PASS with
+  29 checks passed: no slew miss (worst 0.314 ns), setup +1.5 ps at SS
+  and hold +6.1 ps at FF in both modes, the levels check, LVS, DRC,
+  bench, coverage, mutants, equivalence, gate simulation, clocks,
+  constraints, power and drop (1.33% and 1.43% against 2.0%).
+* The project's own checks pass on the folders of runs 27 and 20: flat
+  timing of the top with all eight partition copies in both modes (setup
+  at least +36.5 ps at SS and hold at least +6.8 ps at FF through the
+  partition boundaries, hold inside each copy equal to the partition's
+  own +5.1 ps, hold from the input ports +12.0 ps at FF, port budgets
+  counted from the top's own registers as in sign-off), the drop sum
+  (VDD 1.94%, VSS 2.02% against 3.0%), the clock report (every
+  partition's pin registers within 25.8 ps of the top's mean at SS,
+  against 44.4 ps), the floorplan rules on the routed databases and the
+  scan shift through all 20 chains of both sign-off netlists.
 * The late change is specified (plan section 9, interface section 4.3)
   and reviewed (`doc/design_review.rst` section 3). Its RTL, model and
   bench changes are patches in `eco/`, applied by `make eco-sources` to a
@@ -72,15 +82,6 @@ Closed:
 
 Open:
 
-* Top slew. Run 24 left 4 pins over the 0.32 ns slew limit at SS (worst
-  0.392 ns), at the ends of wires of about 115 um from BUFx2 and BUFx3
-  repeaters. The slew round (`make top-slew`, run 26) is the resizer
-  mode's first routed trial: it adds 4 buffers in 3 nets. Three attempts
-  stopped on the router's DRT-1231 at one pin whose net none of them had
-  changed; the fourth routes that net afresh and routed clean, with no
-  slew miss, setup +1.5 ps at SS and hold +6.1 ps at FF in the flow's
-  timing on a fresh extraction. No sign-off run has judged that layout
-  yet, so the slew stays in `signoff/pending`.
 * Changed partition. Its sign-off (run 25) ends SIGNOFF FAIL: one M2
   short and 26 corner spacing markers between rerouted and held wires
   beside the new cells, one released net on M7 (the routing layers are
@@ -123,7 +124,9 @@ measured figure and the run that made it (`runs/index.rst`). Run 20 is
 the partition's sign-off run at commit 6018a3f on the layout of run 16
 (the merged RTL, commit 639ddcd), on its own bench. Runs 23 and 24 are the top's sign-off
 runs at commits 341abcb and 5d82f5a on the layout of run 22, built on
-the run 16 partition; the figures are the same in both. The SRAMs have typical-only timing views and
+the run 16 partition, and run 27 the top's sign-off run at commit
+ac5b01c on that layout after its slew round (run 26); a row that names
+run 23 gives a figure that the round did not change. The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
@@ -134,8 +137,8 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Late change, cells added | <= 160 | 145 | flow, run 25 |
 | Late change, nets rerouted | <= 200 | 232 (miss) | flow, run 25 |
 | Late change, partition outline and pins | identical to the base | identical | sign-off frozen check and `make views-check`, run 25 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +2.1 ps | sign-off, run 23 |
-| Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 23 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +1.5 ps | sign-off, run 27 |
+| Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 27 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
 | Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 23 |
 | Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 23 |
@@ -150,14 +153,14 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Mutants, partition draw | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) on the partition bench alone | sign-off, run 20 |
 | Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 23 |
 | Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
-| Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 23 |
-| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 23 |
+| Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 27 |
+| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 27 |
 | Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.3 ps and 5.1 ps at SS | sign-off, run 23 |
-| Partition pin registers | within 44.4 ps of the top's mean | 13.8 to 25.3 ps at SS | `make clock-report`, run 23 |
-| Slew | <= 0.32 ns | 0.392 ns at 4 pins (miss) | sign-off, runs 23 and 24 |
-| Flat timing, both levels | slack >= 0 | boundaries +39.3 ps setup at SS and +6.8 ps hold at FF, input ports +12.0 ps hold at FF | `make flat-timing`, runs 24 and 20 |
+| Partition pin registers | within 44.4 ps of the top's mean | 13.4 to 25.8 ps at SS | `make clock-report`, run 27 |
+| Slew | <= 0.32 ns | 0.314 ns worst (0.392 ns at 4 pins before the slew round, run 24) | sign-off, run 27 |
+| Flat timing, both levels | slack >= 0 | boundaries +36.5 ps setup at SS and +6.8 ps hold at FF, copies +5.1 ps, input ports +12.0 ps hold at FF | `make flat-timing`, runs 27 and 20 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
-| DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 24 |
+| DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 27 |
 | Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
 
 ## Build and test
