@@ -29,8 +29,8 @@ The base design is signed off at both levels: the partition's sign-off
 run ended SIGNOFF PASS in run 20 and the top's in run 27, and the
 project's own checks pass on those layouts. A `make signoff` from a clean
 checkout has not been run, the late change is not signed off, and release
-1.0 has not been made. The figures below are of commit 4352c94 and
-earlier, each naming its run.
+1.0 has not been made. Each figure below names its run, and each run
+its commit (`runs/index.rst`); this status is of commit 9bfb6d7.
 
 Closed:
 
