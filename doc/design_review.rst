@@ -75,7 +75,7 @@ configurations.
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.
      - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
-     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 23, 24 and 27 (port skew 8.3 ps for clk and 5.1 ps for ctl_clk at SS); ``make scan-shift`` flushes all 20 chains of run 22's netlists and of run 27's, whose chain ends sit at the mouth
+     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 23, 24 and 27 (port skew 8.4 ps for clk and 5.1 ps for ctl_clk at SS in run 27); ``make scan-shift`` flushes all 20 chains of run 22's netlists and of run 27's, whose chain ends sit at the mouth
    * - R11
      - minor
      - An AXI budget longer than a core period leaves no time for a path into ``clk``.

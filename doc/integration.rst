@@ -52,7 +52,7 @@ misses meanwhile, and the AXI ready outputs stay low until the clear ends.
 The port budgets below count from the mean clock arrival at the block's own
 registers. The port registers all sit at the strip's mouth on the west
 edge, within 44.4 ps of that mean for ``clk`` and 88.9 ps for ``ctl_clk``
-(8.3 ps and 5.1 ps at SS in sign-off run 23).
+(8.4 ps and 5.1 ps at SS in sign-off run 27).
 
 .. table:: Port budgets of the block
 

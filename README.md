@@ -155,7 +155,7 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
 | Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 27 |
 | Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 27 |
-| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.3 ps and 5.1 ps at SS | sign-off, run 23 |
+| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.4 ps and 5.1 ps at SS | sign-off, run 27 |
 | Partition pin registers | within 44.4 ps of the top's mean | 13.4 to 25.8 ps at SS | `make clock-report`, run 27 |
 | Slew | <= 0.32 ns | 0.314 ns worst (0.392 ns at 4 pins before the slew round, run 24) | sign-off, run 27 |
 | Flat timing, both levels | slack >= 0 | boundaries +36.5 ps setup at SS and +6.8 ps hold at FF, copies +5.1 ps, input ports +12.0 ps hold at FF | `make flat-timing`, runs 27 and 20 |
