@@ -25,8 +25,8 @@ include flow/views.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-check: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small mutants partition-place \
-       floorplan-check floorplan-check-bad early
+check: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small eco-cones-small mutants \
+       partition-place floorplan-check floorplan-check-bad early
 
 # Runs with --only or --early keep folders of their own, because a run
 # empties its folder and the levels check reads the full runs.

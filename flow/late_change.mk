@@ -153,3 +153,42 @@ eco-patch-bad: eco-partition-synth
 	  echo "patch check passed a register fed from a wrong net"; exit 1; fi
 	grep -q "^mismatch register" $(eco_reports)/patch_bad.txt
 	@echo "patch check failed on the spoiled patch, as it must"
+
+# ==============================================================================
+# Next-state proof of the undecided hash registers
+# ==============================================================================
+
+# Scan enable is held low, as in the sign-off configuration.
+PYTHON_EXE        ?= python3
+
+check_cones = timeout 20m $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_cones.py --hold scan_en=0
+
+.PHONY: eco-cones-small
+
+# ------------------------------------------------------------------------------
+# Small case
+# ------------------------------------------------------------------------------
+
+CONES_CASE    = $(PROJECT_ROOT)/tests/cases/cones_bad
+CONES_LIBERTY = $(addprefix $(PLATFORM_LIB)/,asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
+CONES_OUT     = $(CHECKS)/cones
+
+cones_small = $(check_cones) --layout $(CONES_CASE)/layout.v --liberty $(CONES_LIBERTY) \
+  --points $(CONES_CASE)/points.txt --registers 'key_q*' 'mask_q*'
+
+# The copy masks key bit 3 with mask bit 2
+cones_swap = mkdir -p $(CONES_OUT) && \
+  sed 's/\.B(_07_), \.Y(_13_)/.B(_06_), .Y(_13_)/' $(CONES_CASE)/synth.v > $(CONES_OUT)/synth_swapped.v && \
+  ! cmp -s $(CONES_CASE)/synth.v $(CONES_OUT)/synth_swapped.v
+
+# The masked parity register must be proved as synthesized and fail with one
+# key bit masked by the wrong mask bit.
+eco-cones-small:
+	mkdir -p $(CONES_OUT)
+	$(cones_small) --synth $(CONES_CASE)/synth.v --report $(CONES_OUT)/small.txt
+	$(cones_swap)
+	if $(cones_small) --synth $(CONES_OUT)/synth_swapped.v --report $(CONES_OUT)/small_swapped.txt; then \
+	  echo "cone proof passed the swapped mask bit"; exit 1; fi
+	grep -q '^DIFFERS *parity_q ' $(CONES_OUT)/small_swapped.txt
+	@echo "cone proof failed on the swapped mask bit, as it must"

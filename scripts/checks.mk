@@ -197,5 +197,8 @@ checks-bad: partition-place
 	  VIEWS_BASE=build/views/base/acl_partition VIEWS_ECO=build/checks/bad/views/acl_partition \
 	  VIEWS_OUT=$(CHECKS)/bad/views tclsh scripts/check_views.tcl, \
 	  pin order differs)
+	$(call bad_case,cones_bad, \
+	  $(cones_swap) && $(cones_small) --synth $(CONES_OUT)/synth_swapped.v --report $(CHECKS)/bad/cones.txt, \
+	  DIFFERS *parity_q)
 	@cat $(CHECKS)/bad/cases.txt
 	@! grep -v ' PASS (' $(CHECKS)/bad/cases.txt > /dev/null
