@@ -422,8 +422,9 @@ def prove(key, layout, synth, node_limit, time_limit):
     difference = manager.ite(first, manager.ite(second, 0, 1), second)
     assignment = manager.satisfy(difference)
     layout_value = evaluate(manager, first, assignment)
-    ones = ", ".join(name.split(" ", 1)[1] for name, bit in assignment if bit) or "no leaf"
-    return "DIFFERS", f"layout {layout_value} synth {1 - layout_value} with {ones} at 1 and every other leaf at 0"
+    ones = ", ".join(name.split(" ", 1)[1] for name, bit in assignment if bit)
+    leaves = f"{ones} at 1 and every other leaf at 0" if ones else "every leaf at 0"
+    return "DIFFERS", f"layout {layout_value} synth {1 - layout_value} with {leaves}"
 
 
 def evaluate(manager, node, assignment):
