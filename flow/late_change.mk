@@ -158,12 +158,42 @@ eco-patch-bad: eco-partition-synth
 # Next-state proof of the undecided hash registers
 # ==============================================================================
 
-# Scan enable is held low, as in the sign-off configuration.
+# The sign-off command's equiv leaves the hash and parity registers
+# undecided, because the two syntheses associate their XOR trees
+# differently. Their next states are proved on BDDs here, for the points of
+# the command's last run and for every hash register. ECO_CONES_BUILD names
+# the flow build folder read, and the reports go to this one. Scan enable is
+# held low, as in the sign-off configuration.
 PYTHON_EXE        ?= python3
+ECO_CONES_BUILD   ?= $(FLOW_BUILD)
+ECO_POINTS        ?= $(ECO_CONES_BUILD)/../signoff/acl_partition_eco/equiv/points.txt
+ECO_HASH_REGISTERS = h2_p1* bloom_row_p1* row_east_p1* row_west_p1*
+
+eco_cones_results = $(ECO_CONES_BUILD)/acl_partition_eco/results/asap7/acl_partition/eco
+eco_cones_stage   = $(if $(filter $(FLOW_BUILD),$(ECO_CONES_BUILD)),eco-partition)
 
 check_cones = timeout 20m $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_cones.py --hold scan_en=0
 
-.PHONY: eco-cones-small
+.PHONY: eco-cones eco-cones-bad eco-cones-small
+
+eco-cones: $(eco_cones_stage)
+	mkdir -p $(eco_reports)
+	$(check_cones) --layout $(eco_cones_results)/6_final.v --synth $(eco_cones_results)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --registers $(ECO_HASH_REGISTERS) --report $(eco_reports)/cones_hash.txt
+	$(check_cones) --layout $(eco_cones_results)/6_final.v --synth $(eco_cones_results)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --points $(ECO_POINTS) --report $(eco_reports)/cones_points.txt
+
+# The proof must fail on a synthesized netlist in which one XOR gate of
+# h2_p1[3] reads a key bit from outside the cone.
+eco-cones-bad: $(eco_cones_stage)
+	mkdir -p $(eco_reports)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/cases/cones_bad/spoil.py --synth $(eco_cones_results)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --register 'h2_p1[3]' --out $(eco_reports)/cones_bad.v
+	if $(check_cones) --layout $(eco_cones_results)/6_final.v --synth $(eco_reports)/cones_bad.v \
+	     --liberty $(ECO_LIBERTY) --registers 'h2_p1*' --report $(eco_reports)/cones_bad.txt; then \
+	  echo "cone proof passed a spoiled hash cone"; exit 1; fi
+	grep -q '^DIFFERS *h2_p1\[3\] ' $(eco_reports)/cones_bad.txt
+	@echo "cone proof failed on the spoiled cone, as it must"
 
 # ------------------------------------------------------------------------------
 # Small case

@@ -140,6 +140,7 @@ signoff: partition-abstract top-slew top-late-change
 	  SCAN_TOP_NETLIST=$(ECO_SIGNOFF_ROOT)/mtwara_acl/layout/final.v \
 	  SCAN_PARTITION_REPORT=$(ECO_SCAN_REPORT))
 	$(call part,bench-icarus-eco,$(sub_make) eco-bench-icarus)
+	$(call part,eco-cones,$(sub_make) eco-cones)
 	$(call part,flat-timing-eco,$(sub_make) flat-timing CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
 	$(call part,ir-sum-eco,$(sub_make) ir-sum SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT) IR_OUT=$(ECO_CHECKS)/ir_sum)
 	$(call part,clock-report-eco,$(sub_make) clock-report CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
