@@ -660,6 +660,9 @@ are listed below.
    floorplan-final  SLVT share of logic cells, each level       at most 32%
    scan-shift       every chain at both levels                  section 10.1
    bench-icarus     four-state run after both resets            no unknown control output
+   eco-cones        next state of the changed partition's       each proved equal
+                    registers that the command's equiv leaves
+                    undecided, and of every hash register
    ===============  ==========================================  ==========================
 
 Flat timing reads one corner per session and the top's SDC of the mode.
@@ -1043,3 +1046,18 @@ the gates and the counter. The changed layout then takes the sign-off
 command with the goals of section 9.4, the scan shift with the longer
 chain at both levels, and flat timing of the top with eight changed
 copies.
+
+Every register that the change leaves alone keeps the base synthesis's
+cone in the changed layout, while the sign-off command compares that
+layout with a new synthesis of the patched RTL. The two syntheses
+associate the XOR trees of the hashes and of the SEC-DED syndromes
+differently, and the command's equiv leaves those registers undecided.
+``make eco-cones`` proves them instead. Both netlists are cut at register
+outputs, macro outputs and ports, ``scan_en`` is held low, and each
+register's next state is built as a BDD in both and compared. The leaves
+are ordered by a depth-first walk of the cone, which keeps each key bit
+beside its care-mask bit. The check covers the registers that the
+command's last run lists as undecided and every bit of ``h2_p1``,
+``bloom_row_p1``, ``row_east_p1`` and ``row_west_p1``, and each must be
+proved equal. It must fail when one XOR gate of ``h2_p1[3]`` reads a key
+bit from outside its cone (``make eco-cones-bad``).
