@@ -153,3 +153,72 @@ eco-patch-bad: eco-partition-synth
 	  echo "patch check passed a register fed from a wrong net"; exit 1; fi
 	grep -q "^mismatch register" $(eco_reports)/patch_bad.txt
 	@echo "patch check failed on the spoiled patch, as it must"
+
+# ==============================================================================
+# Next-state proof of the undecided hash registers
+# ==============================================================================
+
+# The sign-off command's equiv leaves the hash and parity registers
+# undecided, because the two syntheses associate their XOR trees
+# differently. Their next states are proved on BDDs here, for the points of
+# the command's last run and for every hash register. ECO_CONES_BUILD names
+# the flow build folder read, and the reports go to this one. Scan enable is
+# held low, as in the sign-off configuration.
+PYTHON_EXE        ?= python3
+ECO_CONES_BUILD   ?= $(FLOW_BUILD)
+ECO_POINTS        ?= $(ECO_CONES_BUILD)/../signoff/acl_partition_eco/equiv/points.txt
+ECO_HASH_REGISTERS = h2_p1* bloom_row_p1* row_east_p1* row_west_p1*
+
+eco_cones_results = $(ECO_CONES_BUILD)/acl_partition_eco/results/asap7/acl_partition/eco
+eco_cones_stage   = $(if $(filter $(FLOW_BUILD),$(ECO_CONES_BUILD)),eco-partition)
+
+check_cones = timeout 20m $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_cones.py --hold scan_en=0
+
+.PHONY: eco-cones eco-cones-bad eco-cones-small
+
+eco-cones: $(eco_cones_stage)
+	mkdir -p $(eco_reports)
+	$(check_cones) --layout $(eco_cones_results)/6_final.v --synth $(eco_cones_results)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --registers $(ECO_HASH_REGISTERS) --report $(eco_reports)/cones_hash.txt
+	$(check_cones) --layout $(eco_cones_results)/6_final.v --synth $(eco_cones_results)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --points $(ECO_POINTS) --report $(eco_reports)/cones_points.txt
+
+# The proof must fail on a synthesized netlist in which one XOR gate of
+# h2_p1[3] reads a key bit from outside the cone.
+eco-cones-bad: $(eco_cones_stage)
+	mkdir -p $(eco_reports)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/cases/cones_bad/spoil.py --synth $(eco_cones_results)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --register 'h2_p1[3]' --out $(eco_reports)/cones_bad.v
+	if $(check_cones) --layout $(eco_cones_results)/6_final.v --synth $(eco_reports)/cones_bad.v \
+	     --liberty $(ECO_LIBERTY) --registers 'h2_p1*' --report $(eco_reports)/cones_bad.txt; then \
+	  echo "cone proof passed a spoiled hash cone"; exit 1; fi
+	grep -q '^DIFFERS *h2_p1\[3\] ' $(eco_reports)/cones_bad.txt
+	@echo "cone proof failed on the spoiled cone, as it must"
+
+# ------------------------------------------------------------------------------
+# Small case
+# ------------------------------------------------------------------------------
+
+CONES_CASE    = $(PROJECT_ROOT)/tests/cases/cones_bad
+CONES_LIBERTY = $(addprefix $(PLATFORM_LIB)/,asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
+CONES_OUT     = $(CHECKS)/cones
+
+cones_small = $(check_cones) --layout $(CONES_CASE)/layout.v --liberty $(CONES_LIBERTY) \
+  --points $(CONES_CASE)/points.txt --registers 'key_q*' 'mask_q*'
+
+# The copy masks key bit 3 with mask bit 2
+cones_swap = mkdir -p $(CONES_OUT) && \
+  sed 's/\.B(_07_), \.Y(_13_)/.B(_06_), .Y(_13_)/' $(CONES_CASE)/synth.v > $(CONES_OUT)/synth_swapped.v && \
+  ! cmp -s $(CONES_CASE)/synth.v $(CONES_OUT)/synth_swapped.v
+
+# The masked parity register must be proved as synthesized and fail with one
+# key bit masked by the wrong mask bit.
+eco-cones-small:
+	mkdir -p $(CONES_OUT)
+	$(cones_small) --synth $(CONES_CASE)/synth.v --report $(CONES_OUT)/small.txt
+	$(cones_swap)
+	if $(cones_small) --synth $(CONES_OUT)/synth_swapped.v --report $(CONES_OUT)/small_swapped.txt; then \
+	  echo "cone proof passed the swapped mask bit"; exit 1; fi
+	grep -q '^DIFFERS *parity_q ' $(CONES_OUT)/small_swapped.txt
+	@echo "cone proof failed on the swapped mask bit, as it must"
