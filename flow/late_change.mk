@@ -15,11 +15,13 @@ eco_base_results  = $(ECO_BASE_BUILD)/acl_partition/results/asap7/acl_partition/
 eco_base_reports  = $(ECO_BASE_BUILD)/acl_partition/reports/asap7/acl_partition/base
 eco_results       = $(ECO_WORK)/results/asap7/acl_partition/eco
 eco_reports       = $(ECO_WORK)/reports/asap7/acl_partition/eco
+eco_objects       = $(ECO_WORK)/objects/asap7/acl_partition/eco
 eco_base_stage    = $(if $(filter $(FLOW_BUILD),$(ECO_BASE_BUILD)),partition-final)
 
 ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco_change.tcl $(FLOW_DIR)/scripts/eco_patch.py \
               $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_finish.tcl \
-              $(FLOW_DIR)/scripts/eco_footprint.tcl $(FLOW_DIR)/scripts/eco_slacks.tcl
+              $(FLOW_DIR)/scripts/eco_footprint.tcl $(FLOW_DIR)/scripts/eco_slacks.tcl \
+              $(FLOW_DIR)/scripts/eco_clear.py $(FLOW_DIR)/scripts/eco_passes.tcl
 
 # The patched RTL is synthesized with the partition's own settings in a work
 # folder of its own, and every later step of the change writes variant eco
@@ -56,7 +58,12 @@ eco-partition-synth: $(ECO_SOURCES)
 ECO_CHANGE_HOLD_MARGIN  ?= 10
 ECO_CHANGE_SETUP_MARGIN ?= 10
 
-eco_change_settings = $(ECO_CHANGE_HOLD_MARGIN) $(ECO_CHANGE_SETUP_MARGIN)
+# The router's passes, the first of five iterations and each later one to
+# the end. A pass whose markers, or the check of the spliced layout, still
+# name a held net releases it for the next.
+ECO_ROUTE_PASSES ?= 4
+
+eco_change_settings = $(ECO_CHANGE_HOLD_MARGIN) $(ECO_CHANGE_SETUP_MARGIN) $(ECO_ROUTE_PASSES)
 
 eco-partition: eco-partition-synth $(eco_base_stage)
 	$(call stage,$(STAMPS)/acl_partition_eco.route, \
@@ -67,10 +74,15 @@ eco-partition: eco-partition-synth $(eco_base_stage)
 	  $(orfs_eco) ECO_BASE=$(eco_base_results) ECO_BASE_REPORTS=$(eco_base_reports) \
 	    ECO_HOLD_MARGIN=$(ECO_CHANGE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN) \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_change.tcl RUN_LOG_NAME_STEM=6_eco_change && \
-	  $(orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_1 && \
-	  $(orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_2 && \
-	  $(orfs_eco) ECO_BASE=$(eco_base_results) \
-	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish && \
+	  pass=0; while :; do \
+	    pass=$$((pass + 1)); \
+	    $(orfs_eco) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	      run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$pass || exit 1; \
+	    test -f $(eco_objects)/6_eco_again && continue; \
+	    $(orfs_eco) ECO_BASE=$(eco_base_results) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	      run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish_$$pass || exit 1; \
+	    test -f $(eco_objects)/6_eco_again || break; \
+	  done && \
 	  $(orfs_eco) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report && \
 	  $(orfs_eco) do-gds && \
 	  cat $(eco_reports)/6_eco_summary.txt)

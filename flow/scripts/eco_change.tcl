@@ -605,6 +605,56 @@ for {set round 0} {$round < 4} {incr round} {
 utl::info FLW 631 "$hold_buffers hold buffers on new flop inputs"
 
 legalize_new
+
+# ==============================================================================
+# New cells clear of held wires
+# ==============================================================================
+
+# The router cannot reach a pin under a held M2 wire, so each new cell
+# goes, within 10 rows and 80 sites of its legal place, where the fewest
+# unchanged nets run over it, a net counting as 5 um of displacement. In
+# run 25, 137 unchanged nets ran over the new cells as legalized, and 44 of
+# them had to be rerouted with the change.
+proc changed_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net])} {
+      lappend names $name
+    }
+  }
+  return [lsort $names]
+}
+
+set file [open $::env(OBJECTS_DIR)/6_eco_changed.txt w]
+puts $file [join [changed_nets] "\n"]
+close $file
+set file [open $::env(OBJECTS_DIR)/6_eco_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $placements [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+write_def $::env(OBJECTS_DIR)/6_eco_legal.def
+exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/scripts/eco_clear.py \
+  --def $::env(OBJECTS_DIR)/6_eco_legal.def \
+  --lef {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
+  --new $::env(OBJECTS_DIR)/6_eco_new_cells.txt \
+  --changed $::env(OBJECTS_DIR)/6_eco_changed.txt \
+  --rows 10 --sites 80 --net-cost 5 \
+  --out $::env(OBJECTS_DIR)/6_eco_clear.txt \
+  --report $::env(REPORTS_DIR)/6_eco_clear.txt >@ stdout 2>@ stderr
+
+set file [open $::env(OBJECTS_DIR)/6_eco_clear.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line " "] name x y orient
+  set inst [$block findInst $name]
+  $inst setOrient [dict get {N R0 FS MX} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+close $file
 check_placement -verbose
 
 time_with_extraction
@@ -618,17 +668,9 @@ report_checks -path_delay min -corner fast -digits 1
 
 set destroyed 0
 set unrouted  0
-set rerouted  {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name    [$net getName]
-  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  if {!$changed} {
-    continue
-  }
-  lappend rerouted $name
+set rerouted  [changed_nets]
+foreach name $rerouted {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
@@ -654,14 +696,7 @@ global_connect
 # list of released nets of an earlier run goes, so that routing starts
 # with its first pass.
 write_def $::env(OBJECTS_DIR)/6_eco_patched.def
-file delete $::env(OBJECTS_DIR)/6_eco_released.txt
-set file [open $::env(OBJECTS_DIR)/6_eco_new_cells.txt w]
-foreach inst [$block getInsts] {
-  if {![dict exists $placements [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-    puts $file [$inst getName]
-  }
-}
-close $file
+file delete {*}[lmap name {released.txt pass.txt again keepouts.txt} {file join $::env(OBJECTS_DIR) 6_eco_$name}]
 set file [open $::env(OBJECTS_DIR)/6_eco_rerouted.txt w]
 puts $file [join [lsort $rerouted] "\n"]
 close $file

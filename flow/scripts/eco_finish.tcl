@@ -90,6 +90,46 @@ odb::read_db $base_db $::env(ECO_BASE)/6_final.odb
 set base_block [[$base_db getChip] getBlock]
 $block setCoreArea [$base_block getCoreArea]
 
+# ==============================================================================
+# Held wires beside the rerouted ones
+# ==============================================================================
+
+# The router does not hold its wires to the corner spacing of held special
+# wires, and run 25 kept 27 such markers between rerouted and held nets.
+# The spliced layout is checked around the rerouted nets, and another pass
+# keeps the rerouted wires out of each such corner.
+source $::env(FLOW_DIR)/scripts/eco_passes.tcl
+set pass [lindex [read_list $pass_file] 0]
+set free [lsort $free]
+set xs {}
+set ys {}
+foreach name $free {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set bounds [[$iterm getInst] getBBox]
+    lappend xs [$bounds xMin] [$bounds xMax]
+    lappend ys [$bounds yMin] [$bounds yMax]
+  }
+}
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+set check_box [list [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin)}] \
+                    [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}] \
+                    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+                    [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+if {[$block getGCellGrid] eq "NULL"} {
+  set grid [odb::dbGCellGrid_create $block]
+  set die  [$block getDieArea]
+  set step [expr {15 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+}
+set check_report $::env(REPORTS_DIR)/6_eco_check_$pass.rpt
+drt::check_drc -box $check_box -output_file $check_report -marker_name eco
+lassign [paired_markers $check_report $free] conflicting keepouts
+utl::info FLW 632 "pass $pass: [expr {[llength $conflicting] + [llength $keepouts]}] markers pair a rerouted net with a held one"
+if {[llength $conflicting] + [llength $keepouts] && $pass < $::env(ECO_ROUTE_PASSES)} {
+  request_pass $pass $conflicting $keepouts
+}
+
 # The constraints are the base's
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -161,16 +161,13 @@ proc hold_net {net} {
   $net setSpecial
 }
 
-# The first pass names the held nets that block the change, and the second
+# The first pass names the held nets that block the change, and each later
 # pass routes them afresh with the changed nets.
-set released_file $::env(OBJECTS_DIR)/6_eco_released.txt
-set pass [expr {[file exists $released_file] ? 2 : 1}]
-set released {}
-if {$pass == 2} {
-  set file [open $released_file]
-  set released [split [string trim [read $file]] "\n"]
-  close $file
-}
+source $::env(FLOW_DIR)/scripts/eco_passes.tcl
+file delete $again_file
+set pass [expr {[file exists $pass_file] ? [lindex [read_list $pass_file] 0] + 1 : 1}]
+write_list $pass_file $pass
+set released [read_list $released_file]
 set free [lsort [concat $rerouted $released]]
 
 set held {}
@@ -289,6 +286,16 @@ set free [lsort -unique [concat $free $released]]
 utl::info FLW 623 "pass $pass: [expr {[llength $held] - [llength $touching]}] unchanged nets held for the router,\
   [llength $touching] released on new cells' shapes, [llength $released] released in all"
 
+# Keep-outs of earlier passes, on the routing layers only for this session
+foreach line [read_list $keepout_file] {
+  lassign [split $line " "] layer x1 y1 x2 y2
+  set bloat 0.005
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    {*}[lmap value [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]] {
+      expr {round($value * [$block getDbUnitsPerMicron])}
+    }]
+}
+
 # Guides for the free nets, with the held ones as obstacles. The routing
 # layers are kept in the database, not in a DEF, so they are set again as
 # the floorplan did. Without them a released net went up to M7.
@@ -318,37 +325,30 @@ lappend route_args -verbose 1
 # Held wires over the new cells' pins leave shorts that only they can
 # mend (31 M2 shorts stayed after six passes and did not move in 54 more).
 # A first pass of five iterations names them in its report, and those held
-# nets alone are released for the second. A second route in the same session left
-# them unrouted, so each pass is a session of its own.
-if {$pass == 1} {
-  detailed_route {*}$route_args -droute_end_iter 5
-  set marked {}
-  set file [open $drc_report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set marked $name 1
-        }
-      }
-    }
-  }
+# nets alone are released for the next, unless it ended clean. A later
+# pass that still ends on a held net releases it too, up to
+# ECO_ROUTE_PASSES in all. A second route in the same session left the
+# released nets unrouted, so each pass is a session of its own.
+proc marker_count {} {
+  set file  [open $::drc_report]
+  set count [regexp -all -line {^violation type} [read $file]]
   close $file
-  foreach name [dict keys $marked] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -sorted -exact $free [$net getName]] < 0} {
-      lappend released [$net getName]
-    }
-  }
-  utl::info FLW 624 "[llength $released] held nets to release: $released"
-  set file [open $released_file w]
-  puts $file [join [lsort $released] "\n"]
-  close $file
-  exit
+  return $count
 }
 
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+if {$pass == 1} {
+  detailed_route {*}$route_args -droute_end_iter 5
+  if {[marker_count]} {
+    request_pass $pass [held_in_markers $drc_report $free]
+  }
+} else {
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
+  set blocking [held_in_markers $drc_report $free]
+  if {[llength $blocking] && $pass < $::env(ECO_ROUTE_PASSES)} {
+    request_pass $pass $blocking
+  }
+}
 
 # ASAP7 has no antenna rules, but the check runs as on any level
 set rounds 0
@@ -362,9 +362,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 622 "the change left unrouted nets"
 }
-set file      [open $drc_report]
-set drc_count [regexp -all -line {^violation type} [read $file]]
-close $file
+set drc_count [marker_count]
 
 # ==============================================================================
 # Routed nets

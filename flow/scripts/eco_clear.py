@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_clear.py : new cells moved clear of held low wires
+# ==============================================================================
+
+"""Reads the patched layout as a DEF and, for every new cell, picks the free
+place near its legalized one whose footprint has the fewest unchanged nets
+on M2 and the vias to M1 and M3 above it. Every such net would have to be
+rerouted with the change, because the router cannot reach a pin under a
+held wire. Writes one line per cell: name, x, y, orientation (DEF units),
+and a report of the nets over each cell before and after.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+LOW_LAYERS = {"M2"}
+LOW_VIAS = ("VIA12", "VIA23")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+class Layout:
+    def __init__(self, path, changed):
+        self.rows = {}
+        self.cells = {}
+        self.units = 1000
+        self.over = defaultdict(list)
+        with open(path) as text:
+            section = None
+            net = None
+            layer = None
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS") and section is None:
+                    section = words[0]
+                    continue
+                if words[0] == "END" and len(words) > 1 and words[1] == section:
+                    section = None
+                    continue
+                if section is None:
+                    if words[0] == "UNITS":
+                        self.units = int(words[3])
+                    elif words[0] == "ROW":
+                        y = int(words[4])
+                        self.rows.setdefault(y, []).append((int(words[3]), int(words[7]), int(words[11]), words[5]))
+                elif section == "COMPONENTS":
+                    match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                    if match:
+                        name, master, _, x, y, orient = match.groups()
+                        self.cells[name] = [master, int(x), int(y), orient]
+                elif section == "NETS":
+                    if words[0] == "-":
+                        net = words[1]
+                        layer = None
+                    if net in changed:
+                        continue
+                    self.read_wiring(net, line)
+
+    def read_wiring(self, net, line):
+        match = re.search(r"(?:ROUTED|NEW)\s+(\S+)(.*)$", line)
+        if not match:
+            return
+        layer, rest = match.groups()
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", rest):
+            px, py = points[-1] if points else (None, None)
+            points.append((px if x == "*" else int(x), py if y == "*" else int(y)))
+        if layer in LOW_LAYERS and len(points) >= 2:
+            (x1, y1), (x2, y2) = points[0], points[1]
+            self.add(net, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+        via = re.search(r"\)\s+(VIA\S*)", rest)
+        if via and via.group(1).startswith(LOW_VIAS) and points:
+            x, y = points[-1]
+            self.add(net, x, y, x, y)
+        patch = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+        if patch and layer in LOW_LAYERS and points:
+            x, y = points[-1]
+            x1, y1, x2, y2 = (int(v) for v in patch.groups())
+            self.add(net, x + x1, y + y1, x + x2, y + y2)
+
+    def add(self, net, x1, y1, x2, y2):
+        self.over[y1 // 270].append((x1, x2, y1, y2, net))
+        if y2 // 270 != y1 // 270:
+            self.over[y2 // 270].append((x1, x2, y1, y2, net))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--changed", required=True)
+    parser.add_argument("--rows", type=int, default=6)
+    parser.add_argument("--sites", type=int, default=40)
+    parser.add_argument("--pad", type=int, default=2)
+    parser.add_argument("--net-cost", type=float, default=3.0, help="um of displacement worth one held net")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    with open(args.new) as names:
+        new_cells = [name.strip() for name in names if name.strip()]
+    with open(args.changed) as names:
+        changed = {name.strip() for name in names if name.strip()}
+    layout = Layout(args.def_file, changed)
+    units = layout.units
+    row_height = 270
+    site = 54
+
+    # Site occupancy of every row, new cells left out
+    occupied = defaultdict(list)
+    for name, (master, x, y, orient) in layout.cells.items():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if master not in sizes:
+            sys.exit(f"no size for master {master}")
+        width, height = (round(v * units) for v in sizes[master])
+        for row in range(y // row_height, (y + height - 1) // row_height + 1):
+            occupied[row].append((x, x + width))
+
+    def free(row, x1, x2):
+        return all(x2 <= a or x1 >= b for a, b in occupied[row])
+
+    def nets_over(row, x1, x2):
+        ybot = row * row_height + 10
+        ytop = (row + 1) * row_height - 10
+        return {net for a, b, c, d, net in layout.over[row] if a <= x2 and b >= x1 and c <= ytop and d >= ybot}
+
+    rows_by_index = {y // row_height: (y, segments) for y, segments in layout.rows.items()}
+    placed = []
+    before_total = set()
+    after_total = set()
+    with open(args.report, "w") as report:
+        report.write(f"{'cell':<40} {'nets before':>11} {'nets after':>10} {'moved um':>9}\n")
+        for name in new_cells:
+            if name not in layout.cells:
+                sys.exit(f"new cell {name} not in the DEF")
+            master, x0, y0, orient0 = layout.cells[name]
+            if master.startswith("FILLER"):
+                continue
+            width = round(sizes[master][0] * units)
+            row0 = y0 // row_height
+            occupied[row0].remove((x0, x0 + width))
+            before = nets_over(row0, x0, x0 + width)
+            best = (len(before) * args.net_cost, x0, y0, orient0, before)
+            for row in range(row0 - args.rows, row0 + args.rows + 1):
+                if row not in rows_by_index:
+                    continue
+                ry, segments = rows_by_index[row]
+                for offset in range(-args.sites, args.sites + 1):
+                    x = x0 + offset * site
+                    inside = [orient for rx, count, step, orient in segments if rx <= x and x + width <= rx + count * step]
+                    if not inside:
+                        continue
+                    orient = inside[0]
+                    if not free(row, x - args.pad * site, x + width + args.pad * site):
+                        continue
+                    nets = nets_over(row, x, x + width)
+                    cost = len(nets) * args.net_cost + (abs(x - x0) + abs(ry - y0)) / units
+                    if cost < best[0]:
+                        best = (cost, x, ry, orient, nets)
+            _, x, y, orient, nets = best
+            occupied[y // row_height].append((x, x + width))
+            placed.append((name, x, y, orient))
+            before_total |= before
+            after_total |= nets
+            moved = (abs(x - x0) + abs(y - y0)) / units
+            report.write(f"{name:<40} {len(before):>11} {len(nets):>10} {moved:>9.2f}\n")
+        report.write(f"{'held nets over new cells':<40} {len(before_total):>11} {len(after_total):>10}\n")
+    with open(args.out, "w") as out:
+        for name, x, y, orient in placed:
+            out.write(f"{name} {x} {y} {orient}\n")
+    print(f"held nets over new cells: {len(before_total)} before, {len(after_total)} after")
+
+
+if __name__ == "__main__":
+    main()
