@@ -54,9 +54,12 @@ eco-partition-synth: $(ECO_SOURCES)
 # ==============================================================================
 
 # New scan hops and the rewired compare are held this far above a hold miss
-# at the fast corner, where the signed-off base has 5.1 ps.
+# at the fast corner, where the signed-off base has 5.1 ps. The new nets
+# are timed on their wire capacitance alone before routing, which read the
+# gated select 14 ps better than its routed slack, so setup is repaired to
+# 30 ps.
 ECO_CHANGE_HOLD_MARGIN  ?= 10
-ECO_CHANGE_SETUP_MARGIN ?= 10
+ECO_CHANGE_SETUP_MARGIN ?= 30
 
 # The router's passes, the first of five iterations and each later one to
 # the end. A pass whose markers, or the check of the spliced layout, still

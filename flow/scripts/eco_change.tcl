@@ -535,11 +535,12 @@ report_checks -path_delay max -corner slow -digits 1
 
 # repair_design and repair_timing estimate the nets that they touch again.
 # Pin swaps and clones are left out, because they would take a start net
-# off a pin (ODB-0372).
+# off a pin (ODB-0372), and so are new buffers, which would add nets to
+# reroute.
 repair_design_helper
 time_with_extraction
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -612,9 +613,11 @@ legalize_new
 
 # The router cannot reach a pin under a held M2 wire, so each new cell
 # goes, within 10 rows and 80 sites of its legal place, where the fewest
-# unchanged nets run over it, a net counting as 5 um of displacement. In
-# run 25, 137 unchanged nets ran over the new cells as legalized, and 44 of
-# them had to be rerouted with the change.
+# unchanged nets run over it, a net counting as 5 um of its nets' half
+# perimeter. In run 25, 137 unchanged nets ran over the new cells as
+# legalized, and 44 of them had to be rerouted with the change. Moved by
+# net count and distance alone, the counter's cells took 65 ps of setup
+# after routing.
 proc changed_nets {} {
   set names {}
   foreach net [$::block getNets] {

@@ -4,11 +4,13 @@
 # ==============================================================================
 
 """Reads the patched layout as a DEF and, for every new cell, picks the free
-place near its legalized one whose footprint has the fewest unchanged nets
-on M2 and the vias to M1 and M3 above it. Every such net would have to be
-rerouted with the change, because the router cannot reach a pin under a
-held wire. Writes one line per cell: name, x, y, orientation (DEF units),
-and a report of the nets over each cell before and after.
+place near its legalized one that costs least: each unchanged net on M2,
+or with a via to M1 or M3, over the cell's footprint counts as net-cost um,
+and every um that the cell's nets gain in half perimeter counts once. An
+unchanged net over a new cell would mostly have to be rerouted with the
+change, because the router cannot reach a pin under a held wire. Writes one
+line per cell (name, x, y, orientation in DEF units) and a report of the
+nets over each cell and its wire before and after.
 """
 
 import argparse
@@ -40,10 +42,12 @@ class Layout:
         self.cells = {}
         self.units = 1000
         self.over = defaultdict(list)
+        self.pins = defaultdict(list)
+        self.nets_of = defaultdict(list)
         with open(path) as text:
             section = None
             net = None
-            layer = None
+            joined = False
             for line in text:
                 words = line.split()
                 if not words:
@@ -68,7 +72,14 @@ class Layout:
                 elif section == "NETS":
                     if words[0] == "-":
                         net = words[1]
-                        layer = None
+                        joined = True
+                    if joined:
+                        head = line.split("+")[0]
+                        for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                            if inst != "PIN":
+                                self.pins[net].append(inst)
+                                self.nets_of[inst].append(net)
+                        joined = "+" not in line and ";" not in line
                     if net in changed:
                         continue
                     self.read_wiring(net, line)
@@ -110,7 +121,7 @@ def main():
     parser.add_argument("--rows", type=int, default=6)
     parser.add_argument("--sites", type=int, default=40)
     parser.add_argument("--pad", type=int, default=2)
-    parser.add_argument("--net-cost", type=float, default=3.0, help="um of displacement worth one held net")
+    parser.add_argument("--net-cost", type=float, default=3.0, help="um of half perimeter worth one held net")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -145,11 +156,36 @@ def main():
         return {net for a, b, c, d, net in layout.over[row] if a <= x2 and b >= x1 and c <= ytop and d >= ybot}
 
     rows_by_index = {y // row_height: (y, segments) for y, segments in layout.rows.items()}
+
+    def centre(name):
+        master, x, y, _ = layout.cells[name]
+        width, height = sizes[master]
+        return x + width * units / 2, y + height * units / 2
+
+    # Boxes of the other pins of each of the cell's nets
+    def net_boxes(name):
+        boxes = []
+        for net in set(layout.nets_of[name]):
+            points = [centre(other) for other in layout.pins[net] if other != name]
+            if points:
+                xs = [px for px, _ in points]
+                ys = [py for _, py in points]
+                boxes.append((min(xs), min(ys), max(xs), max(ys)))
+        return boxes
+
+    # Half perimeter of those nets with the cell's centre at (cx, cy)
+    def wire(boxes, cx, cy):
+        total = 0.0
+        for x1, y1, x2, y2 in boxes:
+            total += max(x2, cx) - min(x1, cx) + max(y2, cy) - min(y1, cy)
+        return total / units
+
     placed = []
     before_total = set()
     after_total = set()
+    added_total = 0.0
     with open(args.report, "w") as report:
-        report.write(f"{'cell':<40} {'nets before':>11} {'nets after':>10} {'moved um':>9}\n")
+        report.write(f"{'cell':<40} {'nets before':>11} {'nets after':>10} {'moved um':>9} {'wire um':>8}\n")
         for name in new_cells:
             if name not in layout.cells:
                 sys.exit(f"new cell {name} not in the DEF")
@@ -160,6 +196,9 @@ def main():
             row0 = y0 // row_height
             occupied[row0].remove((x0, x0 + width))
             before = nets_over(row0, x0, x0 + width)
+            height = sizes[master][1] * units
+            boxes = net_boxes(name)
+            start_wire = wire(boxes, x0 + width / 2, y0 + height / 2)
             best = (len(before) * args.net_cost, x0, y0, orient0, before)
             for row in range(row0 - args.rows, row0 + args.rows + 1):
                 if row not in rows_by_index:
@@ -174,21 +213,26 @@ def main():
                     if not free(row, x - args.pad * site, x + width + args.pad * site):
                         continue
                     nets = nets_over(row, x, x + width)
-                    cost = len(nets) * args.net_cost + (abs(x - x0) + abs(ry - y0)) / units
+                    added_wire = wire(boxes, x + width / 2, ry + height / 2) - start_wire
+                    cost = len(nets) * args.net_cost + added_wire + (abs(x - x0) + abs(ry - y0)) / units / 100
                     if cost < best[0]:
                         best = (cost, x, ry, orient, nets)
             _, x, y, orient, nets = best
             occupied[y // row_height].append((x, x + width))
+            layout.cells[name][1:4] = [x, y, orient]
+            added = wire(boxes, x + width / 2, y + height / 2) - start_wire
+            added_total += added
             placed.append((name, x, y, orient))
             before_total |= before
             after_total |= nets
             moved = (abs(x - x0) + abs(y - y0)) / units
-            report.write(f"{name:<40} {len(before):>11} {len(nets):>10} {moved:>9.2f}\n")
-        report.write(f"{'held nets over new cells':<40} {len(before_total):>11} {len(after_total):>10}\n")
+            report.write(f"{name:<40} {len(before):>11} {len(nets):>10} {moved:>9.2f} {added:>+8.2f}\n")
+        report.write(f"{'held nets over new cells':<40} {len(before_total):>11} {len(after_total):>10} {'':>9} {added_total:>+8.2f}\n")
     with open(args.out, "w") as out:
         for name, x, y, orient in placed:
             out.write(f"{name} {x} {y} {orient}\n")
-    print(f"held nets over new cells: {len(before_total)} before, {len(after_total)} after")
+    print(f"held nets over new cells: {len(before_total)} before, {len(after_total)} after, "
+          f"{added_total:+.1f} um of half perimeter")
 
 
 if __name__ == "__main__":

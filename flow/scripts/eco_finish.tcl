@@ -110,11 +110,11 @@ foreach name $free {
     lappend ys [$bounds yMin] [$bounds yMax]
   }
 }
-set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-set check_box [list [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin)}] \
-                    [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}] \
-                    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
-                    [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+set check_box [list [expr {max(0, [tcl::mathfunc::min {*}$xs] - $reach)}] \
+                    [expr {max(0, [tcl::mathfunc::min {*}$ys] - $reach)}] \
+                    [expr {[tcl::mathfunc::max {*}$xs] + $reach}] \
+                    [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
 if {[$block getGCellGrid] eq "NULL"} {
   set grid [odb::dbGCellGrid_create $block]
   set die  [$block getDieArea]
