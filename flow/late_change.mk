@@ -2,7 +2,7 @@
 # late_change.mk : the late change as an ECO on the routed partition
 # ==============================================================================
 
-.PHONY: eco-partition-synth eco-partition eco-partition-views eco-partition-paths
+.PHONY: eco-partition-synth eco-partition eco-partition-polish eco-partition-views eco-partition-paths
 
 # The base is the routed partition of this build folder unless ECO_BASE_BUILD
 # names another flow build folder, whose base variant is then only read.
@@ -91,6 +91,38 @@ eco-partition: eco-partition-synth $(eco_base_stage)
 	  cat $(eco_reports)/6_eco_summary.txt)
 
 # ==============================================================================
+# Last markers on the routed change
+# ==============================================================================
+
+# The stage's last pass can end with corner spacing markers against held
+# wires that its own check finds but may no longer act on (3 in run 28).
+# This stage checks the routed change again and runs up to
+# ECO_POLISH_PASSES more passes from it, each with the keep-outs of all
+# the passes before.
+ECO_POLISH_PASSES ?= 3
+
+eco_route_pass  = $(orfs_eco) ECO_ROUTE_PASSES=$(1) \
+  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$(2)
+eco_finish_pass = $(orfs_eco) ECO_BASE=$(eco_base_results) ECO_ROUTE_PASSES=$(1) \
+  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish_$(2)
+
+eco-partition-polish: eco-partition
+	$(call stage,$(STAMPS)/acl_partition_eco.polish, \
+	  $(STAMPS)/acl_partition_eco.route $(ECO_SCRIPTS), \
+	  $(ECO_POLISH_PASSES), \
+	  limit=$$(($(ECO_ROUTE_PASSES) + $(ECO_POLISH_PASSES))); \
+	  $(call eco_finish_pass,$$limit,polish) || exit 1; \
+	  pass=$(ECO_ROUTE_PASSES); while test -f $(eco_objects)/6_eco_again; do \
+	    pass=$$((pass + 1)); \
+	    $(call eco_route_pass,$$limit,$$pass) || exit 1; \
+	    test -f $(eco_objects)/6_eco_again && continue; \
+	    $(call eco_finish_pass,$$limit,$$pass) || exit 1; \
+	  done && \
+	  $(orfs_eco) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report && \
+	  $(orfs_eco) do-gds && \
+	  cat $(eco_reports)/6_eco_summary.txt)
+
+# ==============================================================================
 # SRAM read and compare slack, before and after
 # ==============================================================================
 
@@ -99,9 +131,9 @@ paths_session = $(orfs_eco) CORNERS=slow PATHS_ODB=$(1)/6_final.odb PATHS_SPEF=$
   PATHS_REPORT=$(eco_reports)/sram_paths_$(2).txt \
   run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/sram_paths.tcl RUN_LOG_NAME_STEM=7_sram_paths_$(2)
 
-eco-partition-paths: eco-partition
+eco-partition-paths: eco-partition-polish
 	$(call stage,$(STAMPS)/acl_partition_eco.paths, \
-	  $(STAMPS)/acl_partition_eco.route $(PROJECT_ROOT)/scripts/sram_paths.tcl \
+	  $(STAMPS)/acl_partition_eco.polish $(PROJECT_ROOT)/scripts/sram_paths.tcl \
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc, \
 	  , \
 	  $(call paths_session,$(eco_base_results),base) && $(call paths_session,$(eco_results),eco))
@@ -124,9 +156,9 @@ pin_listing           = PINS_ODB=$(1) PINS_LISTING=$(2) \
 
 # The pin order file goes with the views only once every port of the changed
 # layout has the base's shapes.
-eco-partition-views: eco-partition
+eco-partition-views: eco-partition-polish
 	$(call stage,$(STAMPS)/acl_partition_eco.views, \
-	  $(STAMPS)/acl_partition_eco.route $(PARTITION_CONFIG) \
+	  $(STAMPS)/acl_partition_eco.polish $(PARTITION_CONFIG) \
 	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/abstract.tcl \
 	  $(FLOW_DIR)/scripts/pin_insertion.tcl $(PROJECT_ROOT)/scripts/pin_listing.tcl \
 	  $(PROJECT_ROOT)/pins/acl_partition.pins, \
