@@ -23,7 +23,10 @@ proc write_list {file_name names} {
   close $file
 }
 
-# Markers of a report as type, signal nets, layer and box in microns
+# Markers of a report as type, signal nets, layer and box in microns. The
+# reports print a register's bus net without the escapes that its name
+# has in the database (row_east_p1[7]), and such a net was left out of
+# its marker, which left two pairs in run 28's layout.
 proc read_markers {report} {
   set block   [ord::get_db_block]
   set markers {}
@@ -35,8 +38,11 @@ proc read_markers {report} {
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
           set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+          }
           if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $name
+            lappend nets [$net getName]
           }
         }
       }
