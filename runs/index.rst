@@ -47,6 +47,11 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    25   acl_partition   eco        +17.8      0         +5.1         n/a       1      23,183    late change; 232 nets, 1 short
    26   mtwara_acl      eco        +1.5       0         +6.1         n/a       0      n/a       slew round; 4 buffers, 0 slew
    27   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    PASS; project checks pass
+   28   acl_partition   eco        +18.4      0         +5.1         n/a       0      23,183    clear of held wires; 198 nets
+   29   acl_partition   sign-off   +18.4      0         +5.1         0         0      23,183    OPEN on equiv, a tool row
+   30   acl_partition   release    +23.5      0         +5.1         0         0      23,039    --release on run 16; PASS
+   31   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    --release on run 26; PASS
+   32   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       clean checkout; bit for bit
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -86,6 +91,16 @@ threads: three attempts stopped in detailed routing on DRT-1231 and the
 fourth, whose figures the row gives (the flow's on a fresh extraction),
 routed clean. Run 27 is the sign-off command's full run on run 26's
 layout at commit ac5b01c, recorded in ``run26_top_slew_round.rst``.
+Run 28 is the late change again on the run 16 layout, at commits
+4969204 (``make eco-partition``) and 6fa706f (``make
+eco-partition-polish``), on 4 threads; its row gives the flow's figures.
+Run 29 is the sign-off command's full run on it at commit 6fa706f. Runs 30
+and 31 are the sign-off command's runs with ``--release`` at commits
+d7b2f96 and 4969204 on the layouts that runs 20 and 27 signed off. Run 32 is a ``make
+signoff`` on a clean checkout of commit 4580eff with an empty build
+folder on 8 threads, which had not finished when this table was written.
+These runs are recorded in
+``run28_partition_eco_clear.rst`` and ``run30_release_and_rebuild.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item

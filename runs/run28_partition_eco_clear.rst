@@ -97,10 +97,26 @@ one size up). The passes went as follows:
 The stage's fourth and last pass left three corner spacing markers,
 which its check found but could no longer act on. The polish stage
 (``make eco-partition-polish``, commit f2dafde, 30 minutes) checked the
-routed change again and ran one more pass with all 29 keep-outs, which
-ended with none. Every pass after the first routed the same 198 nets:
-the 188 that the change itself touches, 7 whose wires lay on new cells'
-shapes and the 3 that the first pass found blocking pin access.
+routed change again and ran a fifth pass with all 29 keep-outs, after
+which its check found no pair. A partial sign-off run on that layout
+still found two corner spacing markers, both with a held register net
+(``eco_net_172`` to ``key_p1[124]`` on M2, ``_00138_`` to
+``row_east_p1[7]`` on M3). The check's marker reader looked nets up by
+the names that the report prints, without the escapes that such a
+register net carries in the database, and dropped them. With that fixed
+(commit 6fa706f) the polish stage was run again with ``make -o
+eco-partition eco-partition-polish``, so that the routed stage was kept:
+its check found the two pairs, the sixth pass four others and the
+seventh none (38 minutes). Every pass after the first routed the same
+198 nets: the 188 that the change itself touches, 7 whose wires lay on
+new cells' shapes and the 3 that the first pass found blocking pin
+access.
+
+Because the fix changed a script of the routed stage, that stage's
+inputs no longer match its stamp, and the next build reruns the whole
+change with the fixed reader from the start. That rebuild has not been
+run, so the layout judged below is the one of the stage at 4969204 with
+the polish stage at 6fa706f.
 
 .. table:: Late change, run 25 against run 28 (flow figures on a fresh extraction)
 
@@ -112,7 +128,7 @@ shapes and the 3 that the first pass found blocking pin access.
    Nets rerouted (goal 200)         232           198
    Router markers left              1             0
    Pairs found by the check         not checked   0
-   Setup, SS                        +17.8 ps      +18.5 ps
+   Setup, SS                        +17.8 ps      +18.4 ps
    Hold, FF                         +5.1 ps       +5.1 ps
    Cells added and removed          145 and 1     145 and 1
    Start cells resized or moved     0 and 0       1 and 0
@@ -121,5 +137,57 @@ shapes and the 3 that the first pass found blocking pin access.
 The resized start cell is a flavour swap on a setup path through start
 cells, which the frozen placement allows. The worst setup path is way
 0's gated hit into the priority select (``u_way0.hit`` to
-``rs_priority[2]``, +18.5 ps), as in run 25, and the worst hold path is
+``rs_priority[2]``, +18.4 ps), as in run 25, and the worst hold path is
 still the base's SRAM write data at +5.1 ps.
+
+Sign-off (run 29)
+-----------------
+
+The sign-off command ran on this layout at commit 6fa706f with
+``signoff run signoff/acl_partition_eco.toml --record -j 6`` in 20
+minutes. The pending file then held one row, the equivalence item as a
+tool row. It ends as follows:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed        (placement: frozen.except allows 1 changes)
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  equiv        5 of 6 items passed        (55 of 3949 registers undecided, tool row)
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF OPEN acl_partition_eco (not signed off): 28 passed; open: equiv;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+.. table:: Figures of run 29
+
+   ========================  ==================  ==================
+   Item                      Required            Run 29
+   ========================  ==================  ==================
+   Setup, SS                 >= 0                +18.4 ps
+   Hold, FF                  >= 0                +5.1 ps
+   Cells added               <= 160              145
+   Nets rerouted             <= 200              198
+   Cells moved               0                   0
+   Drop, partition share     1.0%                0.61%
+   Power at TT               reported            82.0 mW
+   ========================  ==================  ==================
+
+The equivalence check leaves the same 55 registers undecided as in run
+25, the hash and SEC-DED registers. ``make -o eco-partition eco-cones``
+then proved all 55 and the 36 hash registers on this layout's netlist
+against the resynthesized patched RTL (42 s each, no register undecided),
+and the scan shift passed through both chains of the final netlist (203
+s). The rtl check passes, with the same registers resting on random
+cycles.
+
+Not checked
+-----------
+
+The SRAM read and compare slack per way (``make eco-partition-paths``)
+and the partition's views were not written again for this layout, so
+the per-way table of run 25 still stands for the old layout only. The
+top has not been timed on this partition. The layout has not been
+rebuilt from the scripts at 6fa706f in one ``make eco-partition``.

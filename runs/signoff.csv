@@ -13,6 +13,20 @@ acl_partition,setup_slack_ns,0.023453
 acl_partition,synth_cells,20219
 acl_partition,timed_endpoints,17472
 acl_partition,wire_length_um,227082
+acl_partition_eco,bench_command_cycles,88
+acl_partition_eco,bench_key_slots_pct,93.8
+acl_partition_eco,cell_area_um2,3381.66
+acl_partition_eco,core_area_um2,19958.6
+acl_partition_eco,die_area_um2,19958.6
+acl_partition_eco,excepted_endpoints,0
+acl_partition_eco,exceptions,4
+acl_partition_eco,hold_slack_ns,0.005067
+acl_partition_eco,period_ns,0.8888
+acl_partition_eco,power_mw,82.0298
+acl_partition_eco,setup_slack_ns,0.018366
+acl_partition_eco,synth_cells,20402
+acl_partition_eco,timed_endpoints,17536
+acl_partition_eco,wire_length_um,228504
 mtwara_acl,bench_insert_cycles,118
 mtwara_acl,bench_latency_cycles,14
 mtwara_acl,bench_lookup_rate_pct,100

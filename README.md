@@ -26,11 +26,16 @@ run 22 is in `runs/mtwara_acl_routed.png`.
 ## Status
 
 The base design is signed off at both levels: the partition's sign-off
-run ended SIGNOFF PASS in run 20 and the top's in run 27, and the
-project's own checks pass on those layouts. A `make signoff` from a clean
-checkout has not been run, the late change is not signed off, and release
-1.0 has not been made. Each figure below names its run, and each run
-its commit (`runs/index.rst`); this status is of commit 9bfb6d7.
+run ended SIGNOFF PASS in run 20 and the top's in run 27, the project's
+own checks pass on those layouts, and both configurations also pass the
+release bars (`--release`, runs 30 and 31). The late change is routed on
+the partition with 198 nets rerouted against the goal of 200 (run 28);
+its sign-off is given below. The top has not been timed on the changed
+partition, a `make signoff` from a clean checkout has rebuilt the base
+partition and the base top's route and footprint round bit for bit but
+has not finished (run 32), and release 1.0 has not been made. Each
+figure below names its run, and each run its commit (`runs/index.rst`);
+this status is of commit 6fa706f.
 
 Closed:
 
@@ -68,35 +73,54 @@ Closed:
   bench changes are patches in `eco/`, applied by `make eco-sources` to a
   copy, so the base still rebuilds as signed off. Both patched benches
   pass (12 of 12 and 5 of 5 runs) and fail on the base RTL.
-* The late change's physical ECO runs from make (run 25, `make
-  eco-partition`, 58 minutes on 4 threads): 145 cells added with every
-  base cell locked, only the changed nets routed while every other net is
-  held, setup +17.8 ps at SS and hold +5.1 ps at FF. The SRAM read and
-  compare paths keep their slack, and the gated way select becomes the
-  worst path. The changed partition's outline and all 262 pins equal the
-  base's: the sign-off command's frozen check passes ports, pins, pin
-  order, outline and placement, and `make views-check` on run 25's views
-  finds the same pin order and the same 264 LEF pin shapes. The scan
-  shift passes through both chains of its final netlist (chain 1 is 16
-  flops longer) and the four-state run passes on the patched RTL.
+* The late change's physical ECO runs from make (`make eco-partition`
+  and `make eco-partition-polish`, run 28 at commits 4969204 and
+  6fa706f, 74 and 38 minutes on 4 threads): 145 cells added with every
+  base cell locked, the new cells moved clear of held M2 wires by net
+  count and half perimeter, only the changed nets routed while every
+  other net is held, and corner spacing pairs with held wires turned into
+  keep-outs pass by pass until none is left. 198 nets are rerouted (goal
+  200), setup +18.4 ps at SS and hold +5.1 ps at FF in the flow. The
+  changed partition's outline and all 262 pins equal the base's: the
+  sign-off command's frozen check passes ports, pins, pin order, outline
+  and placement, and `make views-check` on run 25's views finds the same
+  pin order and the same 264 LEF pin shapes. The scan shift passes
+  through both chains of run 25's final netlist (chain 1 is 16 flops
+  longer) and the four-state run passes on the patched RTL.
+* `make eco-cones` proves on BDDs the next state of the 55 registers that
+  the sign-off command's equiv leaves undecided on run 25's netlists and
+  of all 36 hash registers, against the resynthesized patched RTL (about
+  40 s each), and fails on a cone with one XOR input moved.
 
 Open:
 
-* Changed partition. Its sign-off (run 25) ends SIGNOFF FAIL: one M2
-  short and 26 corner spacing markers between rerouted and held wires
-  beside the new cells, one released net on M7 (the routing layers are
-  set again since, not yet run), 55 hash registers that equivalence
-  leaves undecided against the resynthesized RTL, the missing record row,
-  and 232 rerouted nets against the goal of 200. Each is a row of
-  `signoff/pending` with its cause.
+* Changed partition. Its sign-off run (run 29, `--record`) ends
+  SIGNOFF OPEN with 28 checks passed, setup +18.4 ps at SS,
+  hold +5.1 ps at FF, 145 cells added and 198 nets rerouted within their
+  goals, frozen ports, pins, pin order, outline and placement, LVS, DRC
+  and routing clean. Every check passes but equiv, which leaves 55 of 3,949
+  registers undecided: the hash and SEC-DED registers, whose XOR trees
+  the layout keeps from the base's synthesis while the resynthesized
+  patched RTL associates them differently. The sign-off command's SAT
+  engine cannot decide parity of differing structure, so the item stands
+  in `signoff/pending` as a tool row, and `make eco-cones` stands in for
+  it: it proves all 55 and every hash register on run 28's netlists
+  (run 29). The figures of run 28 are of the routed stage at 4969204 and
+  the polish stage at 6fa706f, run with `-o eco-partition` after a fix
+  to the marker reader; the next build reruns the whole change from the
+  fixed scripts, and that rebuild has not been run.
 * The top on the changed partition (`make top-late-change`,
   `signoff/mtwara_acl_eco.toml`, which freezes the base top's ports,
-  pins, pin order, outline, placement and netlist) is scripted but has
-  not run, since its levels check needs the changed partition's PASS. The
-  project's checks on the changed design, release 1.0 and a `make
-  signoff` from a clean checkout have not run.
-* `make views` has run its base part (on the top's `eco` variant) and its
-  partition check on run 25; the ECO top's views have not been written.
+  pins, pin order, outline, placement and netlist) has not run, and nor
+  have the project's flat timing, IR sum and clock report on the changed
+  design. Its levels check can at best be open while the partition's run
+  is open on the tool row.
+* The SRAM read and compare slack per way and the views (`make
+  eco-partition-paths`, `make views`) are of run 25's layout, not yet of
+  run 28's.
+* The clean `make signoff` (run 32) has rebuilt the base partition and
+  the top through its footprint round bit for bit, and had not finished.
+  Release 1.0 has not been made.
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
@@ -113,7 +137,10 @@ search of `scripts/clock_report.tcl`; the clock gate walk of
 `flow/mtwara_acl/post_cts.tcl` repeats its branch walk; the shared bench
 runner stops at the first failing run; the ECO route scripts read the
 DEF's nets section in two places, and their router arguments repeat those
-of the top's ECO round; the router's first pass at the top takes about 40
+of the top's ECO round; each routing pass of the late change reroutes
+all its free nets from the start, so a keep-out can move a corner
+spacing pair elsewhere (19, 7, 3, 2, 4 and 0 pairs after passes 2 to 7
+in run 28) rather than settle it in one pass; the router's first pass at the top takes about 40
 minutes however small an ECO is, and its access check before routing
 (FLW-0536) did not foresee the DRT-1231 stops.
 
@@ -133,10 +160,11 @@ estimated power, so every slack, power and drop figure is an estimate.
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
 | Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
-| Late change, partition setup and hold | >= 0 at SS and FF | +17.8 ps and +5.1 ps | sign-off, run 25 |
-| Late change, cells added | <= 160 | 145 | flow, run 25 |
-| Late change, nets rerouted | <= 200 | 232 (miss) | flow, run 25 |
-| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check and `make views-check`, run 25 |
+| Late change, partition setup and hold | >= 0 at SS and FF | +18.4 ps and +5.1 ps | sign-off, run 29 |
+| Late change, cells added | <= 160 | 145 | sign-off, run 29 |
+| Late change, nets rerouted | <= 200 | 198 | sign-off, run 29 |
+| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 29; `make views-check`, run 25 |
+| Late change, equivalence | every register proved | 3,894 by the sign-off command, the other 55 by `make eco-cones` | runs 29 (open, tool row) |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +1.5 ps | sign-off, run 27 |
 | Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 27 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
