@@ -107,7 +107,7 @@ partial run on run 11; its setup column says only that no setup item
 failed. The layout pictures ``acl_partition_placed.png`` and
 ``mtwara_acl_placed.png`` are of runs 5 and 6, ``acl_partition_routed.png``
 is of run 16, ``mtwara_acl_routed.png`` of run 22 and
-``acl_partition_eco_routed.png`` of run 25 (blue SRAMs and partitions,
+``acl_partition_eco_routed.png`` of run 28 (blue SRAMs and partitions,
 orange flops, green logic, red pins, magenta the cells that the late
 change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -83,14 +83,16 @@ Closed:
   200), setup +18.4 ps at SS and hold +5.1 ps at FF in the flow. The
   changed partition's outline and all 262 pins equal the base's: the
   sign-off command's frozen check passes ports, pins, pin order, outline
-  and placement, and `make views-check` on run 25's views finds the same
-  pin order and the same 264 LEF pin shapes. The scan shift passes
-  through both chains of run 25's final netlist (chain 1 is 16 flops
-  longer) and the four-state run passes on the patched RTL.
+  and placement in runs 25 and 29, and `make views-check` on run 25's
+  views finds the same pin order and the same 264 LEF pin shapes. The
+  scan shift passes through both chains of run 29's final netlist (chain
+  1 is 16 flops longer), and the four-state run passes on the patched
+  RTL.
 * `make eco-cones` proves on BDDs the next state of the 55 registers that
-  the sign-off command's equiv leaves undecided on run 25's netlists and
-  of all 36 hash registers, against the resynthesized patched RTL (about
-  40 s each), and fails on a cone with one XOR input moved.
+  the sign-off command's equiv leaves undecided and of all 36 hash
+  registers, against the resynthesized patched RTL, on the netlists of
+  runs 25 and 29 (about 40 s each), and fails on a cone with one XOR
+  input moved.
 
 Open:
 
