@@ -12,7 +12,7 @@ all: views
 
 # Continuous integration stops at placement, so the top is built against the
 # placed partition's views there, and against the routed one's otherwise.
-PARTITION_VIEW_STAGE ?= $(if $(filter check early,$(MAKECMDGOALS)),place,final)
+PARTITION_VIEW_STAGE ?= $(if $(filter check check-flow early,$(MAKECMDGOALS)),place,final)
 
 include flow/flow.mk
 include tb/bench.mk
@@ -25,8 +25,22 @@ include flow/views.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-check: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small eco-cones-small mutants \
-       partition-place floorplan-check floorplan-check-bad early
+# The simulation half and the flow half share nothing, so they run side by
+# side, each as a serial make of its own (the flow's stages must not run in
+# parallel). Each line carries its half's name.
+.PHONY: check-simulation check-flow
+
+check:
+	@( $(MAKE) -j1 check-simulation 2>&1 | sed -u 's/^/simulation | /' ) & simulation=$$!; \
+	 ( $(MAKE) -j1 check-flow 2>&1 | sed -u 's/^/flow       | /' ) & flow=$$!; \
+	 status=0; \
+	 wait $$simulation || { status=1; echo "check: the simulation half failed"; }; \
+	 wait $$flow || { status=1; echo "check: the flow half failed"; }; \
+	 exit $$status
+
+check-simulation: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small eco-cones-small mutants
+
+check-flow: partition-place floorplan-check floorplan-check-bad early
 
 # Runs with --only or --early keep folders of their own, because a run
 # empties its folder and the levels check reads the full runs.
