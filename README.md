@@ -205,10 +205,11 @@ the four-state Icarus run and its failing case, the scan shift check on
 small netlists and their broken copies, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
-synthesized netlist. On a clean checkout with an empty `build/` and an
-empty `HOME` it passed in 18.5 minutes on this machine at commit 2b5088c,
-beside a partition ECO run on 4 threads (33 minutes at 418648f, beside a
-detailed route on 11 threads).
+synthesized netlist. The simulation half and the flow half run side by
+side, each as a serial make, and every line of the output names its
+half. On a clean checkout with an empty `build/` and an empty `HOME` it
+passed in 8.8 minutes at commit e07ecea, beside a partition flow on 8
+threads (24.5 minutes at 6fa706f with the halves one after the other).
 
 `make signoff` builds both levels to GDS, runs the top's footprint and
 slew rounds, the late change on the partition and the top on the changed
