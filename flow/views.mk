@@ -2,7 +2,8 @@
 # views.mk : hand-off views of base and ECO
 # ==============================================================================
 
-.PHONY: views views-base views-eco views-eco-partition views-eco-top views-check
+.PHONY: views views-base views-base-partition views-base-top views-eco views-eco-partition \
+        views-eco-top views-check
 
 VIEWS         = $(BUILD)/views
 VIEW_CORNERS  = slow typical fast
@@ -48,9 +49,13 @@ endef
 # Base
 # ==============================================================================
 
-views-base: partition-abstract partition-final top-slew
+views-base: views-base-partition views-base-top
+
+views-base-partition: partition-abstract partition-final
 	$(call level_views,$(VIEWS)/base/acl_partition,acl_partition,$(call results,acl_partition))
 	$(call partition_model,$(VIEWS)/base/acl_partition,$(PARTITION_ABSTRACT))
+
+views-base-top: top-slew
 	$(call level_views,$(VIEWS)/base/mtwara_acl,mtwara_acl,$(TOP_SIGNOFF_RESULTS))
 
 # ==============================================================================
@@ -74,6 +79,6 @@ views-eco: views-eco-partition views-eco-top
 # Partition pins and outline, base against ECO
 # ==============================================================================
 
-views-check: views-base views-eco-partition
+views-check: views-base-partition views-eco-partition
 	VIEWS_BASE=$(VIEWS)/base/acl_partition VIEWS_ECO=$(VIEWS)/eco/acl_partition \
 	  VIEWS_OUT=$(CHECKS)/views tclsh $(VIEW_SCRIPTS)/check_views.tcl
