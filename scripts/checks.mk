@@ -102,17 +102,31 @@ define part
 endef
 
 # The sign-off command exits 0 on OPEN too, so its last line decides.
-# $(1) level, $(2) further arguments
+# $(1) level
 define verdict
-	@echo "==== $(1)"
-	@signoff run signoff/$(1).toml $(2) 2>&1 | tee $(CHECKS)/signoff/$(1).log || true
+	@tail -n 3 $(CHECKS)/signoff/$(1).log
 	@printf '%-24s %s\n' signoff-$(1) \
 	  "$$(tail -n 1 $(CHECKS)/signoff/$(1).log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' | grep . || echo 'FAIL (no verdict)')" \
 	  >> $(CHECKS)/signoff/parts.txt
 endef
 
+# Base and ECO of one level are judged side by side, each on SIGNOFF_JOBS
+# cores. $(1) and $(3) configurations, $(2) and $(4) their further arguments
+SIGNOFF_JOBS ?= 7
+
+define verdict_pair
+	@echo "==== $(1) and $(3)"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) > $(CHECKS)/signoff/$(1).log 2>&1 & first=$$!; \
+	 signoff run signoff/$(3).toml -j $(SIGNOFF_JOBS) $(4) > $(CHECKS)/signoff/$(3).log 2>&1 & second=$$!; \
+	 wait $$first || true; \
+	 wait $$second || true
+	$(call verdict,$(1))
+	$(call verdict,$(3))
+endef
+
 # The base is judged on the top's last repair round, the late change on the
-# changed partition and the top timed again on it. The project's checks run
+# changed partition and the top timed again on it. A top comes after the
+# partitions, whose reports its levels check reads. The project's checks run
 # on both; the changed design's read its sign-off folders through a root of
 # links, under the level names that the scripts expect.
 ECO_CHECKS       = $(CHECKS)/late_change
@@ -122,10 +136,8 @@ ECO_SCAN_REPORT  = $(or $(FLOW_BUILD),build/flow)/acl_partition_eco/reports/asap
 signoff: partition-abstract top-slew top-late-change
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
-	$(call verdict,acl_partition)
-	$(call verdict,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT))
-	$(call verdict,acl_partition_eco)
-	$(call verdict,mtwara_acl_eco)
+	$(call verdict_pair,acl_partition,,acl_partition_eco,)
+	$(call verdict_pair,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT),mtwara_acl_eco,)
 	$(call part,scan-shift,$(sub_make) scan-shift)
 	$(call part,bench-icarus,$(sub_make) bench-icarus)
 	$(call part,floorplan-final,$(sub_make) floorplan-final)
@@ -144,6 +156,7 @@ signoff: partition-abstract top-slew top-late-change
 	$(call part,flat-timing-eco,$(sub_make) flat-timing CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
 	$(call part,ir-sum-eco,$(sub_make) ir-sum SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT) IR_OUT=$(ECO_CHECKS)/ir_sum)
 	$(call part,clock-report-eco,$(sub_make) clock-report CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
+	$(call part,views-check,$(sub_make) views-check)
 	@echo "==== sign-off parts"
 	@cat $(CHECKS)/signoff/parts.txt
 	@! grep -v ' PASS$$' $(CHECKS)/signoff/parts.txt > /dev/null

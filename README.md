@@ -214,11 +214,12 @@ threads (24.5 minutes at 6fa706f with the halves one after the other).
 `make signoff` builds both levels to GDS, runs the top's footprint and
 slew rounds, the late change on the partition and the top on the changed
 partition, runs the sign-off command on all four configurations
-(`acl_partition`, `mtwara_acl` with `-D variant=slew`,
-`acl_partition_eco`, `mtwara_acl_eco`), and runs the project's own checks
-on base and changed design (scan shift, four-state run, floorplan on the
-routed databases, flat timing, IR sum and
-clock report), printing one line per part. `make views` writes the
+(`acl_partition` beside `acl_partition_eco`, then `mtwara_acl` with `-D
+variant=slew` beside `mtwara_acl_eco`, each on `SIGNOFF_JOBS` cores, 7
+by default), and runs the project's own checks on base and changed
+design (scan shift, four-state run, floorplan on the routed databases,
+flat timing, IR sum, clock report and the partition's pins and outline
+in base and ECO views), printing one line per part. `make views` writes the
 hand-off views of base and ECO into `build/views/base` and
 `build/views/eco`, a folder per level: GDS, netlist, SPEF per corner, SDC
 per mode and the pin order read from the layout, with the partition's LEF
