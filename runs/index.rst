@@ -52,6 +52,9 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    30   acl_partition   release    +23.5      0         +5.1         0         0      23,039    --release on run 16; PASS
    31   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    --release on run 26; PASS
    32   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       clean checkout; bit for bit
+   33   acl_partition   eco        +18.6      0         +5.1         n/a       0      23,183    one go; 198 nets, 5 passes
+   34   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    OPEN on equiv (50), a tool row
+   35   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    rebuilt base; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -98,16 +101,23 @@ Run 29 is the sign-off command's full run on it at commit 6fa706f. Runs 30
 and 31 are the sign-off command's runs with ``--release`` at commits
 d7b2f96 and 4969204 on the layouts that runs 20 and 27 signed off. Run 32 is a ``make
 signoff`` on a clean checkout of commit 4580eff with an empty build
-folder on 8 threads, which had not finished when this table was written.
-These runs are recorded in
+folder on 8 threads. It was stopped in the top's slew round, and its
+build folder was not kept. These runs are recorded in
 ``run28_partition_eco_clear.rst`` and ``run30_release_and_rebuild.rst``.
+Run 33 is a ``make signoff`` on a clean checkout of commit 36a370d with
+an empty build folder, on 11 threads for the levels and 4 for the late
+change; its row gives the flow's figures of the late change, built in
+one go from the scripts of 6fa706f. Runs 34 and 35 are the sign-off
+command's runs on run 33's changed and base partitions, made beside it
+on 4 threads. They are recorded in ``run33_clean_signoff.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
 failed. The layout pictures ``acl_partition_placed.png`` and
 ``mtwara_acl_placed.png`` are of runs 5 and 6, ``acl_partition_routed.png``
 is of run 16, ``mtwara_acl_routed.png`` of run 22 and
-``acl_partition_eco_routed.png`` of run 28 (blue SRAMs and partitions,
+``acl_partition_eco_routed.png`` of run 28, the same picture as run
+33's (blue SRAMs and partitions,
 orange flops, green logic, red pins, magenta the cells that the late
 change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

@@ -1,0 +1,131 @@
+.. =============================================================================
+.. run33_clean_signoff.rst : make signoff from a clean checkout
+.. =============================================================================
+
+==========================================================
+Runs 33 to 35: make signoff from a clean checkout
+==========================================================
+
+``make signoff`` was started on a clean clone of commit 36a370d with an
+empty build folder (run 33). The partition's flow ran on 8 threads up to
+placement and on 11 from the clock tree on, the top's flow on 11, and
+the late change, which needs only the routed partition, in a make of its
+own on 4 threads beside the top. The checkout was pulled to a later
+commit before the sign-off runs of the tops, with no stage input
+changed, so every stage kept its stamp. The changes between the two
+commits are in the makefiles of the checks (the four sign-off runs as two
+pairs side by side, the views check as a part of the run), the pending
+file and the documents.
+
+.. table:: Stages of run 33
+
+   ==============================  ===========  =======  ===================
+   Stage                           Threads      Time     Result
+   ==============================  ===========  =======  ===================
+   Partition, synthesis to route   8, then 11   28 min   0 violations
+   Late change, route and polish   4            47 min   0 violations
+   Top, synthesis to route         11           70 min   0 violations
+   ==============================  ===========  =======  ===================
+
+The partition is the layout of run 16 again. Its sign-off run (run 35,
+``signoff run signoff/acl_partition.toml -j 4``, 13 minutes) ended
+SIGNOFF PASS with the figures of run 20: setup +23.5 ps at SS, hold
++5.1 ps at FF, 20,219 synthesized cells, 82.0 mW at TT. The top's
+detailed route went through the same violation counts as run 22 (12,461
+after the first pass, then 1,941, 1,314, 38, 5 and 0).
+
+Late change in one go
+---------------------
+
+Run 28 was the route stage at commit 4969204 with the polish stage at
+6fa706f, rerun after a fix to the marker reader. Run 33 builds the
+change from the fixed scripts in one ``make eco-partition-polish``. The
+new cells land where they did in run 28 (177 held nets over them before
+the move, 28 after), the resizer resizes the same start cell, and every
+pass routes the same 198 nets. Because the reader now finds the
+register nets under their escaped names from the first check on, the
+passes see more pairs early and fewer late:
+
+.. code-block:: text
+
+   [INFO FLW-0632] pass 2: 21 markers pair a rerouted net with a held one
+   [INFO FLW-0632] pass 3: 9 markers pair a rerouted net with a held one
+   [INFO FLW-0632] pass 4: 4 markers pair a rerouted net with a held one
+   (polish stage)
+   [INFO FLW-0632] pass 5: 0 markers pair a rerouted net with a held one
+
+.. table:: Late change, run 28 against run 33 (flow figures on a fresh extraction)
+
+   ===============================  ============  ============
+   Item                             Run 28        Run 33
+   ===============================  ============  ============
+   Held nets over new cells         28            28
+   Unchanged nets rerouted          10            10
+   Nets rerouted (goal 200)         198           198
+   Router markers left              0             0
+   Pairs found by the check         0             0
+   Routing passes                   7             5
+   Setup, SS                        +18.4 ps      +18.6 ps
+   Hold, FF                         +5.1 ps       +5.1 ps
+   Cells added and removed          145 and 1     145 and 1
+   Start cells resized or moved     1 and 0       1 and 0
+   ===============================  ============  ============
+
+The SRAM read and compare paths of each way, timed at SS on each layout's
+own extraction by ``make eco-partition-paths``, are given below. The
+change gates each way's hit with its uncorrectable flag ahead of the
+priority select, so only the select path loses margin. The read and
+compare paths are within 1 ps of the base.
+
+.. table:: SRAM-to-compare slack per way at SS, base against run 33
+
+   ====  =====  ==========  ==========  ========  ========  ========  ========
+   Way   Place  Value read  Meta read   Compare   Compare   Select    Select
+                (both)      (both)      base      ECO       base      ECO
+   ====  =====  ==========  ==========  ========  ========  ========  ========
+   0     near   +544.0      +569.5      +93.8     +93.8     +74.7     +18.6
+   1     far    +541.9      +555.2      +148.2    +148.2    +157.3    +46.1
+   2     near   +530.2      +572.5      +141.2    +141.3    +117.1    +38.7
+   3     far    +545.1      +548.0      +166.3    +166.3    +178.3    +53.2
+   ====  =====  ==========  ==========  ========  ========  ========  ========
+
+The views of the changed partition were written one corner a session,
+and the pin listing of the changed layout equals the base's (262 pins,
+``cmp`` in ``make eco-partition-views``).
+
+Sign-off of the late change (run 34)
+------------------------------------
+
+``signoff run signoff/acl_partition_eco.toml -j 4`` on run 33's layout
+took 13 minutes. It ends SIGNOFF OPEN with 28 checks passed, on the
+equivalence item alone, which the pending file holds as a tool row:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 420 s
+         error registers: 50 of 3949 registers' next states are undecided:
+         bloom_row_p1[0], bloom_row_p1[1], bloom_row_p1[2], bloom_row_p1[3],
+         bloom_row_p1[4] and 45 more [open: tool: ...]
+   SIGNOFF OPEN acl_partition_eco (not signed off): 28 passed; open: equiv;
+   not applicable: lock, antenna, rebuilt, levels, faults
+
+The command leaves 50 registers undecided here, against 55 in runs 25
+and 29, all of them hash and SEC-DED registers. ``make eco-cones`` then
+proved the 50 points of this run and all 36 hash registers on run 33's
+netlists (14 s and 27 s). The three worst setup paths at SS and hold
+paths at FF of the changed partition, from the sign-off reports:
+
+.. code-block:: text
+
+   setup, func, SS
+   u_way0.hit -> rs_priority[2]  +18.6 ps  depth 14  launch 315.3  capture 276.4
+   u_way0.hit -> rs_priority[1]  +25.4 ps  depth 14  launch 315.3  capture 276.2
+   u_way0.hit -> rs_action[7]    +33.8 ps  depth 14  launch 315.3  capture 274.1
+   hold, func, FF
+   word_p1[14] -> u_way0.u_meta_ram     +5.1 ps  depth 3  launch 142.7  capture 173.9
+   key_p1[94]  -> u_way2.u_value_ram    +5.7 ps  depth 2  launch 146.3  capture 189.7
+   row_west_p1[1] -> u_way0.u_value_ram +7.0 ps  depth 1  launch 150.2  capture 182.5
+
+The lock check is not applicable in a clone that has no locked folder
+beside it. ``signoff lock`` in the working checkout compares the two
+locked files equal.
