@@ -133,8 +133,8 @@ rule now in the specification and its cover.
 
 A reading of the late change against the requirements and the base plan
 found the cases below. Each is given with the rule now in the
-specification and its cover. The checks named as to be added are not yet
-in the benches.
+specification and its cover. Every check named below is in the patched
+benches.
 
 .. list-table:: Cases of the late change
    :header-rows: 1
