@@ -99,7 +99,8 @@ top-slew: top-eco
 # The late change keeps the partition's outline, pins and abstract, so the
 # top keeps its routed layout. Its variant takes the slew round's database
 # as it is and merges the changed partition's GDS; sign-off times it with
-# the changed partition's Liberty.
+# the changed partition's Liberty. Only the GDS step runs in the variant, so
+# its log folder is made here.
 TOP_CHANGE_VARIANT   = late_change
 ECO_PARTITION_GDS    = $(FLOW_BUILD)/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds
 top_variant_results  = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(1)
@@ -109,7 +110,8 @@ top-late-change: top-slew eco-partition-views
 	  $(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT) $(STAMPS)/acl_partition_eco.views $(ECO_PARTITION_GDS) \
 	  $(FLOW_DIR)/scripts/gds_dedupe.py, \
 	  , \
-	  mkdir -p $(call top_variant_results,$(TOP_CHANGE_VARIANT)) && \
+	  mkdir -p $(call top_variant_results,$(TOP_CHANGE_VARIANT)) \
+	    $(subst /results/,/logs/,$(call top_variant_results,$(TOP_CHANGE_VARIANT))) && \
 	  cp $(addprefix $(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.,odb def v sdc spef) \
 	    $(call top_variant_results,$(TOP_CHANGE_VARIANT))/ && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_GDS=$(ECO_PARTITION_GDS) do-gds && \
