@@ -96,11 +96,11 @@ top-slew: top-eco
 # Top on the changed partition
 # ==============================================================================
 
-# The late change keeps the partition's outline, pins and abstract, so the
-# top keeps its routed layout. Its variant takes the slew round's database
-# as it is and merges the changed partition's GDS; sign-off times it with
-# the changed partition's Liberty. Only the GDS step runs in the variant, so
-# its log folder is made here.
+# The late change keeps the partition's outline and pins, so the top keeps
+# its routed layout. Its variant reads the slew round's DEF with the changed
+# partition's abstract and merges the changed partition's GDS; sign-off
+# times it with the changed partition's Liberty. The flow's own stages do
+# not run in the variant, so its log folder is made here.
 TOP_CHANGE_VARIANT   = late_change
 ECO_PARTITION_GDS    = $(FLOW_BUILD)/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds
 top_variant_results  = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(1)
@@ -108,11 +108,13 @@ top_variant_results  = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(1)
 top-late-change: top-slew eco-partition-views
 	$(call stage,$(STAMPS)/mtwara_acl.$(TOP_CHANGE_VARIANT), \
 	  $(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT) $(STAMPS)/acl_partition_eco.views $(ECO_PARTITION_GDS) \
-	  $(FLOW_DIR)/scripts/gds_dedupe.py, \
+	  $(FLOW_DIR)/scripts/gds_dedupe.py $(FLOW_DIR)/scripts/late_change_odb.tcl, \
 	  , \
 	  mkdir -p $(call top_variant_results,$(TOP_CHANGE_VARIANT)) \
 	    $(subst /results/,/logs/,$(call top_variant_results,$(TOP_CHANGE_VARIANT))) && \
-	  cp $(addprefix $(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.,odb def v sdc spef) \
+	  cp $(addprefix $(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.,def v sdc spef) \
 	    $(call top_variant_results,$(TOP_CHANGE_VARIANT))/ && \
-	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_GDS=$(ECO_PARTITION_GDS) do-gds && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_VIEWS=$(ECO_VIEWS) \
+	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/late_change_odb.tcl RUN_LOG_NAME_STEM=6_late_change_odb && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_PARTITION_GDS) do-gds && \
 	  $(call gds_dedupe,$(TOP_CHANGE_VARIANT),$(ECO_PARTITION_GDS)))

@@ -25,14 +25,33 @@ file and the documents.
    Partition, synthesis to route   8, then 11   28 min   0 violations
    Late change, route and polish   4            47 min   0 violations
    Top, synthesis to route         11           70 min   0 violations
+   Top, footprint round            11           10 min   no wire changed
+   Top, slew round                 11           40 min   0 violations
    ==============================  ===========  =======  ===================
+
+The step that merges the changed partition's GDS into the top
+(``make top-late-change``) then stopped, because the flow writes the
+step's log into a folder of the variant that only the full flow makes.
+The stage now makes that folder (commit 4d03e98), and ``make
+top-late-change`` on the pulled checkout ran only that step, with every
+other stage kept by its stamp.
 
 The partition is the layout of run 16 again. Its sign-off run (run 35,
 ``signoff run signoff/acl_partition.toml -j 4``, 13 minutes) ended
 SIGNOFF PASS with the figures of run 20: setup +23.5 ps at SS, hold
 +5.1 ps at FF, 20,219 synthesized cells, 82.0 mW at TT. The top's
 detailed route went through the same violation counts as run 22 (12,461
-after the first pass, then 1,941, 1,314, 38, 5 and 0).
+after the first pass, then 1,941, 1,314, 38, 5 and 0), and its footprint
+and slew rounds ended with the figures of runs 22 and 26:
+
+.. code-block:: text
+
+   value                  before   repaired      final     (slew round)
+   setup_slow                2.1        2.1        1.5
+   hold_fast                 6.1        6.1        6.1
+   slew_violations             4          0          0
+   route_violations            -          -          0
+   rewired_nets                -          -         10
 
 Late change in one go
 ---------------------

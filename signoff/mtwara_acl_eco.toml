@@ -11,8 +11,8 @@ patience = 4
 flow = "build/flow"
 
 # The late change keeps the partition's outline and pins, so the top keeps
-# the routed layout of its slew round and only its GDS takes the changed
-# partition's.
+# the routed layout of its slew round. Its database takes the changed
+# partition's abstract and its GDS the changed partition's GDS.
 [files]
 synth = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
 odb   = "$flow/mtwara_acl/results/asap7/mtwara_acl/late_change/6_final.odb"
