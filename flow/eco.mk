@@ -115,6 +115,7 @@ top-late-change: top-slew eco-partition-views
 	  cp $(addprefix $(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.,def v sdc spef) \
 	    $(call top_variant_results,$(TOP_CHANGE_VARIANT))/ && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_VIEWS=$(ECO_VIEWS) \
+	    LATE_CHANGE_START=$(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.odb \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/late_change_odb.tcl RUN_LOG_NAME_STEM=6_late_change_odb && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_PARTITION_GDS) do-gds && \
 	  $(call gds_dedupe,$(TOP_CHANGE_VARIANT),$(ECO_PARTITION_GDS)))

@@ -14,6 +14,13 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 
 read_def $::env(RESULTS_DIR)/6_final.def
 
+# A DEF carries no core area, so it is taken from the slew round's database,
+# whose rows cover only the strip.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(LATE_CHANGE_START)
+set core [[[$start_db getChip] getBlock] getCoreArea]
+[ord::get_db_block] setCoreArea $core
+
 # Abstract in use
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster acl_partition]
