@@ -55,6 +55,9 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    33   acl_partition   eco        +18.6      0         +5.1         n/a       0      23,183    one go; 198 nets, 5 passes
    34   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    OPEN on equiv (50), a tool row
    35   acl_partition   sign-off   +23.5      0         +5.1         0         0      23,039    rebuilt base; PASS
+   36   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    rebuilt base; PASS
+   37   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; base abstract
+   38   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -109,7 +112,12 @@ an empty build folder, on 11 threads for the levels and 4 for the late
 change; its row gives the flow's figures of the late change, built in
 one go from the scripts of 6fa706f. Runs 34 and 35 are the sign-off
 command's runs on run 33's changed and base partitions, made beside it
-on 4 threads. They are recorded in ``run33_clean_signoff.rst``.
+on 4 threads. Runs 36 and 37 are the sign-off runs of the base top and
+of the top on the changed partition that ``make signoff`` made in run
+33, at commit 4d03e98 with 7 cores each. Run 38 is the top on the changed
+partition judged again at 3120e28 with ``--record``, after its database
+took the changed partition's abstract. They are recorded in
+``run33_clean_signoff.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item

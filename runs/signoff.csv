@@ -43,3 +43,19 @@ mtwara_acl,setup_slack_ns,0.001546
 mtwara_acl,synth_cells,19096
 mtwara_acl,timed_endpoints,29972
 mtwara_acl,wire_length_um,377707
+mtwara_acl_eco,bench_insert_cycles,118
+mtwara_acl_eco,bench_latency_cycles,14
+mtwara_acl_eco,bench_lookup_rate_pct,100
+mtwara_acl_eco,cell_area_um2,4212.61
+mtwara_acl_eco,core_area_um2,187394
+mtwara_acl_eco,die_area_um2,187394
+mtwara_acl_eco,excepted_endpoints,0
+mtwara_acl_eco,exceptions,4
+mtwara_acl_eco,hold_slack_ns,0.006104
+mtwara_acl_eco,latency_spread_cycles,0
+mtwara_acl_eco,period_ns,0.8888
+mtwara_acl_eco,power_mw,671.783
+mtwara_acl_eco,setup_slack_ns,0.001546
+mtwara_acl_eco,synth_cells,19096
+mtwara_acl_eco,timed_endpoints,29972
+mtwara_acl_eco,wire_length_um,377707

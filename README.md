@@ -19,23 +19,25 @@ that covers each, are in `doc/design_review.rst`.
 
 ![Routed partition](runs/acl_partition_routed.png)
 
-The routed partition of run 16, signed off in runs 19 and 20: SRAMs in blue, flops
-in orange, logic in green, pins on the north edge in red. The routed top of
-run 22 is in `runs/mtwara_acl_routed.png`.
+The routed partition of run 16, signed off in runs 19 and 20 and rebuilt
+in run 33: SRAMs in blue, flops in orange, logic in green, pins on the
+north edge in red. The routed top of run 22 is in
+`runs/mtwara_acl_routed.png`, and the changed partition, with the cells
+of the late change in magenta, in `runs/acl_partition_eco_routed.png`.
 
 ## Status
 
-The base design is signed off at both levels: the partition's sign-off
-run ended SIGNOFF PASS in run 20 and the top's in run 27, the project's
-own checks pass on those layouts, and both configurations also pass the
-release bars (`--release`, runs 30 and 31). The late change is routed on
-the partition with 198 nets rerouted against the goal of 200 (run 28);
-its sign-off is given below. The top has not been timed on the changed
-partition, a `make signoff` from a clean checkout has rebuilt the base
-partition and the base top's route and footprint round bit for bit but
-has not finished (run 32), and release 1.0 has not been made. Each
-figure below names its run, and each run its commit (`runs/index.rst`);
-this status is of commit 6fa706f.
+The base design is signed off at both levels, and a `make signoff` from
+a clean checkout with an empty build folder (run 33) has rebuilt it and
+judged it again: the partition's sign-off ends SIGNOFF PASS (runs 20 and
+35), the top's SIGNOFF PASS (runs 27 and 36), every project check passes
+on both, and both configurations pass the release bars (`--release`,
+runs 30 and 31). The late change is built from the same run in one go
+and is not signed off: the changed partition's run ends SIGNOFF OPEN on
+one tool row (runs 33 and 34), and the top on the changed partition ends
+SIGNOFF OPEN on its levels item alone, which follows that row (run 38). Release 1.0 has not been made, because a release run fails on
+any open item. Each figure below names its run, and each run its commit
+(`runs/index.rst`); this status is of commit 3120e28.
 
 Closed:
 
@@ -44,85 +46,85 @@ Closed:
   at commit 6018a3f (run 20): setup +23.5 ps at SS, hold +5.1 ps at FF,
   drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and 18 of 20
   mutants and 99.5% of lines and branches on that bench alone, which is
-  what a release counts.
+  what a release counts. Run 33 rebuilt the same layout, and its
+  sign-off (run 35) passes with the same figures.
 * The base top is signed off. Rebuilt on that partition (runs 21 and
   22), it had ended run 24 SIGNOFF OPEN on the slew at 4 pins (worst
   0.392 ns against 0.32 ns at SS), at the ends of wires of about 115 um
   from BUFx2 and BUFx3 repeaters. The slew round (`make top-slew`, run
-  26), the resizer mode's first routed trial, adds 4 buffers in 3 nets
-  and routes only what it changed. Three attempts stopped on the
-  router's DRT-1231 at one pin whose net none of them had changed; the
-  fourth routes that net afresh and routed clean. Its sign-off run (run
-  27, commit ac5b01c, `-D variant=slew --record`) ended SIGNOFF PASS with
-  29 checks passed: no slew miss (worst 0.314 ns), setup +1.5 ps at SS
-  and hold +6.1 ps at FF in both modes, the levels check, LVS, DRC,
-  bench, coverage, mutants, equivalence, gate simulation, clocks,
-  constraints, power and drop (1.33% and 1.43% against 2.0%).
-* The project's own checks pass on the folders of runs 27 and 20: flat
-  timing of the top with all eight partition copies in both modes (setup
-  at least +36.5 ps at SS and hold at least +6.8 ps at FF through the
-  partition boundaries, hold inside each copy equal to the partition's
-  own +5.1 ps, hold from the input ports +12.0 ps at FF, port budgets
-  counted from the top's own registers as in sign-off), the drop sum
-  (VDD 1.94%, VSS 2.02% against 3.0%), the clock report (every
+  26) adds 4 buffers in 3 nets and routes only what it changed. Its
+  sign-off run (run 27, commit ac5b01c, `-D variant=slew --record`)
+  ended SIGNOFF PASS with 29 checks passed: no slew miss (worst 0.314
+  ns), setup +1.5 ps at SS and hold +6.1 ps at FF in both modes, the
+  levels check, LVS, DRC, bench, coverage, mutants, equivalence, gate
+  simulation, clocks, constraints, power and drop (1.33% and 1.43%
+  against 2.0%). Run 33 rebuilt the top through both ECO rounds with the
+  same router counts and slack, and its sign-off (run 36) passes with the
+  same figures.
+* `make signoff` from a clean checkout (run 33, commit 36a370d pulled to
+  3120e28 before the tops' sign-off, no stage input changed): the
+  partition, the late change and the top build in 28 minutes, 47 minutes and
+  about two hours, on 11, 4 and 11 threads. The project's own checks pass on the
+  base and on the change: flat timing of the top with all eight
+  partition copies in both modes (setup at least +36.5 ps at SS and hold
+  at least +6.8 ps at FF through the partition boundaries, +35.8 ps and
+  +7.4 ps with the changed partition, hold inside each copy +5.1 ps, hold
+  from the input ports +12.0 ps at FF), the drop sum (VDD 1.94%, VSS
+  2.02% against 3.0%, the same with the change), the clock report (every
   partition's pin registers within 25.8 ps of the top's mean at SS,
-  against 44.4 ps), the floorplan rules on the routed databases and the
-  scan shift through all 20 chains of both sign-off netlists.
+  against 44.4 ps), the floorplan rules on the routed databases, the scan
+  shift through all 20 chains of both designs' netlists, the four-state
+  run on base and patched RTL, the cone proof and the pins and outline of
+  base and changed partition views.
 * The late change is specified (plan section 9, interface section 4.3)
   and reviewed (`doc/design_review.rst` section 3). Its RTL, model and
   bench changes are patches in `eco/`, applied by `make eco-sources` to a
   copy, so the base still rebuilds as signed off. Both patched benches
   pass (12 of 12 and 5 of 5 runs) and fail on the base RTL.
 * The late change's physical ECO runs from make (`make eco-partition`
-  and `make eco-partition-polish`, run 28 at commits 4969204 and
-  6fa706f, 74 and 38 minutes on 4 threads): 145 cells added with every
-  base cell locked, the new cells moved clear of held M2 wires by net
-  count and half perimeter, only the changed nets routed while every
-  other net is held, and corner spacing pairs with held wires turned into
-  keep-outs pass by pass until none is left. 198 nets are rerouted (goal
-  200), setup +18.4 ps at SS and hold +5.1 ps at FF in the flow. The
-  changed partition's outline and all 262 pins equal the base's: the
-  sign-off command's frozen check passes ports, pins, pin order, outline
-  and placement in runs 25 and 29, and `make views-check` on run 25's
-  views finds the same pin order and the same 264 LEF pin shapes. The
-  scan shift passes through both chains of run 29's final netlist (chain
-  1 is 16 flops longer), and the four-state run passes on the patched
-  RTL.
-* `make eco-cones` proves on BDDs the next state of the 55 registers that
-  the sign-off command's equiv leaves undecided and of all 36 hash
-  registers, against the resynthesized patched RTL, on the netlists of
-  runs 25 and 29 (about 40 s each), and fails on a cone with one XOR
-  input moved.
+  and `make eco-partition-polish`, run 33 in one go, 47 minutes on 4
+  threads with the SRAM paths and views): 145 cells added with every base
+  cell locked, the new cells moved clear of held M2 wires by net count and
+  half perimeter, only the changed nets routed while every other net is
+  held, and corner spacing pairs with held wires turned into keep-outs
+  pass by pass until none is left (21, 9, 4 and 0 pairs). 198 nets are
+  rerouted (goal 200), setup +18.6 ps at SS and hold +5.1 ps at FF. The
+  SRAM read and compare paths keep the base's slack within 1 ps; the
+  priority select, which now takes each way's uncorrectable flag, keeps
+  +18.6 to +53.2 ps (base +74.7 to +178.3 ps). The changed partition's
+  outline and all 262 pins equal the base's: the sign-off command's
+  frozen check passes ports, pins, pin order, outline and placement (run
+  34), and the views check finds the same pin order and LEF pin shapes.
+* `make eco-cones` proves on BDDs the next state of the registers that
+  the sign-off command's equiv leaves undecided (50 in run 34) and of all
+  36 hash registers, against the resynthesized patched RTL, and fails on
+  a cone with one XOR input moved.
 
 Open:
 
-* Changed partition. Its sign-off run (run 29, `--record`) ends
-  SIGNOFF OPEN with 28 checks passed, setup +18.4 ps at SS,
-  hold +5.1 ps at FF, 145 cells added and 198 nets rerouted within their
-  goals, frozen ports, pins, pin order, outline and placement, LVS, DRC
-  and routing clean. Every check passes but equiv, which leaves 55 of 3,949
-  registers undecided: the hash and SEC-DED registers, whose XOR trees
-  the layout keeps from the base's synthesis while the resynthesized
-  patched RTL associates them differently. The sign-off command's SAT
-  engine cannot decide parity of differing structure, so the item stands
-  in `signoff/pending` as a tool row, and `make eco-cones` stands in for
-  it: it proves all 55 and every hash register on run 28's netlists
-  (run 29). The figures of run 28 are of the routed stage at 4969204 and
-  the polish stage at 6fa706f, run with `-o eco-partition` after a fix
-  to the marker reader; the next build reruns the whole change from the
-  fixed scripts, and that rebuild has not been run.
-* The top on the changed partition (`make top-late-change`,
-  `signoff/mtwara_acl_eco.toml`, which freezes the base top's ports,
-  pins, pin order, outline, placement and netlist) has not run, and nor
-  have the project's flat timing, IR sum and clock report on the changed
-  design. Its levels check can at best be open while the partition's run
-  is open on the tool row.
-* The SRAM read and compare slack per way and the views (`make
-  eco-partition-paths`, `make views`) are of run 25's layout, not yet of
-  run 28's.
-* The clean `make signoff` (run 32) has rebuilt the base partition and
-  the top through its footprint round bit for bit, and had not finished.
-  Release 1.0 has not been made.
+* Changed partition. Its sign-off run (run 34) ends SIGNOFF OPEN with 28
+  checks passed, setup +18.6 ps at SS, hold +5.1 ps at FF, 145 cells
+  added and 198 nets rerouted within their goals, frozen ports, pins, pin
+  order, outline and placement, LVS, DRC and routing clean. Every check
+  passes but equiv, which leaves 50 of 3,949 registers undecided (55 in
+  run 29): the hash and SEC-DED registers, whose XOR trees the layout
+  keeps from the base's synthesis while the resynthesized patched RTL
+  associates them differently. The sign-off command's SAT engine cannot
+  decide parity of differing structure, so the item stands in
+  `signoff/pending` as a tool row, and `make eco-cones` stands in for it.
+* Top on the changed partition. Its sign-off run (run 38, `--record`)
+  ends SIGNOFF OPEN with 28 checks passed: setup +1.5 ps at SS and hold
+  +6.1 ps at FF on the changed partition's views, no cell added, frozen
+  ports, pins, pin order, outline, placement and netlist of the base top,
+  the changed partition's abstract equal to the one in the top's
+  database, LVS, DRC, routing and drop (1.33% and 1.43%) clean. Only the
+  levels item is open, because the changed partition's own run is open
+  on its tool row. A first run (run 37) had failed on the base
+  abstract still in the top's database; `make top-late-change` now reads
+  the top's DEF again with the changed abstract.
+* Release 1.0 has not been made: `signoff run --release` fails on an open
+  item, so it cannot pass on the changed design while the tool row
+  stands. The base configurations pass it (runs 30 and 31).
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
@@ -141,10 +143,15 @@ runner stops at the first failing run; the ECO route scripts read the
 DEF's nets section in two places, and their router arguments repeat those
 of the top's ECO round; each routing pass of the late change reroutes
 all its free nets from the start, so a keep-out can move a corner
-spacing pair elsewhere (19, 7, 3, 2, 4 and 0 pairs after passes 2 to 7
-in run 28) rather than settle it in one pass; the router's first pass at the top takes about 40
-minutes however small an ECO is, and its access check before routing
-(FLW-0536) did not foresee the DRT-1231 stops.
+spacing pair elsewhere (21, 9, 4 and 0 pairs after passes 2 to 5 in
+run 33) rather than settle it in one pass; the router's first pass at
+the top takes 20 to 40 minutes however small an ECO is, and its access
+check before routing (FLW-0536) did not foresee the DRT-1231 stops; the
+top on the changed partition is checked against the changed abstract
+only by the sign-off command's macros, routing and DRC checks, since its
+wires are not routed again; the lock check is not applicable in a clone
+without the locked folder beside it, so the runs of run 33 compared no
+lock (`signoff lock` passes in the working checkout).
 
 ## Targets and results
 
@@ -155,18 +162,22 @@ the partition's sign-off run at commit 6018a3f on the layout of run 16
 runs at commits 341abcb and 5d82f5a on the layout of run 22, built on
 the run 16 partition, and run 27 the top's sign-off run at commit
 ac5b01c on that layout after its slew round (run 26); a row that names
-run 23 gives a figure that the round did not change. The SRAMs have typical-only timing views and
+run 23 gives a figure that the round did not change. Run 33 is the
+`make signoff` from a clean checkout, which rebuilt both levels with the
+same figures (runs 35 and 36) and the late change (runs 34 and 38, at
+commits 4d03e98 and 3120e28). The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
 | Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
-| Late change, partition setup and hold | >= 0 at SS and FF | +18.4 ps and +5.1 ps | sign-off, run 29 |
-| Late change, cells added | <= 160 | 145 | sign-off, run 29 |
-| Late change, nets rerouted | <= 200 | 198 | sign-off, run 29 |
-| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 29; `make views-check`, run 25 |
-| Late change, equivalence | every register proved | 3,894 by the sign-off command, the other 55 by `make eco-cones` | runs 29 (open, tool row) |
+| Late change, partition setup and hold | >= 0 at SS and FF | +18.6 ps and +5.1 ps | sign-off, run 34 |
+| Late change, top setup and hold | >= 0 at SS and FF | +1.5 ps and +6.1 ps | sign-off, run 38 |
+| Late change, cells added | <= 160 in the partition, 0 in the top | 145 and 0 | sign-off, runs 34 and 38 |
+| Late change, nets rerouted | <= 200 | 198 | sign-off, run 34 |
+| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 34; `make views-check`, run 33 |
+| Late change, equivalence | every register proved | 3,899 by the sign-off command, the other 50 by `make eco-cones` | run 34 (open, tool row), run 33 |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +1.5 ps | sign-off, run 27 |
 | Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 27 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
@@ -184,11 +195,11 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 23 |
 | Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
 | Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 27 |
-| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02% | `make ir-sum`, runs 20 and 27 |
+| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02%, the same with the late change | `make ir-sum`, runs 20 and 27; runs 34 and 38 |
 | Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.4 ps and 5.1 ps at SS | sign-off, run 27 |
-| Partition pin registers | within 44.4 ps of the top's mean | 13.4 to 25.8 ps at SS | `make clock-report`, run 27 |
+| Partition pin registers | within 44.4 ps of the top's mean | 13.4 to 25.8 ps at SS, 14.0 to 25.7 ps with the late change | `make clock-report`, runs 27 and 38 |
 | Slew | <= 0.32 ns | 0.314 ns worst (0.392 ns at 4 pins before the slew round, run 24) | sign-off, run 27 |
-| Flat timing, both levels | slack >= 0 | boundaries +36.5 ps setup at SS and +6.8 ps hold at FF, copies +5.1 ps, input ports +12.0 ps hold at FF | `make flat-timing`, runs 27 and 20 |
+| Flat timing, both levels | slack >= 0 | boundaries +36.5 ps setup at SS and +6.8 ps hold at FF, copies +5.1 ps, input ports +12.0 ps hold at FF; with the late change +35.8 ps and +7.4 ps at the boundaries, the rest the same | `make flat-timing`, runs 27 and 20; runs 38 and 34 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
 | DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 27 |
 | Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
