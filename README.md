@@ -35,8 +35,9 @@ on both, and both configurations pass the release bars (`--release`,
 runs 30 and 31). The late change is built from the same run in one go
 and is not signed off: the changed partition's run ends SIGNOFF OPEN on
 one tool row (runs 33 and 34), and the top on the changed partition ends
-SIGNOFF OPEN on its levels item alone, which follows that row (run 38). Release 1.0 has not been made, because a release run fails on
-any open item. Each figure below names its run, and each run its commit
+SIGNOFF OPEN on its levels item alone, which follows that row (run
+38). Release 1.0 has not been made, because a release run fails on any
+open item. Each figure below names its run, and each run its commit
 (`runs/index.rst`); this status is of commit 3120e28.
 
 Closed:
@@ -122,6 +123,13 @@ Open:
   on its tool row. A first run (run 37) had failed on the base
   abstract still in the top's database; `make top-late-change` now reads
   the top's DEF again with the changed abstract.
+* Run 33 was started again twice (for the thread count, and after the
+  fix to the late change's GDS step), and run 38 and the changed
+  design's scan shift, flat timing, drop sum and clock report on its
+  folder were run by hand after the abstract fix, with the arguments that
+  `make signoff` gives them. One uninterrupted `make signoff` at
+  commit 3120e28 or later has not been run, nor `--release` on the
+  rebuilt layouts.
 * Release 1.0 has not been made: `signoff run --release` fails on an open
   item, so it cannot pass on the changed design while the tool row
   stands. The base configurations pass it (runs 30 and 31).
