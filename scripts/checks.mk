@@ -124,6 +124,11 @@ define verdict_pair
 	$(call verdict,$(3))
 endef
 
+# The base, which has no open item, is judged with the release bars. The
+# late change keeps the listed one, so it is judged without them (a
+# release run fails on any open item).
+BASE_SIGNOFF_ARGS ?= --release
+
 # The base is judged on the top's last repair round, the late change on the
 # changed partition and the top timed again on it. A top comes after the
 # partitions, whose reports its levels check reads. The project's checks run
@@ -133,11 +138,32 @@ ECO_CHECKS       = $(CHECKS)/late_change
 ECO_SIGNOFF_ROOT = $(ECO_CHECKS)/signoff_root
 ECO_SCAN_REPORT  = $(or $(FLOW_BUILD),build/flow)/acl_partition_eco/reports/asap7/acl_partition/eco/scan_chains.txt
 
-signoff: partition-abstract top-slew top-late-change
+# The top's rounds and the late change on the partition share only the
+# routed partition, so once it is built they run side by side, each as a
+# serial make on cores of its own. The change's make only reads the
+# partition (eco_base_stage is emptied), so that the two never check one
+# stamp at once. Every line of that step carries its branch's name.
+TOP_CORES    ?= 11
+CHANGE_CORES ?= 4
+
+.PHONY: signoff-flow
+
+signoff-flow:
+	$(sub_make) -j1 partition-final NUM_CORES=$(TOP_CORES)
+	@( $(sub_make) -j1 top-slew NUM_CORES=$(TOP_CORES) 2>&1 | sed -u 's/^/top    | /' ) & top=$$!; \
+	 ( $(sub_make) -j1 eco-partition-views eco_base_stage= NUM_CORES=$(CHANGE_CORES) 2>&1 \
+	   | sed -u 's/^/change | /' ) & change=$$!; \
+	 status=0; \
+	 wait $$top || { status=1; echo "signoff-flow: the top's rounds failed"; }; \
+	 wait $$change || { status=1; echo "signoff-flow: the late change failed"; }; \
+	 exit $$status
+	$(sub_make) -j1 top-late-change NUM_CORES=$(TOP_CORES)
+
+signoff: signoff-flow
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
-	$(call verdict_pair,acl_partition,,acl_partition_eco,)
-	$(call verdict_pair,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT),mtwara_acl_eco,)
+	$(call verdict_pair,acl_partition,$(BASE_SIGNOFF_ARGS),acl_partition_eco,)
+	$(call verdict_pair,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT) $(BASE_SIGNOFF_ARGS),mtwara_acl_eco,)
 	$(call part,scan-shift,$(sub_make) scan-shift)
 	$(call part,bench-icarus,$(sub_make) bench-icarus)
 	$(call part,floorplan-final,$(sub_make) floorplan-final)
