@@ -1042,7 +1042,11 @@ the same word, which must equal the model's count for that partition and
 interval. The run also drives more than 65,535 flagged way reads in one
 partition between two status commands, which must read 0xFFFF. The
 partition bench counts in the partition's mutant draw, which then includes
-the gates and the counter. The changed layout then takes the sign-off
+the gates and the counter. Because that draw holds few mutants of the new
+logic, ``make eco-mutants`` also runs the patched partition bench on 16
+hand-made mutants of the select gates, the count, its saturation, its
+clear on read and its reset (``tests/cases/eco_mutants.ini``), and fails
+unless every one is caught. The changed layout then takes the sign-off
 command with the goals of section 9.4, the scan shift with the longer
 chain at both levels, and flat timing of the top with eight changed
 copies.

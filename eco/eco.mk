@@ -122,3 +122,20 @@ eco-bench-icarus: $(ECO_STAMP)
 	@if grep -q "^ERROR\|BENCH FAIL" $(ECO_BENCH_DIR)/xcheck.log; then \
 	  grep -m 6 -A 1 "^ERROR\|BENCH FAIL" $(ECO_BENCH_DIR)/xcheck.log; echo "four-state run failed"; exit 1; fi
 	@test "$$(grep -v '$$finish called' $(ECO_BENCH_DIR)/xcheck.log | tail -n 1)" = "BENCH PASS"
+
+# ------------------------------------------------------------------------------
+# Mutants of the late change
+# ------------------------------------------------------------------------------
+
+# Each hand-made mutant is judged by the patched partition bench on a copy of
+# the patched sources, ECO_MUTANT_JOBS at once. A mutant that no run fails
+# stops the target.
+ECO_MUTANTS     ?= tests/cases/eco_mutants.ini
+ECO_MUTANT_OUT  ?= $(ECO_DIR)/mutants
+ECO_MUTANT_JOBS ?= 4
+
+.PHONY: eco-mutants
+
+eco-mutants: $(ECO_STAMP)
+	$(PYTHON_EXE) scripts/eco_mutants.py --cases $(ECO_MUTANTS) --source $(ECO_SRC) \
+	  --out $(ECO_MUTANT_OUT) --jobs $(ECO_MUTANT_JOBS) --make "$(MAKE)"

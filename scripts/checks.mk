@@ -237,6 +237,10 @@ checks-bad: partition-place
 	  VIEWS_BASE=build/views/base/acl_partition VIEWS_ECO=build/checks/bad/views/acl_partition \
 	  VIEWS_OUT=$(CHECKS)/bad/views tclsh scripts/check_views.tcl, \
 	  pin order differs)
+	$(call bad_case,eco_mutants_bad, \
+	  $(sub_make) eco-mutants ECO_MUTANTS=tests/cases/eco_mutants_bad.ini \
+	    ECO_MUTANT_OUT=$(CHECKS)/bad/eco_mutants ECO_MUTANT_JOBS=1, \
+	  mutants caught. 1 survived)
 	$(call bad_case,cones_bad, \
 	  $(cones_swap) && $(cones_small) --synth $(CONES_OUT)/synth_swapped.v --report $(CHECKS)/bad/cones.txt, \
 	  DIFFERS *parity_q)

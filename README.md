@@ -141,8 +141,9 @@ patch.
 Known weaknesses: the partition-pin hold class (404 buffers) and the
 input-port class (387) were not reduced; five partition mutants survive
 with no specified output changed; only one drawn mutant lies in the late
-change's logic, and the 15 hand-made mutants of it (the partition bench
-caught all 15, the top bench 14) are scratch files, not committed; the
+change's logic, so `make eco-mutants` judges 16 hand-made mutants of it
+with the patched partition bench alone (all 16 caught at commit
+60ad07e), and the top bench is not run on them; the
 partition bench repeats the top bench's random and clock code and part of
 the top model; `flow/scripts/pin_insertion.tcl` repeats the port-register
 search of `scripts/clock_report.tcl`; the clock gate walk of
@@ -220,8 +221,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run --only lock,design,bench` on both levels (the
 partition's on its own bench), coverage and mutants at both levels,
-the four-state Icarus run and its failing case, the scan shift check on
-small netlists and their broken copies, the flow through placement of the
+the patched partition bench on the hand-made mutants of the late change
+(`make eco-mutants`), the four-state Icarus run and its failing case,
+the scan shift check on small netlists and their broken copies, the
+cone proof on small netlists, the flow through placement of the
 partition (with scan chains), the floorplan check and its failing case,
 and `signoff run --early` on the placed partition and the top's
 synthesized netlist. The simulation half and the flow half run side by
