@@ -143,7 +143,7 @@ input-port class (387) were not reduced; five partition mutants survive
 with no specified output changed; only one drawn mutant lies in the late
 change's logic, so `make eco-mutants` judges 16 hand-made mutants of it
 with the patched partition bench alone (all 16 caught at commit
-60ad07e), and the top bench is not run on them; the
+697fce5), and the top bench is not run on them; the
 partition bench repeats the top bench's random and clock code and part of
 the top model; `flow/scripts/pin_insertion.tcl` repeats the port-register
 search of `scripts/clock_report.tcl`; the clock gate walk of
