@@ -230,8 +230,9 @@ and `signoff run --early` on the placed partition and the top's
 synthesized netlist. The simulation half and the flow half run side by
 side, each as a serial make, and every line of the output names its
 half. On a clean checkout with an empty `build/` and an empty `HOME` it
-passed in 10.2 minutes at commit 5077f28 and in 8.8 minutes at e07ecea
-(24.5 minutes at 6fa706f with the halves one after the other).
+passed in 11.1 minutes at commit fd07cdd, beside a flow run on 15
+threads (10.2 minutes at 5077f28, before the late change's mutants were
+added).
 
 `make signoff` builds both levels to GDS, runs the top's footprint and
 slew rounds, the late change on the partition and the top on the changed
