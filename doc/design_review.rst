@@ -70,17 +70,17 @@ configurations.
      - major
      - One feed point per bump does not hold the top's 2.0% IR share.
      - 16 um bump pads on a 40 um grid, each as feed points on the M9 straps under it.
-     - ``signoff run`` of the top on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: the top of run 22 reads VDD 1.33% and VSS 1.43% against 2.0% (runs 23, 24 and 27), the partition 0.61% and 0.59% against 1.0% (run 20), and the sums 1.94% and 2.02% pass against 3.0%; the rebuilt base (runs 35 and 36) and the top on the changed partition (runs 34 and 38) read the same
+     - ``signoff run`` of the top on the feed points of ``make top-bumps``, and ``make ir-sum`` with the partition's figure: the top of run 22 reads VDD 1.33% and VSS 1.43% against 2.0% (runs 23, 24 and 27), the partition 0.61% and 0.59% against 1.0% (run 20), and the sums 1.94% and 2.02% pass against 3.0%; the rebuilt base (runs 35 and 36, and runs 40 and 42 of the one ``make signoff`` of run 39) and the top on the changed partition (runs 34 and 38, and runs 41 and 43) read the same
    * - R10
      - major
      - Ports fanning straight to far registers spread the port clock arrivals.
      - Every top port ends on a register at the strip's mouth; partition chains begin and end on top scan flops there.
-     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 23, 24, 27, 36 and 38 (port skew 8.4 ps for clk and 5.1 ps for ctl_clk at SS in run 27); ``make scan-shift`` flushes all 20 chains of run 22's netlists, of run 27's and of run 33's base and changed designs, whose chain ends sit at the mouth
+     - The port registers are fixed at the mouth before placement (run 9); the top's clocks check passes in runs 23, 24, 27, 36, 38, 42 and 43 (port skew 8.4 ps for clk and 5.1 ps for ctl_clk at SS in run 27); ``make scan-shift`` flushes all 20 chains of run 22's netlists, of run 27's and of the base and changed designs of runs 33 and 39, whose chain ends sit at the mouth
    * - R11
      - minor
      - An AXI budget longer than a core period leaves no time for a path into ``clk``.
      - Every ``s_axi`` port meets only ``ctl_clk`` registers.
-     - ``signoff run`` of the top: in runs 23, 24, 27, 36 and 38 the sdc check (AXI budgets of 980 ps) and every setup and hold item pass at every corner and mode
+     - ``signoff run`` of the top: in runs 23, 24, 27, 36, 38, 42 and 43 the sdc check (AXI budgets of 980 ps) and every setup and hold item pass at every corner and mode
    * - R12
      - none
      - Locked cell ceilings are twice the estimates.

@@ -58,6 +58,13 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    36   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    rebuilt base; PASS
    37   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; base abstract
    38   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
+   39   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       one make signoff; same layouts
+   40   acl_partition   release    +23.5      0         +5.1         0         0      23,039    make signoff; PASS
+   41   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    late change; OPEN on equiv (50)
+   42   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    make signoff; PASS
+   43   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
+   44   acl_partition   release    +18.6      0         +5.1         0         0      23,183    late change; FAIL on equiv
+   45   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    late change; FAIL on levels
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -118,6 +125,13 @@ of the top on the changed partition that ``make signoff`` made in run
 partition judged again at 3120e28 with ``--record``, after its database
 took the changed partition's abstract. They are recorded in
 ``run33_clean_signoff.rst``.
+Run 39 is one ``make signoff``, without a restart, on a clean checkout of
+commit 60ad07e with an empty build folder, beside the locked limits, on
+11 threads for the levels and 4 for the late change. Runs 40 to 43 are
+the sign-off command's runs that it made, the base ones with
+``--release``, and runs 44 and 45 the command's ``--release`` runs on the
+changed design's layouts of run 39, made after it at the same commit.
+They are recorded in ``run39_uninterrupted_signoff.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item

@@ -20,25 +20,27 @@ that covers each, are in `doc/design_review.rst`.
 ![Routed partition](runs/acl_partition_routed.png)
 
 The routed partition of run 16, signed off in runs 19 and 20 and rebuilt
-in run 33: SRAMs in blue, flops in orange, logic in green, pins on the
+in runs 33 and 39: SRAMs in blue, flops in orange, logic in green, pins on the
 north edge in red. The routed top of run 22 is in
 `runs/mtwara_acl_routed.png`, and the changed partition, with the cells
 of the late change in magenta, in `runs/acl_partition_eco_routed.png`.
 
 ## Status
 
-The base design is signed off at both levels, and a `make signoff` from
-a clean checkout with an empty build folder (run 33) has rebuilt it and
-judged it again: the partition's sign-off ends SIGNOFF PASS (runs 20 and
-35), the top's SIGNOFF PASS (runs 27 and 36), every project check passes
-on both, and both configurations pass the release bars (`--release`,
-runs 30 and 31). The late change is built from the same run in one go
-and is not signed off: the changed partition's run ends SIGNOFF OPEN on
-one tool row (runs 33 and 34), and the top on the changed partition ends
-SIGNOFF OPEN on its levels item alone, which follows that row (run
-38). Release 1.0 has not been made, because a release run fails on any
-open item. Each figure below names its run, and each run its commit
-(`runs/index.rst`); this status is of commit 3120e28.
+The base design is signed off at both levels. One `make signoff` from a
+clean checkout of commit 60ad07e with an empty build folder (run 39)
+rebuilt both levels and the late change without a restart and judged
+them: the partition and the top end SIGNOFF PASS with the release bars
+(runs 40 and 42), and every project check passes on the base and on the
+changed design. The late change is built and checked but not signed
+off: the changed partition's run ends SIGNOFF OPEN on one tool row (run
+41), the top on the changed partition ends SIGNOFF OPEN on its levels
+item alone, which follows that row (run 43), and their release runs fail
+on those items (runs 44 and 45). Release 1.0 has therefore not been
+made. Each figure below names its run, and each run its commit
+(`runs/index.rst`); this status is of commit 60ad07e, on which runs 39
+to 45 were made. The later commits add the late change's mutant test
+and documents, and change no flow input.
 
 Closed:
 
@@ -47,8 +49,9 @@ Closed:
   at commit 6018a3f (run 20): setup +23.5 ps at SS, hold +5.1 ps at FF,
   drop 0.61% and 0.59% against its 1.0% share, 27 of 30 and 18 of 20
   mutants and 99.5% of lines and branches on that bench alone, which is
-  what a release counts. Run 33 rebuilt the same layout, and its
-  sign-off (run 35) passes with the same figures.
+  what a release counts. Runs 33 and 39 rebuilt the same layout, and
+  its sign-off passes with the same figures (run 35, and run 40 with the
+  release bars).
 * The base top is signed off. Rebuilt on that partition (runs 21 and
   22), it had ended run 24 SIGNOFF OPEN on the slew at 4 pins (worst
   0.392 ns against 0.32 ns at SS), at the ends of wires of about 115 um
@@ -59,32 +62,33 @@ Closed:
   ns), setup +1.5 ps at SS and hold +6.1 ps at FF in both modes, the
   levels check, LVS, DRC, bench, coverage, mutants, equivalence, gate
   simulation, clocks, constraints, power and drop (1.33% and 1.43%
-  against 2.0%). Run 33 rebuilt the top through both ECO rounds with the
-  same router counts and slack, and its sign-off (run 36) passes with the
-  same figures.
-* `make signoff` from a clean checkout (run 33, commit 36a370d pulled to
-  3120e28 before the tops' sign-off, no stage input changed): the
-  partition, the late change and the top build in 28 minutes, 47 minutes and
-  about two hours, on 11, 4 and 11 threads. The project's own checks pass on the
-  base and on the change: flat timing of the top with all eight
-  partition copies in both modes (setup at least +36.5 ps at SS and hold
-  at least +6.8 ps at FF through the partition boundaries, +35.8 ps and
-  +7.4 ps with the changed partition, hold inside each copy +5.1 ps, hold
-  from the input ports +12.0 ps at FF), the drop sum (VDD 1.94%, VSS
-  2.02% against 3.0%, the same with the change), the clock report (every
-  partition's pin registers within 25.8 ps of the top's mean at SS,
-  against 44.4 ps), the floorplan rules on the routed databases, the scan
-  shift through all 20 chains of both designs' netlists, the four-state
-  run on base and patched RTL, the cone proof and the pins and outline of
-  base and changed partition views.
+  against 2.0%). Runs 33 and 39 rebuilt the top through both ECO rounds
+  with the same router counts and slack, and its sign-off passes with
+  the same figures (run 36, and run 42 with the release bars).
+* One `make signoff` from a clean checkout (run 39, commit 60ad07e,
+  272 minutes, no restart): the partition is built on 11 threads, then
+  the top's rounds on 11 and the late change on 4 side by side, then the
+  top on the changed partition, the four sign-off runs and the project
+  checks. The project's own checks pass on the base and on the change:
+  flat timing of the top with all eight partition copies in both modes
+  (setup at least +36.5 ps at SS and hold at least +6.8 ps at FF through
+  the partition boundaries, +35.8 ps and +7.4 ps with the changed
+  partition, hold inside each copy +5.1 ps, hold from the input ports
+  +12.0 ps at FF), the drop sum (VDD 1.94%, VSS 2.02% against 3.0%, the
+  same with the change), the clock report (every partition's pin
+  registers within 25.8 ps of the top's mean at SS, against 44.4 ps), the
+  floorplan rules on the routed databases, the scan shift through all 20
+  chains of both designs' netlists, the four-state run on base and
+  patched RTL, the cone proof and the pins and outline of base and
+  changed partition views. Run 33 had given the same figures.
 * The late change is specified (plan section 9, interface section 4.3)
   and reviewed (`doc/design_review.rst` section 3). Its RTL, model and
   bench changes are patches in `eco/`, applied by `make eco-sources` to a
   copy, so the base still rebuilds as signed off. Both patched benches
   pass (12 of 12 and 5 of 5 runs) and fail on the base RTL.
 * The late change's physical ECO runs from make (`make eco-partition`
-  and `make eco-partition-polish`, run 33 in one go, 47 minutes on 4
-  threads with the SRAM paths and views): 145 cells added with every base
+  and `make eco-partition-polish`, in one go in runs 33 and 39, 47 and
+  53 minutes on 4 threads with the views): 145 cells added with every base
   cell locked, the new cells moved clear of held M2 wires by net count and
   half perimeter, only the changed nets routed while every other net is
   held, and corner spacing pairs with held wires turned into keep-outs
@@ -94,45 +98,41 @@ Closed:
   priority select, which now takes each way's uncorrectable flag, keeps
   +18.6 to +53.2 ps (base +74.7 to +178.3 ps). The changed partition's
   outline and all 262 pins equal the base's: the sign-off command's
-  frozen check passes ports, pins, pin order, outline and placement (run
-  34), and the views check finds the same pin order and LEF pin shapes.
+  frozen check passes ports, pins, pin order, outline and placement (runs
+  34 and 41), and the views check finds the same pin order and LEF pin
+  shapes.
 * `make eco-cones` proves on BDDs the next state of the registers that
   the sign-off command's equiv leaves undecided (50 in run 34) and of all
   36 hash registers, against the resynthesized patched RTL, and fails on
-  a cone with one XOR input moved.
+  a cone with one XOR input moved. `make eco-mutants` runs the patched
+  partition bench on 16 hand-made mutants of the change, and all 16 are
+  caught.
 
 Open:
 
-* Changed partition. Its sign-off run (run 34) ends SIGNOFF OPEN with 28
-  checks passed, setup +18.6 ps at SS, hold +5.1 ps at FF, 145 cells
-  added and 198 nets rerouted within their goals, frozen ports, pins, pin
-  order, outline and placement, LVS, DRC and routing clean. Every check
-  passes but equiv, which leaves 50 of 3,949 registers undecided (55 in
-  run 29): the hash and SEC-DED registers, whose XOR trees the layout
-  keeps from the base's synthesis while the resynthesized patched RTL
-  associates them differently. The sign-off command's SAT engine cannot
-  decide parity of differing structure, so the item stands in
-  `signoff/pending` as a tool row, and `make eco-cones` stands in for it.
-* Top on the changed partition. Its sign-off run (run 38, `--record`)
-  ends SIGNOFF OPEN with 28 checks passed: setup +1.5 ps at SS and hold
+* Changed partition. Its sign-off run in run 39 (run 41) ends SIGNOFF
+  OPEN with 29 checks passed, setup +18.6 ps at SS, hold +5.1 ps at FF,
+  145 cells added and 198 nets rerouted within their goals, frozen
+  ports, pins, pin order, outline and placement, LVS, DRC and routing
+  clean. Every check passes but equiv, which leaves 50 of 3,949
+  registers undecided (also in run 34, 55 in run 29): the hash and
+  SEC-DED registers, whose XOR trees the layout keeps from the base's
+  synthesis while the resynthesized patched RTL associates them
+  differently. The sign-off command's SAT engine cannot decide parity of
+  differing structure, so the item stands in `signoff/pending` as a tool
+  row, and `make eco-cones` stands in for it.
+* Top on the changed partition. Its sign-off run in run 39 (run 43)
+  ends SIGNOFF OPEN with 30 checks passed: setup +1.5 ps at SS and hold
   +6.1 ps at FF on the changed partition's views, no cell added, frozen
   ports, pins, pin order, outline, placement and netlist of the base top,
   the changed partition's abstract equal to the one in the top's
   database, LVS, DRC, routing and drop (1.33% and 1.43%) clean. Only the
   levels item is open, because the changed partition's own run is open
-  on its tool row. A first run (run 37) had failed on the base
-  abstract still in the top's database; `make top-late-change` now reads
-  the top's DEF again with the changed abstract.
-* Run 33 was started again twice (for the thread count, and after the
-  fix to the late change's GDS step), and run 38 and the changed
-  design's scan shift, flat timing, drop sum and clock report on its
-  folder were run by hand after the abstract fix, with the arguments that
-  `make signoff` gives them. One uninterrupted `make signoff` at
-  commit 3120e28 or later has not been run, nor `--release` on the
-  rebuilt layouts.
-* Release 1.0 has not been made: `signoff run --release` fails on an open
-  item, so it cannot pass on the changed design while the tool row
-  stands. The base configurations pass it (runs 30 and 31).
+  on its tool row.
+* Release 1.0 has not been made: `signoff run --release` fails on an
+  open item, so it cannot pass on the changed design while the tool row
+  stands (runs 44 and 45). The base configurations pass it (runs 40 and
+  42).
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
@@ -159,8 +159,10 @@ check before routing (FLW-0536) did not foresee the DRT-1231 stops; the
 top on the changed partition is checked against the changed abstract
 only by the sign-off command's macros, routing and DRC checks, since its
 wires are not routed again; the lock check is not applicable in a clone
-without the locked folder beside it, so the runs of run 33 compared no
-lock (`signoff lock` passes in the working checkout).
+without the locked folder beside it, as in continuous integration and
+run 33 (run 39's clone lay beside it and its lock check passed); the
+floorplan rules are not run on the changed layouts, whose outline, pins
+and SRAM placement only the frozen check compares with the base.
 
 ## Targets and results
 
@@ -171,22 +173,23 @@ the partition's sign-off run at commit 6018a3f on the layout of run 16
 runs at commits 341abcb and 5d82f5a on the layout of run 22, built on
 the run 16 partition, and run 27 the top's sign-off run at commit
 ac5b01c on that layout after its slew round (run 26); a row that names
-run 23 gives a figure that the round did not change. Run 33 is the
-`make signoff` from a clean checkout, which rebuilt both levels with the
-same figures (runs 35 and 36) and the late change (runs 34 and 38, at
-commits 4d03e98 and 3120e28). The SRAMs have typical-only timing views and
+run 23 gives a figure that the round did not change. Run 39 is the one
+`make signoff` from a clean checkout of commit 60ad07e, which rebuilt
+both levels with the same figures (runs 40 and 42, with the release
+bars) and judged the late change (runs 41 and 43), as run 33 had before
+it (runs 34 to 38). The SRAMs have typical-only timing views and
 estimated power, so every slack, power and drop figure is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +23.5 ps | sign-off, run 20 |
 | Hold at FF, partition | >= 0 | +5.1 ps | sign-off, run 20 |
-| Late change, partition setup and hold | >= 0 at SS and FF | +18.6 ps and +5.1 ps | sign-off, run 34 |
-| Late change, top setup and hold | >= 0 at SS and FF | +1.5 ps and +6.1 ps | sign-off, run 38 |
-| Late change, cells added | <= 160 in the partition, 0 in the top | 145 and 0 | sign-off, runs 34 and 38 |
-| Late change, nets rerouted | <= 200 | 198 | sign-off, run 34 |
-| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 34; `make views-check`, run 33 |
-| Late change, equivalence | every register proved | 3,899 by the sign-off command, the other 50 by `make eco-cones` | run 34 (open, tool row), run 33 |
+| Late change, partition setup and hold | >= 0 at SS and FF | +18.6 ps and +5.1 ps | sign-off, runs 34 and 41 |
+| Late change, top setup and hold | >= 0 at SS and FF | +1.5 ps and +6.1 ps | sign-off, runs 38 and 43 |
+| Late change, cells added | <= 160 in the partition, 0 in the top | 145 and 0 | sign-off, runs 41 and 43 |
+| Late change, nets rerouted | <= 200 | 198 | sign-off, runs 34 and 41 |
+| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 41; `make views-check`, run 39 |
+| Late change, equivalence | every register proved | 3,899 by the sign-off command, the other 50 by `make eco-cones` | run 41 (open, tool row), run 39 |
 | Core clock at SS, top | 888.8 ps, setup slack >= 0 | +1.5 ps | sign-off, run 27 |
 | Hold at FF, top | >= 0 | +6.1 ps | sign-off, run 27 |
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
@@ -204,11 +207,11 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Mutants, top draw | 85% and 70% | 100% and 100% | sign-off, run 23 |
 | Static IR drop, partition share | 1.0% per rail | VDD 0.61%, VSS 0.59% | sign-off, run 20 |
 | Static IR drop, top share | 2.0% per rail | VDD 1.33%, VSS 1.43% | sign-off, run 27 |
-| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02%, the same with the late change | `make ir-sum`, runs 20 and 27; runs 34 and 38 |
+| Static IR drop, sum | 3% per rail | VDD 1.94%, VSS 2.02%, the same with the late change | `make ir-sum` in run 39, on runs 40 and 42; runs 41 and 43 |
 | Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 8.4 ps and 5.1 ps at SS | sign-off, run 27 |
-| Partition pin registers | within 44.4 ps of the top's mean | 13.4 to 25.8 ps at SS, 14.0 to 25.7 ps with the late change | `make clock-report`, runs 27 and 38 |
+| Partition pin registers | within 44.4 ps of the top's mean | 13.4 to 25.8 ps at SS, 14.0 to 25.7 ps with the late change | `make clock-report` in run 39, on runs 42 and 43 |
 | Slew | <= 0.32 ns | 0.314 ns worst (0.392 ns at 4 pins before the slew round, run 24) | sign-off, run 27 |
-| Flat timing, both levels | slack >= 0 | boundaries +36.5 ps setup at SS and +6.8 ps hold at FF, copies +5.1 ps, input ports +12.0 ps hold at FF; with the late change +35.8 ps and +7.4 ps at the boundaries, the rest the same | `make flat-timing`, runs 27 and 20; runs 38 and 34 |
+| Flat timing, both levels | slack >= 0 | boundaries +36.5 ps setup at SS and +6.8 ps hold at FF, copies +5.1 ps, input ports +12.0 ps hold at FF; with the late change +35.8 ps and +7.4 ps at the boundaries, the rest the same | `make flat-timing` in run 39, on runs 42 and 40; runs 43 and 41 |
 | Routing layers | M1 to M6, top M7 | partition M2 to M6, top M2 to M7 | sign-off, runs 13 and 15 |
 | DRC and LVS | clean | clean at both levels | sign-off, runs 20 and 27 |
 | Power | reported | 671.5 mW at TT, 656.0 mW of it SRAM and partitions | sign-off, run 23 |
@@ -234,15 +237,19 @@ passed in 11.1 minutes at commit fd07cdd, beside a flow run on 15
 threads (10.2 minutes at 5077f28, before the late change's mutants were
 added).
 
-`make signoff` builds both levels to GDS, runs the top's footprint and
-slew rounds, the late change on the partition and the top on the changed
-partition, runs the sign-off command on all four configurations
-(`acl_partition` beside `acl_partition_eco`, then `mtwara_acl` with `-D
-variant=slew` beside `mtwara_acl_eco`, each on `SIGNOFF_JOBS` cores, 7
-by default), and runs the project's own checks on base and changed
+`make signoff` builds the partition to GDS, then the top with its
+footprint and slew rounds (`TOP_CORES`, 11 threads) beside the late
+change on the partition (`CHANGE_CORES`, 4 threads), then the top on the
+changed partition. It runs the sign-off command on all four
+configurations (`acl_partition` beside `acl_partition_eco`, then
+`mtwara_acl` with `-D variant=slew` beside `mtwara_acl_eco`, each on
+`SIGNOFF_JOBS` cores, 7 by default, the base ones with `--release`), and
+runs the project's own checks on base and changed
 design (scan shift, four-state run, floorplan on the routed databases,
 flat timing, IR sum, clock report and the partition's pins and outline
-in base and ECO views), printing one line per part. `make views` writes the
+in base and ECO views), printing one line per part. It exits with an
+error unless every line says PASS, so it fails while the late change is
+open (run 39). `make views` writes the
 hand-off views of base and ECO into `build/views/base` and
 `build/views/eco`, a folder per level: GDS, netlist, SPEF per corner, SDC
 per mode and the pin order read from the layout, with the partition's LEF
