@@ -134,7 +134,9 @@ rule now in the specification and its cover.
 A reading of the late change against the requirements and the base plan
 found the cases below. Each is given with the rule now in the
 specification and its cover. Every check named below is in the patched
-benches.
+benches, which the sign-off command's bench check ran on the changed
+design in its final runs (runs 41 and 43 of run 39), and ``make
+eco-mutants`` judges the partition bench on 16 mutants of the change.
 
 .. list-table:: Cases of the late change
    :header-rows: 1

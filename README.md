@@ -36,8 +36,10 @@ changed design. The late change is built and checked but not signed
 off: the changed partition's run ends SIGNOFF OPEN on one tool row (run
 41), the top on the changed partition ends SIGNOFF OPEN on its levels
 item alone, which follows that row (run 43), and their release runs fail
-on those items (runs 44 and 45). Release 1.0 has therefore not been
-made. Each figure below names its run, and each run its commit
+on those items (runs 44 and 45). Release 1.0 is made from the layouts
+of run 39 (commit 60ad07e) with that item open: its base design is signed off, and its late
+change is released from its best routed database and is not signed off.
+Each figure below names its run, and each run its commit
 (`runs/index.rst`); this status is of commit 60ad07e, on which runs 39
 to 45 were made. The later commits add the late change's mutant test
 and documents, and change no flow input.
@@ -129,10 +131,10 @@ Open:
   database, LVS, DRC, routing and drop (1.33% and 1.43%) clean. Only the
   levels item is open, because the changed partition's own run is open
   on its tool row.
-* Release 1.0 has not been made: `signoff run --release` fails on an
-  open item, so it cannot pass on the changed design while the tool row
-  stands (runs 44 and 45). The base configurations pass it (runs 40 and
-  42).
+* Release 1.0 is not signed off as a whole: `signoff run --release`
+  fails on an open item, so it cannot pass on the changed design while
+  the tool row stands (runs 44 and 45). The base configurations pass it
+  (runs 40 and 42).
 
 RTL freeze is declared at commit 639ddcd, which merged the run 16
 partition. No RTL has changed since; the late change stands only as a
