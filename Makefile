@@ -19,6 +19,7 @@ include tb/bench.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 include flow/views.mk
 
 # ------------------------------------------------------------------------------

@@ -8,7 +8,8 @@ source /opt/signoff/sdc.tcl
 # Clock
 # ==============================================================================
 
-set period 888.8
+# The 1.2 GHz grade sets clock_period before it sources this file.
+set period [expr {[info exists clock_period] ? $clock_period : 888.8}]
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

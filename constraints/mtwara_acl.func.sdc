@@ -8,7 +8,10 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ==============================================================================
 
-create_clock -name clk -period 888.8 [get_ports clk]
+# The 1.2 GHz grade sets clock_period before it sources this file.
+set period [expr {[info exists clock_period] ? $clock_period : 888.8}]
+
+create_clock -name clk -period $period [get_ports clk]
 
 set ctl_gate   [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_ctl_clock*]
 set ctl_output [get_pins -of_objects $ctl_gate -filter "direction == output"]

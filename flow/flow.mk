@@ -12,6 +12,13 @@ STAGE_TIMEOUT  ?= 3h
 PARTITION_JSON ?= $(PROJECT_ROOT)/designs/acl_partition.json
 TOP_JSON       ?= $(PROJECT_ROOT)/designs/mtwara_acl.json
 
+# Settings and constraints per level. The 1.2 GHz grade names its own
+# setting folders, which include release 1.0's and override the clock.
+PARTITION_FLOW ?= acl_partition
+TOP_FLOW       ?= mtwara_acl
+PARTITION_SDC  ?= $(PROJECT_ROOT)/constraints/acl_partition.func.sdc
+TOP_SDC        ?= $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc
+
 design_files    = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(1)))
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
@@ -24,8 +31,9 @@ FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 # ==============================================================================
 
 # A stage that hangs is stopped and fails.
+# $(1) level, $(2) design file, $(3) setting folder
 orfs = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(3)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) \
   FLOW_DIR=$(FLOW_DIR) \
@@ -34,8 +42,8 @@ orfs = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_FILES="$(call design_files,$(2))" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-orfs_partition = $(call orfs,acl_partition,$(PARTITION_JSON))
-orfs_top       = $(call orfs,mtwara_acl,$(TOP_JSON))
+orfs_partition = $(call orfs,acl_partition,$(PARTITION_JSON),$(PARTITION_FLOW))
+orfs_top       = $(call orfs,mtwara_acl,$(TOP_JSON),$(TOP_FLOW))
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 

@@ -27,7 +27,7 @@ ECO_SCRIPTS = $(FLOW_DIR)/scripts/eco_change.tcl $(FLOW_DIR)/scripts/eco_patch.p
 # folder of its own, and every later step of the change writes variant eco
 # there.
 orfs_eco = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PARTITION_CONFIG) \
+  DESIGN_CONFIG=$(FLOW_DIR)/acl_partition/config.mk \
   WORK_HOME=$(ECO_WORK) \
   FLOW_VARIANT=eco \
   NUM_CORES=$(NUM_CORES) \

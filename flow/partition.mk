@@ -2,7 +2,7 @@
 # partition.mk : flow stages of acl_partition
 # ==============================================================================
 
-PARTITION_CONFIG  = $(FLOW_DIR)/acl_partition/config.mk
+PARTITION_CONFIG  = $(sort $(FLOW_DIR)/acl_partition/config.mk $(FLOW_DIR)/$(PARTITION_FLOW)/config.mk)
 PARTITION_BACKEND = $(FLOW_DIR)/acl_partition/backend.mk
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route \
@@ -13,7 +13,7 @@ PARTITION_BACKEND = $(FLOW_DIR)/acl_partition/backend.mk
 partition-synth:
 	$(call stage,$(STAMPS)/acl_partition.synth, \
 	  $(call design_files,$(PARTITION_JSON)) \
-	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(PARTITION_CONFIG), \
+	  $(PARTITION_SDC) $(PARTITION_CONFIG), \
 	  $(FLOW_DONT_USE), \
 	  $(orfs_partition) do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -68,7 +68,7 @@ views_session = $(orfs_partition) run CORNERS=$(1) TIMING_VIEW=1 VIEW_STAGE=$(PA
 partition-abstract: partition-$(PARTITION_VIEW_STAGE)
 	$(call stage,$(STAMPS)/acl_partition.abstract, \
 	  $(STAMPS)/acl_partition.$(PARTITION_VIEW_STAGE) $(PARTITION_CONFIG) \
-	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/abstract.tcl, \
+	  $(PARTITION_SDC) $(FLOW_DIR)/scripts/abstract.tcl, \
 	  $(PARTITION_VIEW_STAGE), \
 	  $(call views_session,slow) && $(call views_session,fast) && $(call views_session,typical))
 
@@ -80,7 +80,7 @@ insertion_session = $(orfs_partition) run CORNERS=$(1) \
 partition-insertion: partition-abstract partition-final
 	$(call stage,$(STAMPS)/acl_partition.insertion, \
 	  $(STAMPS)/acl_partition.final $(PARTITION_CONFIG) \
-	  $(PROJECT_ROOT)/constraints/acl_partition.func.sdc $(FLOW_DIR)/scripts/pin_insertion.tcl, \
+	  $(PARTITION_SDC) $(FLOW_DIR)/scripts/pin_insertion.tcl, \
 	  , \
 	  $(call insertion_session,slow) && $(call insertion_session,fast))
 

@@ -2,7 +2,7 @@
 # top.mk : flow stages of mtwara_acl
 # ==============================================================================
 
-TOP_CONFIG = $(FLOW_DIR)/mtwara_acl/config.mk
+TOP_CONFIG = $(sort $(FLOW_DIR)/mtwara_acl/config.mk $(FLOW_DIR)/$(TOP_FLOW)/config.mk)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps
 
@@ -12,8 +12,8 @@ top-synth: partition-abstract
 	$(call stage,$(STAMPS)/mtwara_acl.synth, \
 	  $(STAMPS)/acl_partition.abstract \
 	  $(call design_files,$(TOP_JSON)) \
-	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_CONFIG) \
-	  $(FLOW_DIR)/mtwara_acl/synth_keep.tcl, \
+	  $(TOP_SDC) $(TOP_CONFIG) \
+	  $(sort $(FLOW_DIR)/mtwara_acl/synth_keep.tcl $(wildcard $(FLOW_DIR)/$(TOP_FLOW)/synth_keep.tcl)), \
 	  $(FLOW_DONT_USE), \
 	  $(orfs_top) do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -53,7 +53,7 @@ top-cts: top-place partition-insertion
 	  $(STAMPS)/mtwara_acl.place $(STAMPS)/acl_partition.insertion $(TOP_BACKEND) \
 	  $(FLOW_DIR)/mtwara_acl/clock.tcl $(FLOW_DIR)/mtwara_acl/post_cts.tcl \
 	  $(FLOW_DIR)/scripts/scan_restitch.tcl \
-	  $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc $(TOP_REPORT), \
+	  $(TOP_SDC) $(TOP_REPORT), \
 	  , \
 	  $(orfs_top) do-cts && $(call top_report,4_cts))
 

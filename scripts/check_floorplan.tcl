@@ -5,11 +5,15 @@
 # Run from the project root: openroad -no_splash -exit scripts/check_floorplan.tcl
 # FLOORPLAN_LEVELS names the levels (default acl_partition). FLOORPLAN_STAGE
 # picks the database (default 3_place, 6_final for the routed layout).
-# FLOORPLAN_ODB replaces the database of a single level.
+# FLOORPLAN_ODB replaces the database of a single level. FLOORPLAN_SUFFIX
+# names a grade's setting folders (_1200), and FLOORPLAN_REFERENCE a flow
+# build folder whose macros the checked ones must match.
 
 set levels [expr {[info exists ::env(FLOORPLAN_LEVELS)] ? $::env(FLOORPLAN_LEVELS) : "acl_partition"}]
 set build  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set stage  [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "3_place"}]
+set suffix    [expr {[info exists ::env(FLOORPLAN_SUFFIX)] ? $::env(FLOORPLAN_SUFFIX) : ""}]
+set reference [expr {[info exists ::env(FLOORPLAN_REFERENCE)] ? $::env(FLOORPLAN_REFERENCE) : ""}]
 
 # ==============================================================================
 # Targets
@@ -138,6 +142,9 @@ foreach level $levels {
 
   # ---- flow settings ----
   set config [read_config flow/$level/config.mk]
+  if {$suffix ne ""} {
+    set config [dict merge $config [read_config flow/$level$suffix/config.mk]]
+  }
   set layer  [expr {[dict exists $config MAX_ROUTING_LAYER] ? [dict get $config MAX_ROUTING_LAYER] : ""}]
   result $level routing_layers [expr {$layer eq $target($level,top_layer)}] \
     "MAX_ROUTING_LAYER $layer, target $target($level,top_layer)"
@@ -230,6 +237,32 @@ foreach level $levels {
   }
   result $level macros_legal [expr {[llength $bad] == 0}] \
     [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "fixed, inside the core, no overlap"}]
+
+  # Same origins and orientations as the reference layout
+  if {$reference ne ""} {
+    set reference_file "$reference/$level/results/asap7/$level/base/$stage.odb"
+    set other [load_block $reference_file]
+    set moved {}
+    if {$other eq ""} {
+      lappend moved "no reference database $reference_file"
+    } else {
+      foreach macro $macros {
+        set twin [$other findInst [$macro getName]]
+        if {$twin eq "NULL"} {
+          lappend moved "[$macro getName] not in the reference"
+        } elseif {[$twin getOrigin] ne [$macro getOrigin] || [$twin getOrient] ne [$macro getOrient]} {
+          lappend moved "[$macro getName] at [$macro getOrigin] [$macro getOrient], reference [$twin getOrigin] [$twin getOrient]"
+        }
+      }
+      foreach twin [$other getInsts] {
+        if {[[$twin getMaster] isBlock] && [$placed findInst [$twin getName]] eq "NULL"} {
+          lappend moved "reference macro [$twin getName] missing"
+        }
+      }
+    }
+    result $level macro_reference [expr {[llength $moved] == 0}] \
+      [expr {[llength $moved] ? [join [lrange $moved 0 3] "; "] : "[llength $macros] macros at the origins and orientations of $reference_file"}]
+  }
 
   # Every macro's pins must face a channel wide enough for tapped rows
   set facing_gap [expr {$row_min + 2 * $halo - 0.01}]

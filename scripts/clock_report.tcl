@@ -7,7 +7,8 @@
 #   CLOCK_LEVEL=acl_partition CLOCK_MODE=func CLOCK_CORNER=SS \
 #     openroad -no_splash -exit scripts/clock_report.tcl
 # SIGNOFF_ROOT holds the sign-off folders, whose layout/final.odb and
-# parasitics are read.
+# parasitics are read. A speed grade gives CLOCK_PERIOD in ps, CLOCK_SUFFIX
+# (_1200) for its constraints and CLOCK_VIEWS for its partition's views.
 
 set level   [expr {[info exists ::env(CLOCK_LEVEL)] ? $::env(CLOCK_LEVEL) : "acl_partition"}]
 set mode    [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
@@ -16,6 +17,8 @@ set root    [expr {[info exists ::env(SIGNOFF_ROOT)] ? $::env(SIGNOFF_ROOT) : "b
 set signoff $root/$level
 set odb     [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$signoff/layout/final.odb"}]
 set out     [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/checks/clock_report/$level"}]
+set suffix  [expr {[info exists ::env(CLOCK_SUFFIX)] ? $::env(CLOCK_SUFFIX) : ""}]
+set views   [expr {[info exists ::env(CLOCK_VIEWS)] ? $::env(CLOCK_VIEWS) : "build/flow/acl_partition/abstract"}]
 set session ${mode}_$corner
 
 sta::set_thread_count 1
@@ -32,7 +35,7 @@ unset -nocomplain ::env(FLOW_SCAN_FREE) ::env(TIMING_VIEW)
 # as each level's own port registers are held to its own mean (5% of the
 # period or 30 ps, whichever is larger), because both sides of the 60/40
 # port budget count from the mean clock arrival.
-set period      888.8
+set period      [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 888.8}]
 set port_window [expr {max(0.05 * $period, 30.0)}]
 
 # ==============================================================================
@@ -67,7 +70,13 @@ line "clock report, $level, mode $mode, corner $corner"
 # Slew limit on clock paths
 # ==============================================================================
 
-set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/$level.$mode.sdc"}]
+set sdc constraints/$level$suffix.$mode.sdc
+if {![file exists $sdc]} {
+  set sdc constraints/$level.$mode.sdc
+}
+if {[info exists ::env(CLOCK_SDC)]} {
+  set sdc $::env(CLOCK_SDC)
+}
 if {![file readable $sdc]} {
   fail "missing $sdc"
   finish
@@ -110,7 +119,7 @@ foreach sram {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64} {
 }
 if {$level eq "mtwara_acl"} {
   set view [dict get {SS slow FF fast TT typical} $corner]
-  lappend files build/flow/acl_partition/abstract/acl_partition_$view.lib
+  lappend files $views/acl_partition_$view.lib
   set pin_data [file dirname $out]/acl_partition/func_$corner.data
   lappend files $pin_data
 }

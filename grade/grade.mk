@@ -1,0 +1,221 @@
+# ==============================================================================
+# grade.mk : sources, benches and flow of the 1.2 GHz grade
+# ==============================================================================
+
+GRADE_DIR       = $(BUILD)/grade
+GRADE_SRC       = $(GRADE_DIR)/src
+GRADE_STAMP     = $(GRADE_DIR)/src.stamp
+GRADE_PATCHES   = $(sort $(wildcard grade/*.patch))
+GRADE_INPUTS    = $(ECO_INPUTS) $(GRADE_PATCHES) grade/grade.mk
+GRADE_PERIOD_NS = 0.8333
+GRADE_FLOW_BUILD = $(PROJECT_ROOT)/build/flow1200
+
+.PHONY: grade-sources grade-designs grade-designs-check grade-lint grade-bench grade-bench-partition \
+        grade-bench-icarus grade-partition grade-top grade-flow
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+
+# The late change's patches go first, then the grade's own, each in name
+# order with no fuzz. Release 1.0 and its late change never see a grade
+# patch.
+$(GRADE_STAMP): $(GRADE_INPUTS)
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	rm -rf $(GRADE_SRC) $(GRADE_STAMP)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_TREES) $(GRADE_SRC)/
+	@for file in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  echo "applying $$file"; \
+	  patch -d $(GRADE_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$file \
+	    || { echo "$$file does not apply"; exit 1; }; \
+	done
+	touch $@
+
+grade-sources: $(GRADE_STAMP)
+
+# ------------------------------------------------------------------------------
+# Design files
+# ------------------------------------------------------------------------------
+
+# The grade's design files are the base ones with every source path moved
+# into the grade's copy, the grade's period and constraints, and the bench
+# runs at the grade's period.
+GRADE_DESIGNS     = acl_partition mtwara_acl
+GRADE_DESIGN_DIR ?= designs
+GRADE_RULE = walk(if type == "string" and test("^(rtl|sim|model|tb)/") then "build/grade/src/" + . else . end) \
+  | .clocks |= map(.period_ns = $(GRADE_PERIOD_NS) | .target_ns = $(GRADE_PERIOD_NS)) \
+  | .bench.plusargs |= map(. + " +period_ns=$(GRADE_PERIOD_NS)") \
+  | .flow.config |= sub("/config.mk$$"; "_1200/config.mk") \
+  | .flow.sdc |= map(sub(".func.sdc$$"; "_1200.func.sdc"))
+
+grade-designs:
+	@for design in $(GRADE_DESIGNS); do \
+	  jq '$(GRADE_RULE)' designs/$$design.json > $(GRADE_DESIGN_DIR)/$${design}_1200.json || exit 1; \
+	done
+
+grade-designs-check:
+	@mkdir -p $(GRADE_DIR)/designs
+	@for design in $(GRADE_DESIGNS); do \
+	  jq -S '$(GRADE_RULE)' designs/$$design.json > $(GRADE_DIR)/designs/$$design.expected.json || exit 1; \
+	  jq -S . $(GRADE_DESIGN_DIR)/$${design}_1200.json > $(GRADE_DIR)/designs/$$design.found.json || exit 1; \
+	  if ! diff $(GRADE_DIR)/designs/$$design.expected.json $(GRADE_DIR)/designs/$$design.found.json; then \
+	    echo "$(GRADE_DESIGN_DIR)/$${design}_1200.json differs from its rule"; exit 1; \
+	  fi; \
+	done
+	@echo "grade design files follow the base ones"
+
+# ------------------------------------------------------------------------------
+# Lint and benches
+# ------------------------------------------------------------------------------
+
+GRADE_BENCH_DIR        = $(GRADE_DIR)/bench
+GRADE_BENCH_BINARY     = $(GRADE_BENCH_DIR)/obj/Vmtwara_acl_tb
+GRADE_PARTITION_DIR    = $(GRADE_BENCH_DIR)/partition
+GRADE_PARTITION_BINARY = $(GRADE_PARTITION_DIR)/obj/Vacl_partition_tb
+
+grade-lint: $(GRADE_STAMP)
+	cd $(GRADE_SRC) && verilator --lint-only -Wall --top-module acl_partition $(PARTITION_RTL)
+	cd $(GRADE_SRC) && verilator --lint-only -Wall --top-module mtwara_acl $(BENCH_RTL)
+
+$(GRADE_BENCH_BINARY): $(GRADE_STAMP)
+	$(call build_bench,mtwara_acl_tb,$(GRADE_BENCH_DIR),$(addprefix $(GRADE_SRC)/,$(BENCH_RTL) $(BENCH_SOURCES)))
+
+$(GRADE_PARTITION_BINARY): $(GRADE_STAMP)
+	$(call build_bench,acl_partition_tb,$(GRADE_PARTITION_DIR),$(addprefix $(GRADE_SRC)/,$(PARTITION_RTL) $(PARTITION_SOURCES)))
+
+grade-bench grade-bench-partition: private .SHELLFLAGS := -o pipefail -c
+grade-bench grade-bench-partition grade-bench-icarus: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+
+grade-bench: $(GRADE_BENCH_BINARY)
+	$(call run_bench,$(GRADE_BENCH_BINARY),$(GRADE_BENCH_DIR),$(BENCH_RUNS),120,^FIGURE\|BENCH FAIL)
+
+grade-bench-partition: $(GRADE_PARTITION_BINARY)
+	$(call run_bench,$(GRADE_PARTITION_BINARY),$(GRADE_PARTITION_DIR),$(PARTITION_RUNS),60,^test \|BENCH FAIL)
+
+grade-bench-icarus: $(GRADE_STAMP)
+	mkdir -p $(GRADE_BENCH_DIR)
+	iverilog -g2012 -gno-assertions -o $(GRADE_BENCH_DIR)/xcheck.vvp -s mtwara_acl_xcheck_tb \
+	  $(addprefix $(GRADE_SRC)/,$(BENCH_RTL) tb/mtwara_acl_xcheck_tb.sv)
+	vvp -n $(GRADE_BENCH_DIR)/xcheck.vvp +period_ns=$(BENCH_PERIOD_NS) > $(GRADE_BENCH_DIR)/xcheck.log 2>&1; \
+	  grep -v '$$finish called' $(GRADE_BENCH_DIR)/xcheck.log | tail -n 4
+	@if grep -q "^ERROR\|BENCH FAIL" $(GRADE_BENCH_DIR)/xcheck.log; then \
+	  grep -m 6 -A 1 "^ERROR\|BENCH FAIL" $(GRADE_BENCH_DIR)/xcheck.log; echo "four-state run failed"; exit 1; fi
+	@test "$$(grep -v '$$finish called' $(GRADE_BENCH_DIR)/xcheck.log | tail -n 1)" = "BENCH PASS"
+
+# ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+
+# Both levels run release 1.0's stages in a build folder of their own, on
+# the grade's design files, settings and constraints.
+grade_flow = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW_BUILD) \
+  PARTITION_JSON=$(PROJECT_ROOT)/designs/acl_partition_1200.json \
+  TOP_JSON=$(PROJECT_ROOT)/designs/mtwara_acl_1200.json \
+  PARTITION_FLOW=acl_partition_1200 TOP_FLOW=mtwara_acl_1200 \
+  PARTITION_SDC="$(PROJECT_ROOT)/constraints/acl_partition_1200.func.sdc $(PROJECT_ROOT)/constraints/acl_partition.func.sdc" \
+  TOP_SDC="$(PROJECT_ROOT)/constraints/mtwara_acl_1200.func.sdc $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc"
+
+GRADE_PARTITION_STAGE ?= partition-final
+GRADE_TOP_STAGE       ?= top-final
+
+grade-partition: $(GRADE_STAMP)
+	$(grade_flow) $(GRADE_PARTITION_STAGE)
+
+grade-top: $(GRADE_STAMP)
+	$(grade_flow) $(GRADE_TOP_STAGE)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# The grade's views sit beside release 1.0's, and its timing constraints
+# travel with the 1.0 files that they source.
+GRADE_TOP_VARIANT ?= eco
+GRADE_TOP_TARGET   = $(if $(filter base,$(GRADE_TOP_VARIANT)),top-final,top-$(GRADE_TOP_VARIANT))
+GRADE_VIEWS        = $(VIEWS)/grade
+
+.PHONY: views-1200 views-grade-partition views-grade-top views-check-1200
+
+views-1200: $(GRADE_STAMP)
+	$(grade_flow) -j1 views-grade-partition views-grade-top
+
+views-grade-partition: partition-abstract partition-final
+	$(call level_views,$(GRADE_VIEWS)/acl_partition,acl_partition,$(call results,acl_partition))
+	cp $(PROJECT_ROOT)/constraints/acl_partition_1200.func.sdc $(GRADE_VIEWS)/acl_partition/
+	$(call partition_model,$(GRADE_VIEWS)/acl_partition,$(PARTITION_ABSTRACT))
+
+views-grade-top: $(GRADE_TOP_TARGET)
+	$(call level_views,$(GRADE_VIEWS)/mtwara_acl,mtwara_acl,$(call top_variant_results,$(GRADE_TOP_VARIANT)))
+	cp $(PROJECT_ROOT)/constraints/mtwara_acl_1200.func.sdc $(GRADE_VIEWS)/mtwara_acl/
+
+# The grade's partition must keep release 1.0's pins, pin order and outline.
+views-check-1200:
+	VIEWS_BASE=$(VIEWS)/base/acl_partition VIEWS_ECO=$(GRADE_VIEWS)/acl_partition \
+	  VIEWS_OUT=$(GRADE_CHECKS)/views tclsh $(VIEW_SCRIPTS)/check_views.tcl
+
+# ==============================================================================
+# Sign-off of the grade
+# ==============================================================================
+
+# Both grade levels are built on TOP_CORES, and release 1.0's partition and
+# top beside them on CHANGE_CORES, because the grade's footprint is judged
+# against 1.0's routed layouts and views.
+GRADE_CHECKS      := $(CHECKS)/grade
+GRADE_SIGNOFF_ROOT = $(GRADE_CHECKS)/signoff_root
+GRADE_SCAN_REPORT  = $(GRADE_FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt
+
+.PHONY: signoff-1200-flow signoff-1200
+
+signoff-1200-flow: $(GRADE_STAMP)
+	@( $(grade_flow) -j1 partition-insertion $(GRADE_TOP_TARGET) views-grade-partition views-grade-top \
+	     NUM_CORES=$(TOP_CORES) 2>&1 | sed -u 's/^/grade | /' ) & grade=$$!; \
+	 ( $(sub_make) -j1 views-base-partition top-slew NUM_CORES=$(CHANGE_CORES) 2>&1 \
+	   | sed -u 's/^/1.0   | /' ) & base=$$!; \
+	 status=0; \
+	 wait $$grade || { status=1; echo "signoff-1200-flow: the grade failed"; }; \
+	 wait $$base || { status=1; echo "signoff-1200-flow: release 1.0's layouts failed"; }; \
+	 exit $$status
+
+# Each level is judged once as built and once with the release bars. The
+# top's levels check reads the partition's first run.
+signoff-1200: CHECKS := $(GRADE_CHECKS)
+signoff-1200: signoff-1200-flow
+	@mkdir -p $(CHECKS)/signoff
+	@rm -f $(CHECKS)/signoff/parts.txt
+	@echo "==== acl_partition_1200"
+	@signoff run signoff/acl_partition_1200.toml -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff/acl_partition_1200.log 2>&1 || true
+	$(call verdict,acl_partition_1200)
+	@echo "==== mtwara_acl_1200, and acl_partition_1200 with the release bars"
+	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) -j $(SIGNOFF_JOBS) \
+	   > $(CHECKS)/signoff/mtwara_acl_1200.log 2>&1 & top=$$!; \
+	 signoff run signoff/acl_partition_1200.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/acl_partition_1200.release \
+	   > $(CHECKS)/signoff/acl_partition_1200.release.log 2>&1 & partition=$$!; \
+	 wait $$top || true; \
+	 wait $$partition || true
+	$(call verdict,mtwara_acl_1200)
+	$(call verdict,acl_partition_1200.release)
+	@echo "==== mtwara_acl_1200 release"
+	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) --release -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/mtwara_acl_1200.release > $(CHECKS)/signoff/mtwara_acl_1200.release.log 2>&1 || true
+	$(call verdict,mtwara_acl_1200.release)
+	@mkdir -p $(GRADE_SIGNOFF_ROOT)
+	@ln -sfn $(abspath build/signoff/acl_partition_1200) $(GRADE_SIGNOFF_ROOT)/acl_partition
+	@ln -sfn $(abspath build/signoff/mtwara_acl_1200) $(GRADE_SIGNOFF_ROOT)/mtwara_acl
+	$(call part,scan-shift,$(sub_make) scan-shift SCAN_DIR=$(CHECKS)/scan \
+	  SCAN_PARTITION_NETLIST=$(GRADE_SIGNOFF_ROOT)/acl_partition/layout/final.v \
+	  SCAN_TOP_NETLIST=$(GRADE_SIGNOFF_ROOT)/mtwara_acl/layout/final.v \
+	  SCAN_PARTITION_REPORT=$(call GRADE_SCAN_REPORT,acl_partition) \
+	  SCAN_TOP_REPORT=$(call GRADE_SCAN_REPORT,mtwara_acl))
+	$(call part,bench-icarus,$(sub_make) grade-bench-icarus)
+	$(call part,floorplan-final,FLOW_BUILD=$(GRADE_FLOW_BUILD) FLOORPLAN_SUFFIX=_1200 \
+	  FLOORPLAN_REFERENCE=$(abspath build/flow) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl)
+	$(call part,flat-timing,$(sub_make) flat-timing CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) FLAT_SUFFIX=_1200)
+	$(call part,ir-sum,$(sub_make) ir-sum SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) IR_OUT=$(CHECKS)/ir_sum)
+	$(call part,clock-report,$(sub_make) clock-report CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) \
+	  CLOCK_PERIOD=833.3 CLOCK_SUFFIX=_1200 CLOCK_VIEWS=$(GRADE_FLOW_BUILD)/acl_partition/abstract)
+	$(call part,views-check,$(sub_make) views-check-1200)
+	@echo "==== sign-off parts of the grade"
+	@cat $(CHECKS)/signoff/parts.txt
+	@! grep -v ' PASS$$' $(CHECKS)/signoff/parts.txt > /dev/null
