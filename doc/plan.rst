@@ -1065,3 +1065,153 @@ command's last run lists as undecided and every bit of ``h2_p1``,
 ``bloom_row_p1``, ``row_east_p1`` and ``row_west_p1``, and each must be
 proved equal. It must fail when one XOR gate of ``h2_p1[3]`` reads a key
 bit from outside its cone (``make eco-cones-bad``).
+
+11 Speed grade at 1.2 GHz
+=========================
+
+Release 1.1 adds a speed grade that runs ``clk`` at 833.3 ps (1.2 GHz) and
+``ctl_clk`` at 1,666.6 ps. Its function is release 1.0 with the late
+change, built as a new implementation from the patched RTL. It keeps
+release 1.0's partition outline, pins and pin orders, SRAM and partition
+placement, channels, power grid and bumps, so that its partition views can
+replace the base partition's in the same top floorplan. Every other target
+of the specification holds unchanged, and the estimated SRAM power rises
+with the clock to 6.4, 2.14 and 1.6 mW. The sign-off names are
+``acl_partition_1200`` and ``mtwara_acl_1200``.
+
+The grade's sources are the base sources with the late change's patches
+and then the grade's own (``grade/*.patch``) applied, in a copy of their
+own, so that release 1.0 and its late change rebuild unchanged. Its
+constraints set the period and read release 1.0's files, and its flow
+settings include release 1.0's and override the clock and the repair
+margins. ``make signoff-1200`` builds and judges both levels, and ``make
+views-1200`` writes their hand-off views.
+
+11.1 Budgets
+------------
+
+The grade keeps the absolute port budgets and the uncertainties, and the
+partition pin budget stays 60% outside and 40% inside. The budgets of both
+releases are listed below in ps. An inside figure is the period less the
+outside delay and the setup uncertainty.
+
+.. table:: Budgets of release 1.0 and of the grade
+
+   ==========================================  ========  ========  ========
+   Item                                        888.8     833.3     Change
+   ==========================================  ========  ========  ========
+   ``clk`` period                              888.8     833.3     -55.5
+   ``ctl_clk`` period                          1,777.6   1,666.6   -111.0
+   Setup uncertainty                           27        27        0
+   Hold uncertainty                            8         8         0
+   Partition pins, outside (60%)               533.3     500.0     -33.3
+   Partition pins, inside less uncertainty     328.5     306.3     -22.2
+   ``key_*`` and ``ctl_clk_en``, inside        506.8     451.3     -55.5
+   ``res_*``, inside                           461.8     406.3     -55.5
+   ``s_axi_*``, inside                         770.6     659.6     -111.0
+   Pin and port registers around the mean      44.4      41.7      -2.7
+   ==========================================  ========  ========  ========
+
+A path inside one level loses 55.5 ps, an AXI4-Lite path 111.0 ps, and a
+path across the partition pins 22.2 ps inside the partition, 33.3 ps at
+the top and 55.5 ps when timed flat.
+
+11.2 Classes of the release 1.0 layouts
+---------------------------------------
+
+Run 39's routed layouts were timed at SS with the grade's constraints,
+the partition alone, the top alone on the partition's timing view, and
+flat with all eight copies (``scripts/grade_classes.tcl``). A class is a
+pair of start and end points with bus, generate and copy indices
+collapsed. Every class with an endpoint under +30 ps that misses at 833.3
+ps is listed below. The same sessions at 888.8 ps give release 1.0's
+figures (+23.5, +18.6 and +1.5 ps, and +36.5 ps flat through the partition
+pins). Hold does not depend on the period and keeps release 1.0's +5.1 ps
+or more.
+
+.. table:: Classes that miss at 833.3 ps (run 39's layouts)
+
+   =========  ====================================================  ====  ====  ======  =====  ======  =======
+   Level      Class                                                 Ends  Miss  Slack   Cells  Launch  Capture
+   =========  ====================================================  ====  ====  ======  =====  ======  =======
+   partition  ``u_way0.hit`` to ``rs_priority[*]`` (changed)        12    12    -36.9   14     315.3   276.4
+   partition  ``up_op_p0[*]`` to ``row_east_p1[*]``                 8     7     -32.0   14     314.4   273.8
+   partition  ``up_op_p0[*]`` to ``row_west_p1[*]``, ``h2_p1[*]``   16    12    -23.7   14     314.4   270.5
+   partition  ``u_way0.hit`` to ``rs_action[*]`` (changed)          6     2     -21.7   14     315.3   274.1
+   partition  ``up_op_p0``, ``up_valid_p0``, ``clearing`` and       56    21    -15.7   13     314.5   273.8
+              ``u_engine.state`` to the hash rows
+   top        ``u_ingress.valid`` to ``column[*]...kb_data[*]``     74    30    -54.0   8      638.2   518.4
+   top        ``s_axi_araddr[*]`` to ``u_axi_slave.s_axi_rdata[*]`` 32    27    -51.1   10     641.9   561.2
+   top        ``u_overflow.probe_key[*]`` to ``match[*]``           5     1     -40.0   13     625.9   562.0
+   top        ``command_op[*]`` to ``column[*]...up_data[*]``       15    6     -23.7   9      636.9   518.6
+   top        ``u_ingress.valid`` to ``column[*]...kb_tag[*]``      5     2     -21.5   10     638.2   518.0
+   top        ``inject_armed`` (``ctl_clk``) to ``kb_tag[*]``       2     1     -17.8   8      647.2   518.0
+   top        ``s_axi_araddr[*]`` to ``s_axi_rresp[*]``             1     1     -15.1   9      641.9   558.1
+   top        ``write_entry`` to the pattern clock gates            10    4     -8.6    4      645.0   380.1
+   top        ``key_tag[*]`` to ``u_ingress.code[*]``               3     1     -6.3    11     633.0   552.1
+   flat       ``partition_scan_in[*]`` to ``u_part7/...SI``         2     1     -19.7   6      634.2   462.3
+   =========  ====================================================  ====  ====  ======  =====  ======  =======
+
+Slacks, launch and capture clock arrivals are in ps, and Cells counts the
+data path. The flat design repeats the two levels' classes in every copy.
+The only flat class that the levels do not show is the scan hop into the
+eastern partitions, which the top alone times at +67.4 ps on the
+partition's view. The view leaves out the partition's share of the
+crossing net, whose first buffer inside sees a slew of 478 ps. The Bloom
+answers and the update responses keep more than +30 ps flat.
+
+11.3 Means
+----------
+
+The means were taken in the order synthesis at 833.3 ps, a larger LVT and
+SLVT share within 32% per level, copies of high-fanout registers,
+placement and the clock tree. The RTL changes only where the reading shows
+that a class cannot close otherwise. The means chosen per class are listed
+below.
+
+.. table:: Means per class
+
+   ====================================  ==============================================================
+   Class                                 Means
+   ====================================  ==============================================================
+   Partition, hit to the select          Synthesis of the patched RTL at 833.3 ps folds the late
+                                         change's gates into the four-way select, which the ECO had
+                                         added as a NAND2x1 and an inverter (148 ps).
+   Partition, command to the hash rows   Synthesis and repair at 833.3 ps, which size the two BUFx10
+                                         stages of the ``up_op_p0`` decode and the RVT gates of the
+                                         XOR tree.
+   Top, ingress valid to the banks       A copy of the valid register, ``select_key``, drives only the
+                                         key bus multiplexer (section 11.4). Repair aims 40 ps above
+                                         zero, because release 1.0's top lost 46 ps from the tree to
+                                         the routed layout.
+   Top, AXI4-Lite read address           Repair at 833.3 ps, which times these paths over two core
+                                         cycles, of the four decode stages (356 ps, 70 loads). A
+                                         register behind ``s_axi_araddr`` stays in reserve, since it
+                                         would change the port's behaviour.
+   Top, overflow probe to match          Repair at 833.3 ps of the match tree's four RVT cells.
+   Top, command and injection to banks   As the ingress valid class, with the bank clocks.
+   Flat, scan hop into a partition       Repair of the crossing net's driver at the top on the routed
+                                         layout, judged by flat timing.
+   ====================================  ==============================================================
+
+11.4 Key bus select
+-------------------
+
+Each column's distribution bank loads either the key or, in an idle slot,
+the command value. The four banks' multiplexers have the same inputs, and
+synthesis merges them into one, whose 128 outputs run east to all four
+banks. In release 1.0 the ingress valid register selects it and also
+drives 140 other loads along the strip, through a tree of 8 buffers and
+512 um of wire (230 ps). The grade's patch ``grade/key_select.patch``
+adds ``select_key``, a register that loads the same value as
+``u_ingress.valid`` and selects only the key bus multiplexer, so that it
+is placed beside it. Synthesis keeps it apart from ``valid``. The
+latency, the ports and the behaviour of every bank are those of release
+1.0, and the locked benches pass on the patched RTL at 833.3 ps.
+
+A copy of valid for each column was tried first (run 47). The four
+multiplexers then had different selects and were no longer merged, so the
+key and the command value, 256 bits, ran the length of the strip to four
+multiplexers beside the banks. Global routing of the top was still
+removing overflow after 30 extra iterations, where release 1.0's had
+needed 10.

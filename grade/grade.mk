@@ -112,7 +112,7 @@ grade-bench-icarus: $(GRADE_STAMP)
 grade_flow = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW_BUILD) \
   PARTITION_JSON=$(PROJECT_ROOT)/designs/acl_partition_1200.json \
   TOP_JSON=$(PROJECT_ROOT)/designs/mtwara_acl_1200.json \
-  PARTITION_FLOW=acl_partition_1200 TOP_FLOW=mtwara_acl_1200 \
+  PARTITION_FLOW=acl_partition_1200 TOP_FLOW=mtwara_acl_1200 ECO_REROUTE_NETS= \
   PARTITION_SDC="$(PROJECT_ROOT)/constraints/acl_partition_1200.func.sdc $(PROJECT_ROOT)/constraints/acl_partition.func.sdc" \
   TOP_SDC="$(PROJECT_ROOT)/constraints/mtwara_acl_1200.func.sdc $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc"
 
@@ -131,7 +131,7 @@ grade-top: $(GRADE_STAMP)
 
 # The grade's views sit beside release 1.0's, and its timing constraints
 # travel with the 1.0 files that they source.
-GRADE_TOP_VARIANT ?= eco
+GRADE_TOP_VARIANT ?= slew
 GRADE_TOP_TARGET   = $(if $(filter base,$(GRADE_TOP_VARIANT)),top-final,top-$(GRADE_TOP_VARIANT))
 GRADE_VIEWS        = $(VIEWS)/grade
 
@@ -219,3 +219,25 @@ signoff-1200: signoff-1200-flow
 	@echo "==== sign-off parts of the grade"
 	@cat $(CHECKS)/signoff/parts.txt
 	@! grep -v ' PASS$$' $(CHECKS)/signoff/parts.txt > /dev/null
+
+# ==============================================================================
+# Timing classes
+# ==============================================================================
+
+# Endpoints under +30 ps at SS by path class, on the sign-off layouts under
+# GRADE_CLASS_ROOT (release 1.0's by default), timed at the grade's period:
+# the partition alone, the top alone on the partition's view, and flat.
+GRADE_CLASS_ROOT ?= build/signoff
+GRADE_CLASS_VIEW ?= build/flow/acl_partition/abstract/acl_partition_slow.lib
+GRADE_CLASS_OUT  ?= $(GRADE_DIR)/classes
+
+.PHONY: grade-classes
+
+grade-classes:
+	@mkdir -p $(GRADE_CLASS_OUT)
+	@for level in acl_partition mtwara_acl flat; do \
+	  SIGNOFF_ROOT=$(GRADE_CLASS_ROOT) GRADE_VIEW=$(GRADE_CLASS_VIEW) GRADE_OUT=$(GRADE_CLASS_OUT) \
+	    GRADE_LEVEL=$$level GRADE_NAME=$$level sta -no_splash -exit scripts/grade_classes.tcl \
+	    > $(GRADE_CLASS_OUT)/$$level.log 2>&1 || exit 1; \
+	  head -n 5 $(GRADE_CLASS_OUT)/$$level.txt; \
+	done

@@ -5,7 +5,8 @@
 # Run from the project root, one corner and mode per session:
 #   FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
 # SIGNOFF_ROOT holds the sign-off folders of both levels, and FLAT_TOP or
-# FLAT_PARTITION replaces one of them. FLAT_SDC replaces the top's constraints.
+# FLAT_PARTITION replaces one of them. FLAT_SUFFIX (_1200) picks a grade's
+# constraints, and FLAT_SDC replaces the top's constraints.
 
 set root      [expr {[info exists ::env(SIGNOFF_ROOT)] ? $::env(SIGNOFF_ROOT) : "build/signoff"}]
 set mode      [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
@@ -14,6 +15,14 @@ set top       [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "$root/m
 set partition [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : "$root/acl_partition"}]
 set out       [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/checks/flat_timing"}]
 set threads   [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 1}]
+set suffix    [expr {[info exists ::env(FLAT_SUFFIX)] ? $::env(FLAT_SUFFIX) : ""}]
+set sdc       constraints/mtwara_acl$suffix.$mode.sdc
+if {![file exists $sdc]} {
+  set sdc constraints/mtwara_acl.$mode.sdc
+}
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+}
 set session   ${mode}_$corner
 
 sta::set_thread_count $threads
@@ -34,17 +43,6 @@ source [file join [file dirname [info script]] check_report.tcl]
 
 proc ps {seconds} {
   return [format "%.1f" [expr {$seconds * 1e12}]]
-}
-
-# Run a command and return what it printed
-proc captured {command} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $command} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    error "$message\n$text"
-  }
-  return $text
 }
 
 # The launching register's clock pin, or the input port, of a path
@@ -94,198 +92,14 @@ proc judge {label side found} {
 line "flat timing, mode $mode, corner $corner"
 
 # ==============================================================================
-# Inputs
+# Design
 # ==============================================================================
 
-set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set flavours {LVT RVT SLVT}
-set srams    {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
-set sdc      [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mtwara_acl.$mode.sdc"}]
-
-set files {}
-foreach flavour $flavours {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $library/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
-    # The kit ships a second, newer SIMPLE_RVT_FF, which the platform does not use.
-    set found [lsearch -all -inline -not $found *_250407.lib*]
-    if {[llength $found] != 1} {
-      fail "no single Liberty file for $group $flavour $corner ($found)"
-    }
-    lappend files {*}$found
-  }
-}
-foreach sram $srams {
-  lappend files $library/$sram.lib
-}
-set netlists [list $top/layout/final.v $partition/layout/final.v]
-set top_spef $top/parasitics/$corner.spef
-set part_spef $partition/parasitics/$corner.spef
-set part_report $partition/report.json
-
-foreach file [concat $files $netlists [list $top_spef $part_spef $part_report $sdc]] {
-  if {![file readable $file]} {
-    fail "missing $file"
-  }
-}
-if {[llength $failures]} {
-  finish
-}
-
-foreach file $files {
-  read_liberty $file
-}
-
-# ==============================================================================
-# Netlists and parasitics
-# ==============================================================================
-
-foreach file $netlists {
-  if {[catch {read_verilog $file} message]} {
-    fail "read_verilog $file: $message"
-  }
-}
-
-# A missing module is only a warning, and link_design then returns 0.
-sta::redirect_string_begin
-set status [catch {link_design -no_black_boxes mtwara_acl} linked]
-set text [sta::redirect_string_end]
-puts $text
-set problem [lindex [regexp -all -inline -line {^.*(?:not found|Error).*$} $text] 0]
-if {$status || !$linked || $problem ne ""} {
-  fail "link of mtwara_acl: [expr {$problem ne "" ? $problem : $linked}]"
-  finish
-}
-
-set copies [get_cells -filter "ref_name == acl_partition" u_part*]
-set names  [lsort [lmap copy $copies {get_full_name $copy}]]
-if {$names ne {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}} {
-  fail "the top holds the partition copies {$names}, not u_part0 to u_part7"
-  finish
-}
-
-read_spef $top_spef
-foreach copy $names {
-  read_spef -path $copy $part_spef
-}
-
-# ==============================================================================
-# Constraints
-# ==============================================================================
-
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-
-# In shift mode SE is left unknown on the clock gates, before the SDC
-# measures its mean clock arrivals. Held at 1 it makes true the condition
-# of the ICG's fall-only CLK to GCLK arc, and OpenSTA then drops the
-# unconditional arc that carries the rising edge, so the clocks behind the
-# gates would lose their source latency.
-if {$mode eq "shift"} {
-  foreach gate $gates {
-    set_logic_dc [$gate find_pin SE]
-  }
-}
-
-# Sign-off times the top with the partitions as macros, so its port budgets
-# count from the mean clock arrival at the top's own registers. The clock
-# root inside each copy is cut while the SDC measures that mean, and joined
-# again once the port delays are set.
-set roots {}
-foreach copy $names {
-  set found [get_pins -quiet -of_objects [get_nets -quiet $copy/clk] -filter "direction == input"]
-  if {![llength $found]} {
-    fail "$copy/clk drives no cell inside the copy"
-  }
-  lappend roots {*}$found
-}
-if {[llength $failures]} {
-  finish
-}
-set_disable_timing $roots
-
-# The SDC reads the mean from the propagated tree only once this is set.
-set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-  fail "read_sdc $sdc: $message"
-  finish
-}
-set means {}
-foreach clock [all_clocks] {
-  set name [get_property $clock name]
-  dict set means $name [mean_clock_arrival $name]
-}
-unset_disable_timing $roots
-set_propagated_clock [all_clocks]
-
-# Rising clock through every gate
-foreach gate $gates {
-  foreach edge [get_timing_edges -from [$gate find_pin CLK] -to [$gate find_pin GCLK]] {
-    if {[$edge cond] eq "" && [$edge is_disabled_constant]} {
-      fail "[get_full_name $gate] passes no rising clock in $mode mode"
-    }
-  }
-}
-
-# Port reference of each clock
-foreach clock [lsort [dict keys $means]] {
-  set chosen [array names ::clock_arrival::chosen $clock,*]
-  if {[llength $chosen] != 1} {
-    fail "port delays of $clock have [llength $chosen] reference pins, not one"
-    continue
-  }
-  set label [lindex [split [lindex $chosen 0] ,] 1]
-  set pin   $::clock_arrival::chosen([lindex $chosen 0])
-  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  line [format "note  port delays of %s count from %s, clock arrival %.1f ps, mean of the top's registers %.1f ps" \
-    $clock $label $arrival [dict get $means $clock]]
-  if {[lindex [split $label /] 0] in $names} {
-    fail "port delays of $clock count from $label, inside a partition copy"
-  }
-}
-line "note  SRAM paths are estimates: their views are typical only, derated 10% by the SDC"
-
-# ==============================================================================
-# Annotation
-# ==============================================================================
-
-# A driver whose net has no load needs no parasitics (an unused port bit).
-proc loaded {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [[sta::top_instance] find_pin $name]
-  }
-  if {$pin eq "NULL" || $pin eq ""} {
-    return 1
-  }
-  set found 0
-  set pins [$pin connected_pin_iterator]
-  while {!$found && [$pins has_next]} {
-    set found [[$pins next] is_load]
-  }
-  $pins finish
-  return $found
-}
-
-set text [captured {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || \
-    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  fail "cannot read report_parasitic_annotation: [string range $text 0 200]"
-} else {
-  set missing {}
-  set idle 0
-  foreach row [split $text "\n"] {
-    if {[regexp {^\s+(\S+)$} $row -> driver]} {
-      if {[loaded $driver]} {
-        lappend missing $driver
-      } else {
-        incr idle
-      }
-    }
-  }
-  line "note  $unannotated unannotated and $partial partially annotated drivers, $idle of them without a load"
-  if {[llength $missing]} {
-    fail "[llength $missing] loaded drivers lack parasitics: [lrange $missing 0 7]"
-  }
-}
+# The partition's own hold figures are read at the end.
+set level        flat
+set part_report  $partition/report.json
+set extra_inputs [list $part_report]
+source [file join [file dirname [info script]] load_design.tcl]
 
 # ==============================================================================
 # Worst paths
