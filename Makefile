@@ -39,7 +39,8 @@ check:
 	 wait $$flow || { status=1; echo "check: the flow half failed"; }; \
 	 exit $$status
 
-check-simulation: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small eco-cones-small mutants eco-mutants
+check-simulation: lock-design-bench bench-icarus bench-icarus-bad scan-shift-small eco-cones-small mutants eco-mutants \
+                  grade-check
 
 check-flow: partition-place floorplan-check floorplan-check-bad early
 

@@ -65,6 +65,46 @@ grade-designs-check:
 	done
 	@echo "grade design files follow the base ones"
 
+# The check must fail when the partition's grade design file keeps the
+# period of release 1.0.
+GRADE_DESIGN_BAD = $(GRADE_DIR)/designs_bad
+
+.PHONY: grade-designs-check-bad
+grade-designs-check-bad:
+	rm -rf $(GRADE_DESIGN_BAD)
+	mkdir -p $(GRADE_DESIGN_BAD)
+	cp designs/*_1200.json $(GRADE_DESIGN_BAD)/
+	sed -i 's|"period_ns": $(GRADE_PERIOD_NS)|"period_ns": 0.8888|' $(GRADE_DESIGN_BAD)/acl_partition_1200.json
+	@if cmp -s designs/acl_partition_1200.json $(GRADE_DESIGN_BAD)/acl_partition_1200.json; then \
+	  echo "the bad case no longer changes the design file"; exit 1; fi
+	@if $(MAKE) --no-print-directory grade-designs-check GRADE_DESIGN_DIR=$(GRADE_DESIGN_BAD); then \
+	  echo "grade design file check passed release 1.0's period"; exit 1; fi
+	@echo "grade design file check failed on release 1.0's period, as it must"
+
+# ------------------------------------------------------------------------------
+# Floorplan against release 1.0
+# ------------------------------------------------------------------------------
+
+# The grade's placed partition is held to the floorplan rules and to the
+# SRAM origins and orientations of release 1.0's, and the check must fail on
+# a copy with a turned SRAM and swapped pins.
+GRADE_REFERENCE_BUILD ?= $(abspath build/flow)
+GRADE_FLOORPLAN = FLOW_BUILD=$(GRADE_FLOW_BUILD) FLOORPLAN_SUFFIX=_1200 FLOORPLAN_REFERENCE=$(GRADE_REFERENCE_BUILD)
+
+.PHONY: grade-floorplan-check grade-floorplan-check-bad
+grade-floorplan-check:
+	$(GRADE_FLOORPLAN) openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+grade-floorplan-check-bad:
+	FLOORPLAN_BAD_BUILD=$(GRADE_FLOW_BUILD) openroad -no_splash -threads 1 -exit tests/cases/floorplan_bad/break.tcl
+	$(GRADE_FLOORPLAN) FLOORPLAN_ODB=$(GRADE_FLOW_BUILD)/floorplan_bad/3_place.odb \
+	  openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(GRADE_DIR)/floorplan_bad.log 2>&1 \
+	  && { echo "floorplan check passed a broken grade placement"; exit 1; } || true
+	@grep -q "^FAIL  acl_partition  macro_reference" $(GRADE_DIR)/floorplan_bad.log \
+	  || { echo "the broken placement did not fail on the reference macros"; exit 1; }
+	@grep "^FAIL" $(GRADE_DIR)/floorplan_bad.log
+	@echo "floorplan check failed on the broken grade placement, as it must"
+
 # ------------------------------------------------------------------------------
 # Lint and benches
 # ------------------------------------------------------------------------------
@@ -135,10 +175,13 @@ GRADE_TOP_VARIANT ?= slew
 GRADE_TOP_TARGET   = $(if $(filter base,$(GRADE_TOP_VARIANT)),top-final,top-$(GRADE_TOP_VARIANT))
 GRADE_VIEWS        = $(VIEWS)/grade
 
-.PHONY: views-1200 views-grade-partition views-grade-top views-check-1200
+.PHONY: views-1200 views-1200-partition views-grade-partition views-grade-top views-check-1200
 
 views-1200: $(GRADE_STAMP)
 	$(grade_flow) -j1 views-grade-partition views-grade-top
+
+views-1200-partition: $(GRADE_STAMP)
+	$(grade_flow) -j1 views-grade-partition
 
 views-grade-partition: partition-abstract partition-final
 	$(call level_views,$(GRADE_VIEWS)/acl_partition,acl_partition,$(call results,acl_partition))
@@ -150,8 +193,10 @@ views-grade-top: $(GRADE_TOP_TARGET)
 	cp $(PROJECT_ROOT)/constraints/mtwara_acl_1200.func.sdc $(GRADE_VIEWS)/mtwara_acl/
 
 # The grade's partition must keep release 1.0's pins, pin order and outline.
+GRADE_REFERENCE_VIEWS ?= $(VIEWS)/base/acl_partition
+
 views-check-1200:
-	VIEWS_BASE=$(VIEWS)/base/acl_partition VIEWS_ECO=$(GRADE_VIEWS)/acl_partition \
+	VIEWS_BASE=$(GRADE_REFERENCE_VIEWS) VIEWS_ECO=$(GRADE_VIEWS)/acl_partition \
 	  VIEWS_OUT=$(GRADE_CHECKS)/views tclsh $(VIEW_SCRIPTS)/check_views.tcl
 
 # ==============================================================================
@@ -162,6 +207,7 @@ views-check-1200:
 # top beside them on CHANGE_CORES, because the grade's footprint is judged
 # against 1.0's routed layouts and views.
 GRADE_CHECKS      := $(CHECKS)/grade
+GRADE_BASE_ARGS    = -D base=$(GRADE_REFERENCE_BUILD)
 GRADE_SIGNOFF_ROOT = $(GRADE_CHECKS)/signoff_root
 GRADE_SCAN_REPORT  = $(GRADE_FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt
 
@@ -184,19 +230,19 @@ signoff-1200: signoff-1200-flow
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
 	@echo "==== acl_partition_1200"
-	@signoff run signoff/acl_partition_1200.toml -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff/acl_partition_1200.log 2>&1 || true
+	@signoff run signoff/acl_partition_1200.toml $(GRADE_BASE_ARGS) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff/acl_partition_1200.log 2>&1 || true
 	$(call verdict,acl_partition_1200)
 	@echo "==== mtwara_acl_1200, and acl_partition_1200 with the release bars"
-	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) -j $(SIGNOFF_JOBS) \
+	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) $(GRADE_BASE_ARGS) -j $(SIGNOFF_JOBS) \
 	   > $(CHECKS)/signoff/mtwara_acl_1200.log 2>&1 & top=$$!; \
-	 signoff run signoff/acl_partition_1200.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/acl_partition_1200.release \
+	 signoff run signoff/acl_partition_1200.toml --release $(GRADE_BASE_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/acl_partition_1200.release \
 	   > $(CHECKS)/signoff/acl_partition_1200.release.log 2>&1 & partition=$$!; \
 	 wait $$top || true; \
 	 wait $$partition || true
 	$(call verdict,mtwara_acl_1200)
 	$(call verdict,acl_partition_1200.release)
 	@echo "==== mtwara_acl_1200 release"
-	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) --release -j $(SIGNOFF_JOBS) \
+	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) $(GRADE_BASE_ARGS) --release -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/mtwara_acl_1200.release > $(CHECKS)/signoff/mtwara_acl_1200.release.log 2>&1 || true
 	$(call verdict,mtwara_acl_1200.release)
 	@mkdir -p $(GRADE_SIGNOFF_ROOT)
@@ -208,8 +254,7 @@ signoff-1200: signoff-1200-flow
 	  SCAN_PARTITION_REPORT=$(call GRADE_SCAN_REPORT,acl_partition) \
 	  SCAN_TOP_REPORT=$(call GRADE_SCAN_REPORT,mtwara_acl))
 	$(call part,bench-icarus,$(sub_make) grade-bench-icarus)
-	$(call part,floorplan-final,FLOW_BUILD=$(GRADE_FLOW_BUILD) FLOORPLAN_SUFFIX=_1200 \
-	  FLOORPLAN_REFERENCE=$(abspath build/flow) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
+	$(call part,floorplan-final,$(GRADE_FLOORPLAN) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl)
 	$(call part,flat-timing,$(sub_make) flat-timing CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) FLAT_SUFFIX=_1200)
 	$(call part,ir-sum,$(sub_make) ir-sum SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) IR_OUT=$(CHECKS)/ir_sum)
@@ -241,3 +286,13 @@ grade-classes:
 	    > $(GRADE_CLASS_OUT)/$$level.log 2>&1 || exit 1; \
 	  head -n 5 $(GRADE_CLASS_OUT)/$$level.txt; \
 	done
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+.PHONY: grade-check
+
+grade-check: $(GRADE_STAMP) grade-designs-check grade-designs-check-bad grade-lint
+	signoff run signoff/acl_partition_1200.toml --only lock,design,bench --out $(BUILD)/signoff/acl_partition_1200.bench
+	signoff run signoff/mtwara_acl_1200.toml --only lock,design,bench --out $(BUILD)/signoff/mtwara_acl_1200.bench

@@ -65,6 +65,10 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    43   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
    44   acl_partition   release    +18.6      0         +5.1         0         0      23,183    late change; FAIL on equiv
    45   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    late change; FAIL on levels
+   46   acl_partition   sign-off   +12.6      0         +2.2         0         0      23,426    1.2 GHz grade; FAIL on slew
+   47   mtwara_acl      cts        +2.1       0         +14.2        n/a       n/a    n/a       grade, column copies; stopped
+   48   acl_partition   sign-off   +21.1      0         +10.9        0         0      24,473    grade, margins 30 and 15
+   49   acl_partition   sign-off   +21.1      0         +10.9        0         0      24,473    grade, --record; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -131,7 +135,18 @@ commit 60ad07e with an empty build folder, beside the locked limits, on
 the sign-off command's runs that it made, the base ones with
 ``--release``, and runs 44 and 45 the command's ``--release`` runs on the
 changed design's layouts of run 39, made after it at the same commit.
-They are recorded in ``run39_uninterrupted_signoff.rst``.
+They are recorded in ``run39_uninterrupted_signoff.rst``, and run 39's
+layouts timed at the 1.2 GHz grade's period in ``run39_at_833ps.rst``.
+Runs 46 to 49 are of the 1.2 GHz grade, at commits 51dfc10 (run 46) and
+9a5e9d8, in the grade's build folder, judged against run 39's layouts of
+release 1.0 (``-D base``). Run 46 is the grade's partition on 8 threads
+and the sign-off command's run on it. Run 47 is the grade's top on run
+46's views, with a copy of the ingress valid register per column; it was
+stopped in global routing, so its row gives the flow's figures after the
+tree. Run 48 is the partition again with wider repair margins, on 6
+threads, with the command's run on it, and run 49 the command's run on
+the same layout with ``--record``. Runs 46 and 48 are recorded in
+``run46_grade_partition.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
@@ -139,7 +154,7 @@ failed. The layout pictures ``acl_partition_placed.png`` and
 ``mtwara_acl_placed.png`` are of runs 5 and 6, ``acl_partition_routed.png``
 is of run 16, ``mtwara_acl_routed.png`` of run 22 and
 ``acl_partition_eco_routed.png`` of run 28, the same picture as run
-33's (blue SRAMs and partitions,
+33's, and ``acl_partition_1200_routed.png`` of run 48 (blue SRAMs and partitions,
 orange flops, green logic, red pins, magenta the cells that the late
 change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

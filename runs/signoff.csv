@@ -13,6 +13,20 @@ acl_partition,setup_slack_ns,0.023453
 acl_partition,synth_cells,20219
 acl_partition,timed_endpoints,17472
 acl_partition,wire_length_um,227082
+acl_partition_1200,bench_command_cycles,88
+acl_partition_1200,bench_key_slots_pct,93.8
+acl_partition_1200,cell_area_um2,3473.9
+acl_partition_1200,core_area_um2,19958.6
+acl_partition_1200,die_area_um2,19958.6
+acl_partition_1200,excepted_endpoints,0
+acl_partition_1200,exceptions,4
+acl_partition_1200,hold_slack_ns,0.010943
+acl_partition_1200,period_ns,0.8333
+acl_partition_1200,power_mw,87.7354
+acl_partition_1200,setup_slack_ns,0.021139
+acl_partition_1200,synth_cells,20402
+acl_partition_1200,timed_endpoints,17536
+acl_partition_1200,wire_length_um,235121
 acl_partition_eco,bench_command_cycles,88
 acl_partition_eco,bench_key_slots_pct,93.8
 acl_partition_eco,cell_area_um2,3381.66

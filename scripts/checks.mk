@@ -84,6 +84,18 @@ floorplan-final:
 	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
+# The late change's routed layouts, each level against the base's macros
+FLOORPLAN_FLOW = $(or $(FLOW_BUILD),build/flow)
+
+.PHONY: floorplan-final-eco
+floorplan-final-eco:
+	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=acl_partition FLOORPLAN_REFERENCE=$(FLOORPLAN_FLOW) \
+	  FLOORPLAN_ODB=$(FLOORPLAN_FLOW)/acl_partition_eco/results/asap7/acl_partition/eco/6_final.odb \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=mtwara_acl FLOORPLAN_REFERENCE=$(FLOORPLAN_FLOW) \
+	  FLOORPLAN_ODB=$(FLOORPLAN_FLOW)/mtwara_acl/results/asap7/mtwara_acl/$(TOP_CHANGE_VARIANT)/6_final.odb \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+
 # ==============================================================================
 # Sign-off of every level
 # ==============================================================================
@@ -178,6 +190,7 @@ signoff: signoff-flow
 	  SCAN_TOP_NETLIST=$(ECO_SIGNOFF_ROOT)/mtwara_acl/layout/final.v \
 	  SCAN_PARTITION_REPORT=$(ECO_SCAN_REPORT))
 	$(call part,bench-icarus-eco,$(sub_make) eco-bench-icarus)
+	$(call part,floorplan-final-eco,$(sub_make) floorplan-final-eco)
 	$(call part,eco-cones,$(sub_make) eco-cones)
 	$(call part,flat-timing-eco,$(sub_make) flat-timing CHECKS=$(ECO_CHECKS) SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT))
 	$(call part,ir-sum-eco,$(sub_make) ir-sum SIGNOFF_ROOT=$(ECO_SIGNOFF_ROOT) IR_OUT=$(ECO_CHECKS)/ir_sum)

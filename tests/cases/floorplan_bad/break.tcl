@@ -7,7 +7,9 @@
 #   FLOORPLAN_ODB=build/flow/floorplan_bad/3_place.odb \
 #     openroad -no_splash -exit scripts/check_floorplan.tcl    (must fail)
 
-read_db build/flow/acl_partition/results/asap7/acl_partition/base/3_place.odb
+# FLOORPLAN_BAD_BUILD names another flow build folder (a speed grade's).
+set build [expr {[info exists ::env(FLOORPLAN_BAD_BUILD)] ? $::env(FLOORPLAN_BAD_BUILD) : "build/flow"}]
+read_db $build/acl_partition/results/asap7/acl_partition/base/3_place.odb
 set block [ord::get_db_block]
 
 # Way 0 value SRAM turned so that its pins face the west die edge
@@ -38,5 +40,5 @@ foreach pin [list $first $second] sign {1 -1} {
   odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
 }
 
-file mkdir build/flow/floorplan_bad
-write_db build/flow/floorplan_bad/3_place.odb
+file mkdir $build/floorplan_bad
+write_db $build/floorplan_bad/3_place.odb
