@@ -163,8 +163,59 @@ only by the sign-off command's macros, routing and DRC checks, since its
 wires are not routed again; the lock check is not applicable in a clone
 without the locked folder beside it, as in continuous integration and
 run 33 (run 39's clone lay beside it and its lock check passed); the
-floorplan rules are not run on the changed layouts, whose outline, pins
-and SRAM placement only the frozen check compares with the base.
+floorplan rules on the changed layouts (`make floorplan-final-eco`, now a
+part of `make signoff`, which also compares their SRAMs and partitions
+with the base's) passed on run 39's layouts when run by hand at commit
+1112e01, and have not yet run inside a whole `make signoff`.
+
+## Speed grade at 1.2 GHz (release 1.1)
+
+The grade runs `clk` at 833.3 ps and `ctl_clk` at 1,666.6 ps with the
+function of release 1.0 and its late change, built as a new
+implementation in a flow build folder of its own with release 1.0's
+outlines, pins, SRAM and partition placement, channels, grid and bumps
+(specification section 11). Its sign-off configurations are
+`signoff/acl_partition_1200.toml` and `signoff/mtwara_acl_1200.toml`,
+whose [frozen] tables start from release 1.0's routed layouts. The
+grade's one RTL change, `grade/key_select.patch`, gives the top's key bus
+multiplexer a copy of the ingress valid register as its select; it keeps
+the latency and every port, and the locked benches pass on the patched
+RTL at 833.3 ps. Release 1.0 rebuilds unchanged: its files read the
+grade's period only where a grade file sets it.
+
+Status of the grade, whose layouts are of commit 9a5e9d8 (runs 48 to 52): the grade is not yet
+released. Its partition is signed off: the sign-off command ends SIGNOFF
+PASS on the routed partition of run 48 (run 49, with its record) and
+again with the release bars (run 50), setup +21.1 ps at SS and hold
++10.9 ps at FF. Its top is routed and judged (runs 51 and 52): after the
+footprint round every slack item of the sign-off command passes (setup
++4.1 ps at SS, hold +8.8 ps at FF, both modes), and the run fails only on
+the slew of 8 pins (0.366 ns against 0.32 ns), which the slew round
+addresses. The slew round's layout has not yet been judged. The project's checks passed on run 52's layout
+with run 49's partition: flat timing with all eight copies in both modes
+at SS and FF, the clock report, the scan shift through all 20 chains,
+and, on the partition, the floorplan rules against release 1.0's SRAMs
+and the views check against release 1.0's pins and LEF. Not run yet: one
+`make signoff-1200` from a clean checkout, which release 1.1 requires, and
+the top's run with the release bars, and the same checks on the slew
+round's layout. Release 1.0's reference layouts in
+these runs are run 39's, given to the sign-off command with `-D base`.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, partition | 833.3 ps, setup slack >= 0 | +21.1 ps | sign-off, runs 49 and 50 |
+| Hold at FF, partition | >= 0 | +10.9 ps | sign-off, runs 49 and 50 |
+| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +4.1 ps | sign-off, run 52 |
+| Hold at FF, top | >= 0 | +8.8 ps | sign-off, run 52 |
+| AXI4-Lite and `ctl_clk_en` port items | met at SS, func mode | met (slack and port items pass) | sign-off, run 52 |
+| Slew | <= 0.32 ns | partition 0 pins over; top 8 pins over (0.366 ns) before its slew round | sign-off, runs 49 and 52 |
+| Flat timing, both levels | slack >= 0 | setup +4.1 ps (+17.3 ps through the partition pins) at SS, hold +8.8 ps (+10.9 ps inside each copy, +13.5 ps through the pins) at FF | `make flat-timing` on runs 52 and 49 |
+| Partition pin registers | within 41.7 ps of the top's mean | 9.3 to 18.0 ps at SS | `make clock-report` on runs 52 and 49 |
+| Outlines, pins, SRAM and partition placement | those of release 1.0 | identical | sign-off frozen checks, runs 49 and 52; views check and floorplan rules against run 39's layouts |
+| SLVT share | <= 32% per level | 10.5% partition, 7.2% top | floorplan rules on the routed layouts, runs 48 and 51 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% sum per rail | VDD 0.63% + 1.42% = 2.05%, VSS 0.67% + 1.44% = 2.11% | sign-off, runs 49 and 52; `make ir-sum` |
+| Lookup rate, latency, inserts | 100%, 14 cycles fixed, <= 512 cycles | 100.0%, 14 in every run, 118 in the workload | locked benches at 0.8333 ns, sign-off goals, run 52 |
+| Power at TT (estimate) | reported | 718.4 mW, of which each partition 87.7 mW (release 1.0: 671.5 mW and 82.0 mW in the changed partition) | sign-off, runs 52 and 49 |
 
 ## Targets and results
 
@@ -197,11 +248,11 @@ estimated power, so every slack, power and drop figure is an estimate.
 | Lookup rate | 100% | 100.0% | bench, `+test=workload`, run 23 |
 | Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 23 |
 | Insert, command to done | <= 512 cycles | 118 in the workload, 178 worst | bench, run 23 |
-| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan check, run 10 |
-| Partition starting utilization | 53% | 52.9% | floorplan check, run 5 |
-| Partition pins | one short edge | north edge, in order | floorplan check, run 10 |
-| Channels between partitions | <= 10 um | 8.424 um | floorplan check, run 14 |
-| SLVT share | <= 32% per level | 11.9% partition, 8.2% top | floorplan check, runs 10 and 14 |
+| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | floorplan rules on the routed layouts, run 39 |
+| Partition starting utilization | 53% | 52.6% of the core (cells, taps and SRAMs after the floorplan) | floorplan rules on the routed layouts, run 39 |
+| Partition pins | one short edge | north edge, 261 ports in order, clock 0.216 um from the middle | floorplan rules on the routed layouts, run 39 |
+| Channels between partitions | <= 10 um | 8.424 um (two rows of four, north row mirrored) | floorplan rules on the routed layouts, run 39 |
+| SLVT share | <= 32% per level | 11.2% partition, 7.5% top; 11.2% changed partition | floorplan rules on the routed layouts, run 39 |
 | Cells, partition | about 21,000 | 20,219 synthesized, 23,039 placed | sign-off, run 20 |
 | Cells, top own logic | about 18,000 | 19,096 synthesized, 17,936 without buffers and ties, 25,276 placed | sign-off, run 23 |
 | Coverage | >= 90% lines and branches | 99.1% and 97.1% | sign-off, run 23 |
