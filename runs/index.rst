@@ -72,6 +72,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    50   acl_partition   release    +21.1      0         +10.9        0         0      24,473    grade; PASS
    51   mtwara_acl      route      -21.1      -78.5     +8.8         0         0      n/a       grade, select copy; +4.1 after footprint round
    52   mtwara_acl      sign-off   +4.1       0         +8.8         0         0      25,089    grade; FAIL on slew (8 pins)
+   53   mtwara_acl      sign-off   +2.0       0         +8.7         0         0      25,093    grade slew round, --record; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -152,8 +153,9 @@ the same layout with ``--record``. Runs 46 and 48 are recorded in
 ``run46_grade_partition.rst``. Run 50 is the command's run on it with
 the release bars. Run 51 is the grade's top on run 48's views at commit
 9a5e9d8, on 10 threads, with its footprint and slew rounds, and run 52
-the command's run on the footprint round's layout (``-D variant=eco``).
-Runs 47, 51 and 52 are recorded in ``run47_grade_top.rst``, whose layout
+the command's run on the footprint round's layout (``-D variant=eco``),
+and run 53 its run on the slew round's layout with ``--record``.
+Runs 47 and 51 to 53 are recorded in ``run47_grade_top.rst``, whose layout
 picture is ``mtwara_acl_1200_routed.png`` (run 51 after the footprint
 round).
 Run 21's figures are of placement

@@ -77,3 +77,62 @@ top and +17.3 ps through the partition pins, on the reset into
 the pins), and the clock report (every partition's pin registers within
 18.0 ps of the top's mean at SS, against 41.7 ps). The scan hop that run
 39's layouts missed flat at 833.3 ps no longer leads the boundary list.
+
+Run 51's slew round and run 53
+------------------------------
+
+The slew round ran the resizer on the footprint round's layout with
+extracted parasitics and routed the 16 nets that it changed:
+
+.. code-block:: text
+
+   value                  before   repaired      final
+   setup_slow                4.1        4.1        2.0
+   hold_fast                 8.8        8.8        8.7
+   slew_violations             8          0          0
+   route_violations            -          -          0
+   rewired_nets                -          -         16
+
+Run 53 is the sign-off command's run on that layout (``-D variant=slew
+--record``).
+It ended SIGNOFF PASS with 30 checks passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 99 s
+   PASS  slack        30 of 30 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS mtwara_acl_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures before and after the grade's means are listed below, for the
+top of run 39 timed at 833.3 ps and for runs 52 and 53.
+
+.. table:: The top at 833.3 ps
+
+   =======================================  ============  ========  ========
+   Figure                                   Run 39 timed  Run 52    Run 53
+   =======================================  ============  ========  ========
+   Setup at SS                              -54.0 ps      +4.1 ps   +2.0 ps
+   ``valid`` or ``select_key`` to banks     -54.0 ps      +5.1 ps   met
+   AXI read address to ``s_axi_rdata``      -51.1 ps      met       met
+   Hold at FF                               +6.1 ps       +8.8 ps   +8.7 ps
+   Pins over the slew limit                 0             8         0
+   Placed cells                             25,280        25,089    25,093
+   SLVT share of logic cells                7.5%          7.2%      7.2%
+   Power at TT (estimate)                   671.5 mW      718.4 mW  718.4 mW
+   =======================================  ============  ========  ========
+
+The three worst setup paths of run 53 at SS are ``probe_key[108]`` to
+``u_overflow.match[0]`` (+2.0 ps), ``select_key`` to
+``column[3].u_distribution.kb_data[116]`` (+6.4 ps) and ``probe_key[53]``
+to ``match[10]`` (+8.4 ps). The worst hold paths at FF are a scan hop
+between overflow entries (+8.7 ps) and ``u_merge.capture_code[50]`` to a
+key bank register (+9.0 ps).
+The project's checks pass on run 53 with run 49's partition: flat timing
+(setup +2.0 ps, +17.3 ps through the partition pins; hold +8.7 ps, +10.9
+ps inside each copy, +12.0 ps through the pins), the drop sum (VDD
+2.05%, VSS 2.11%), the clock report (pin registers 9.0 to 18.4 ps from the
+top's mean at SS), the scan shift through all 20 chains (1,074 s) and the
+floorplan rules. Not made in these runs: the top's run with the release
+bars, and one ``make signoff-1200`` from a clean checkout.

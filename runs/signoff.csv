@@ -57,6 +57,22 @@ mtwara_acl,setup_slack_ns,0.001546
 mtwara_acl,synth_cells,19096
 mtwara_acl,timed_endpoints,29972
 mtwara_acl,wire_length_um,377707
+mtwara_acl_1200,bench_insert_cycles,118
+mtwara_acl_1200,bench_latency_cycles,14
+mtwara_acl_1200,bench_lookup_rate_pct,100
+mtwara_acl_1200,cell_area_um2,4205.38
+mtwara_acl_1200,core_area_um2,187394
+mtwara_acl_1200,die_area_um2,187394
+mtwara_acl_1200,excepted_endpoints,0
+mtwara_acl_1200,exceptions,4
+mtwara_acl_1200,hold_slack_ns,0.008748
+mtwara_acl_1200,latency_spread_cycles,0
+mtwara_acl_1200,period_ns,0.8333
+mtwara_acl_1200,power_mw,718.363
+mtwara_acl_1200,setup_slack_ns,0.001998
+mtwara_acl_1200,synth_cells,19267
+mtwara_acl_1200,timed_endpoints,29976
+mtwara_acl_1200,wire_length_um,382168
 mtwara_acl_eco,bench_insert_cycles,118
 mtwara_acl_eco,bench_latency_cycles,14
 mtwara_acl_eco,bench_lookup_rate_pct,100

@@ -8,7 +8,7 @@ MTWARA-ACL is the ingress ternary ACL classifier for one pipe of a switch
 ASIC. Every core cycle it takes a 128-bit key with a 4-bit tag and, exactly
 14 cycles later, returns the action index and priority of the
 highest-priority matching rule. It is built in ASAP7 for 1.125 GHz at the
-slow corner, as a top level `mtwara_acl` and eight copies of one hardened
+slow corner, with a speed grade at 1.2 GHz, as a top level `mtwara_acl` and eight copies of one hardened
 partition `acl_partition`, with 72 SRAMs in all. Rules are changed through
 an AXI4-Lite slave at half the core clock.
 
@@ -24,8 +24,13 @@ in runs 33 and 39: SRAMs in blue, flops in orange, logic in green, pins on the
 north edge in red. The routed top of run 22 is in
 `runs/mtwara_acl_routed.png`, and the changed partition, with the cells
 of the late change in magenta, in `runs/acl_partition_eco_routed.png`.
+The 1.2 GHz grade's routed levels are in `runs/acl_partition_1200_routed.png`
+(run 48) and `runs/mtwara_acl_1200_routed.png` (run 51).
 
 ## Status
+
+This section gives release 1.0. The 1.2 GHz grade has its own status in
+the section after it.
 
 The base design is signed off at both levels. One `make signoff` from a
 clean checkout of commit 60ad07e with an empty build folder (run 39)
@@ -183,39 +188,58 @@ the latency and every port, and the locked benches pass on the patched
 RTL at 833.3 ps. Release 1.0 rebuilds unchanged: its files read the
 grade's period only where a grade file sets it.
 
-Status of the grade, whose layouts are of commit 9a5e9d8 (runs 48 to 52): the grade is not yet
-released. Its partition is signed off: the sign-off command ends SIGNOFF
-PASS on the routed partition of run 48 (run 49, with its record) and
-again with the release bars (run 50), setup +21.1 ps at SS and hold
-+10.9 ps at FF. Its top is routed and judged (runs 51 and 52): after the
-footprint round every slack item of the sign-off command passes (setup
-+4.1 ps at SS, hold +8.8 ps at FF, both modes), and the run fails only on
-the slew of 8 pins (0.366 ns against 0.32 ns), which the slew round
-addresses. The slew round's layout has not yet been judged. The project's checks passed on run 52's layout
-with run 49's partition: flat timing with all eight copies in both modes
-at SS and FF, the clock report, the scan shift through all 20 chains,
-and, on the partition, the floorplan rules against release 1.0's SRAMs
-and the views check against release 1.0's pins and LEF. Not run yet: one
-`make signoff-1200` from a clean checkout, which release 1.1 requires, and
-the top's run with the release bars, and the same checks on the slew
-round's layout. Release 1.0's reference layouts in
-these runs are run 39's, given to the sign-off command with `-D base`.
+Status of the grade, whose layouts are of commit 9a5e9d8 (runs 48 to 53;
+the checks ran at commit e9ad096 and after, with no flow input changed):
+both grade levels are signed off, and release 1.1 is not yet made. The
+partition ends SIGNOFF PASS (run 49, with its record) and passes the
+release bars (run 50): setup +21.1 ps at SS, hold +10.9 ps at FF. The top,
+built on that partition with its footprint and slew rounds (run 51),
+ends SIGNOFF PASS with 30 checks passed (run 53, with its record): setup
++2.0 ps at SS, hold +8.7 ps at FF in both modes, no slew miss, the levels
+check, frozen die, ports and pin order, DRC, LVS and drop. The project's
+checks pass on runs 53 and 49: flat timing of the top with all eight
+copies in both modes at SS and FF, the drop sum, the clock report at
+833.3 ps, the scan shift through all 20 chains, the four-state run on the
+grade's RTL, the floorplan rules on both routed layouts against release
+1.0's SRAMs and partitions, and the grade partition's views against
+release 1.0's pins, pin order and LEF. These were run one by one, and
+release 1.0's layouts that they compare with are run 39's (given with `-D
+base`), not a rebuild in the same build folder. Release 1.1 needs the
+top's run with the release bars and one `make signoff-1200` from a clean
+checkout, neither of which has been made; see the run table for the top's
+release run.
+
+Known weaknesses of the grade: the top's setup margin is thin (+2.0 ps,
+on the overflow probe key register, an SDFHx1 that drives 21 fF, and on
+the far column's key bank); `make signoff` has not been run again since
+the grade landed, so review items G4 and G5 (release 1.0 and its late
+change rebuilt with run 39's figures, base configurations with the
+release bars) are not yet covered by a run after the change; the
+designs rule check of `grade/grade.mk` repeats the shape of
+`eco/eco.mk`'s, and `scripts/load_design.tcl` repeats the unloaded-driver
+test of `scripts/clock_report.tcl`; the class table counts an endpoint in
+the class of each of its ten worst paths, so class counts add up to more
+than the endpoint totals.
+
+The grade's targets against its measured results are given below, each
+with the run that made it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, partition | 833.3 ps, setup slack >= 0 | +21.1 ps | sign-off, runs 49 and 50 |
 | Hold at FF, partition | >= 0 | +10.9 ps | sign-off, runs 49 and 50 |
-| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +4.1 ps | sign-off, run 52 |
-| Hold at FF, top | >= 0 | +8.8 ps | sign-off, run 52 |
-| AXI4-Lite and `ctl_clk_en` port items | met at SS, func mode | met (slack and port items pass) | sign-off, run 52 |
-| Slew | <= 0.32 ns | partition 0 pins over; top 8 pins over (0.366 ns) before its slew round | sign-off, runs 49 and 52 |
-| Flat timing, both levels | slack >= 0 | setup +4.1 ps (+17.3 ps through the partition pins) at SS, hold +8.8 ps (+10.9 ps inside each copy, +13.5 ps through the pins) at FF | `make flat-timing` on runs 52 and 49 |
-| Partition pin registers | within 41.7 ps of the top's mean | 9.3 to 18.0 ps at SS | `make clock-report` on runs 52 and 49 |
-| Outlines, pins, SRAM and partition placement | those of release 1.0 | identical | sign-off frozen checks, runs 49 and 52; views check and floorplan rules against run 39's layouts |
+| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +2.0 ps | sign-off, run 53 |
+| Hold at FF, top | >= 0 | +8.7 ps | sign-off, run 53 |
+| AXI4-Lite and `ctl_clk_en` port items | met at SS, func mode | met (slack and port items pass) | sign-off, run 53 |
+| Slew | <= 0.32 ns | 0 pins over at both levels (the top's 8 pins at up to 0.366 ns before its slew round, run 52) | sign-off, runs 49 and 53 |
+| Flat timing, both levels | slack >= 0 | setup +2.0 ps (+17.3 ps through the partition pins) at SS, hold +8.7 ps (+10.9 ps inside each copy, +12.0 ps through the pins) at FF, both modes | `make flat-timing` on runs 53 and 49 |
+| Partition pin registers | within 41.7 ps of the top's mean | 9.0 to 18.4 ps at SS | `make clock-report` on runs 53 and 49 |
+| Outlines, pins, SRAM and partition placement | those of release 1.0 | identical | sign-off frozen checks, runs 49 and 53; views check and floorplan rules against run 39's layouts |
 | SLVT share | <= 32% per level | 10.5% partition, 7.2% top | floorplan rules on the routed layouts, runs 48 and 51 |
-| Static IR drop | 1.0% partition, 2.0% top, 3% sum per rail | VDD 0.63% + 1.42% = 2.05%, VSS 0.67% + 1.44% = 2.11% | sign-off, runs 49 and 52; `make ir-sum` |
-| Lookup rate, latency, inserts | 100%, 14 cycles fixed, <= 512 cycles | 100.0%, 14 in every run, 118 in the workload | locked benches at 0.8333 ns, sign-off goals, run 52 |
-| Power at TT (estimate) | reported | 718.4 mW, of which each partition 87.7 mW (release 1.0: 671.5 mW and 82.0 mW in the changed partition) | sign-off, runs 52 and 49 |
+| Scan shift | every chain | 20 chains pass | `make scan-shift` on runs 53 and 49 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% sum per rail | VDD 0.63% + 1.42% = 2.05%, VSS 0.67% + 1.44% = 2.11% | sign-off, runs 49 and 53; `make ir-sum` |
+| Lookup rate, latency, inserts | 100%, 14 cycles fixed, <= 512 cycles | 100.0%, 14 in every run, 118 in the workload | locked benches at 0.8333 ns, sign-off goals, run 53 |
+| Power at TT (estimate) | reported | 718.4 mW, of which each partition 87.7 mW (release 1.0: 671.5 mW and 82.0 mW in the changed partition) | sign-off, runs 53 and 49 |
 
 ## Targets and results
 
@@ -275,8 +299,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs `signoff run --only lock,design,bench` on both levels (the
-partition's on its own bench), coverage and mutants at both levels,
+It runs `signoff run --only lock,design,bench` on both levels of release
+1.0 and of the 1.2 GHz grade (the partition's on its own bench), coverage and mutants at both levels,
 the patched partition bench on the hand-made mutants of the late change
 (`make eco-mutants`), the four-state Icarus run and its failing case,
 the scan shift check on small netlists and their broken copies, the
@@ -321,6 +345,27 @@ not run. `make top-slew` runs the resizer on that round's layout
 first pass takes about 40 minutes however small the change (run 26).
 `make -f tb/bench.mk bench` and `bench-partition` run the two benches
 outside the sign-off command.
+
+The 1.2 GHz grade has targets of its own. `make grade-sources` makes its
+patched copy in `build/grade/src`, `make grade-bench`, `grade-bench-partition`
+and `grade-bench-icarus` run the locked benches and the four-state run on
+it at 0.8333 ns, and `make grade-check` (part of `make check`) checks the
+grade's design files against their rule, with its failing case, and runs
+`signoff run --only lock,design,bench` on both grade configurations.
+`make grade-partition` and `make grade-top` run release 1.0's flow stages
+(`GRADE_PARTITION_STAGE`, `GRADE_TOP_STAGE`) in `build/flow1200`.
+`make signoff-1200` builds both grade levels on `TOP_CORES` beside release
+1.0's partition and top on `CHANGE_CORES` (the grade's frozen and
+floorplan checks compare with them), runs the sign-off command on both
+grade configurations and then with `--release`, and runs the project's
+checks on the grade: scan shift, four-state run, floorplan rules against
+release 1.0's SRAMs and partitions, flat timing, IR sum, clock report at
+833.3 ps and the partition's views against release 1.0's. It prints one
+line per part and fails unless each says PASS. `GRADE_REFERENCE_BUILD`
+and `GRADE_REFERENCE_VIEWS` name another build of release 1.0 to compare
+with. `make views-1200` writes the grade's hand-off views into
+`build/views/grade`. `make grade-classes` times a set of sign-off layouts
+at 833.3 ps and classes the endpoints under +30 ps.
 
 The build needs the `signoff` command (version 1.6d), the project's
 sign-off, and OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
