@@ -1190,8 +1190,9 @@ below.
                                          would change the port's behaviour.
    Top, overflow probe to match          Repair at 833.3 ps of the match tree's four RVT cells.
    Top, command and injection to banks   As the ingress valid class, with the bank clocks.
-   Flat, scan hop into a partition       Repair of the crossing net's driver at the top on the routed
-                                         layout, judged by flat timing.
+   Flat, scan hop into a partition       Repair at 833.3 ps of the crossing net's driver at the top,
+                                         judged by flat timing with all eight copies, and an ECO round
+                                         on the routed top where it still misses.
    ====================================  ==============================================================
 
 11.4 Key bus select
