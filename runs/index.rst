@@ -73,6 +73,7 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    51   mtwara_acl      route      -21.1      -78.5     +8.8         0         0      n/a       grade, select copy; +4.1 after footprint round
    52   mtwara_acl      sign-off   +4.1       0         +8.8         0         0      25,089    grade; FAIL on slew (8 pins)
    53   mtwara_acl      sign-off   +2.0       0         +8.7         0         0      25,093    grade slew round, --record; PASS
+   54   mtwara_acl      release    +2.0       0         +8.7         0         0      25,093    grade; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -154,7 +155,8 @@ the same layout with ``--record``. Runs 46 and 48 are recorded in
 the release bars. Run 51 is the grade's top on run 48's views at commit
 9a5e9d8, on 10 threads, with its footprint and slew rounds, and run 52
 the command's run on the footprint round's layout (``-D variant=eco``),
-and run 53 its run on the slew round's layout with ``--record``.
+run 53 its run on the slew round's layout with ``--record``, and run 54
+its run on that layout with the release bars.
 Runs 47 and 51 to 53 are recorded in ``run47_grade_top.rst``, whose layout
 picture is ``mtwara_acl_1200_routed.png`` (run 51 after the footprint
 round).

@@ -134,5 +134,6 @@ The project's checks pass on run 53 with run 49's partition: flat timing
 ps inside each copy, +12.0 ps through the pins), the drop sum (VDD
 2.05%, VSS 2.11%), the clock report (pin registers 9.0 to 18.4 ps from the
 top's mean at SS), the scan shift through all 20 chains (1,074 s) and the
-floorplan rules. Not made in these runs: the top's run with the release
-bars, and one ``make signoff-1200`` from a clean checkout.
+floorplan rules. The command's run on the same layout with the release
+bars (run 54) ended SIGNOFF PASS with 31 checks passed. Not made in these
+runs: one ``make signoff-1200`` from a clean checkout.

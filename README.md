@@ -204,10 +204,10 @@ grade's RTL, the floorplan rules on both routed layouts against release
 1.0's SRAMs and partitions, and the grade partition's views against
 release 1.0's pins, pin order and LEF. These were run one by one, and
 release 1.0's layouts that they compare with are run 39's (given with `-D
-base`), not a rebuild in the same build folder. Release 1.1 needs the
-top's run with the release bars and one `make signoff-1200` from a clean
-checkout, neither of which has been made; see the run table for the top's
-release run.
+base`), not a rebuild in the same build folder. Both grade
+configurations also pass the release bars (runs 50 and 54, SIGNOFF PASS).
+Release 1.1 is not yet stated, because it must come from one `make
+signoff-1200` on a clean checkout, which has not been run.
 
 Known weaknesses of the grade: the top's setup margin is thin (+2.0 ps,
 on the overflow probe key register, an SDFHx1 that drives 21 fF, and on
@@ -228,8 +228,8 @@ with the run that made it.
 |---|---|---|---|
 | Core clock at SS, partition | 833.3 ps, setup slack >= 0 | +21.1 ps | sign-off, runs 49 and 50 |
 | Hold at FF, partition | >= 0 | +10.9 ps | sign-off, runs 49 and 50 |
-| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +2.0 ps | sign-off, run 53 |
-| Hold at FF, top | >= 0 | +8.7 ps | sign-off, run 53 |
+| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +2.0 ps | sign-off, runs 53 and 54 |
+| Hold at FF, top | >= 0 | +8.7 ps | sign-off, runs 53 and 54 |
 | AXI4-Lite and `ctl_clk_en` port items | met at SS, func mode | met (slack and port items pass) | sign-off, run 53 |
 | Slew | <= 0.32 ns | 0 pins over at both levels (the top's 8 pins at up to 0.366 ns before its slew round, run 52) | sign-off, runs 49 and 53 |
 | Flat timing, both levels | slack >= 0 | setup +2.0 ps (+17.3 ps through the partition pins) at SS, hold +8.7 ps (+10.9 ps inside each copy, +12.0 ps through the pins) at FF, both modes | `make flat-timing` on runs 53 and 49 |
