@@ -46,8 +46,12 @@ of run 39 (commit 60ad07e) with that item open: its base design is signed off, a
 change is released from its best routed database and is not signed off.
 Each figure below names its run, and each run its commit
 (`runs/index.rst`); this status is of commit 60ad07e, on which runs 39
-to 45 were made. The later commits add the late change's mutant test
-and documents, and change no flow input.
+to 45 were made. The later commits add the late change's mutant test,
+documents and the 1.2 GHz grade. The grade's commits change the form of
+release 1.0's functional constraints (the period is read through a
+variable that only a grade file sets, so the timing is the same) and add
+the floorplan rules on the late change's layouts to `make signoff`;
+release 1.0 has not been rebuilt through `make signoff` since.
 
 Closed:
 
