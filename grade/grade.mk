@@ -203,20 +203,33 @@ views-check-1200:
 # Sign-off of the grade
 # ==============================================================================
 
-# Both grade levels are built on TOP_CORES, and release 1.0's partition and
-# top beside them on CHANGE_CORES, because the grade's footprint is judged
-# against 1.0's routed layouts and views.
+# Each stage of the grade is built on the thread count of the run whose
+# layout it repeats, since the flow repeats a layout exactly only at a fixed
+# thread count: the partition as run 48 (6), the top's route as run 51 (10),
+# its footprint round as run 51's (12) and its slew round as run 53's (8).
+# Release 1.0's partition and top are built beside them on TOP_CORES, as
+# make signoff builds them (run 39), because the grade's footprint is judged
+# against 1.0's routed layouts and views. The two branches hold up to 21
+# threads on 15 cores while both route; that costs time, not results.
 GRADE_CHECKS      := $(CHECKS)/grade
 GRADE_BASE_ARGS    = -D base=$(GRADE_REFERENCE_BUILD)
 GRADE_SIGNOFF_ROOT = $(GRADE_CHECKS)/signoff_root
 GRADE_SCAN_REPORT  = $(GRADE_FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt
 
+GRADE_PARTITION_CORES ?= 6
+GRADE_TOP_CORES       ?= 10
+GRADE_FOOTPRINT_CORES ?= 12
+GRADE_SLEW_CORES      ?= 8
+
 .PHONY: signoff-1200-flow signoff-1200
 
 signoff-1200-flow: $(GRADE_STAMP)
-	@( $(grade_flow) -j1 partition-insertion $(GRADE_TOP_TARGET) views-grade-partition views-grade-top \
-	     NUM_CORES=$(TOP_CORES) 2>&1 | sed -u 's/^/grade | /' ) & grade=$$!; \
-	 ( $(sub_make) -j1 views-base-partition top-slew NUM_CORES=$(CHANGE_CORES) 2>&1 \
+	@( { $(grade_flow) -j1 partition-insertion views-grade-partition NUM_CORES=$(GRADE_PARTITION_CORES) && \
+	     $(grade_flow) -j1 top-final NUM_CORES=$(GRADE_TOP_CORES) && \
+	     $(grade_flow) -j1 $(if $(filter base,$(GRADE_TOP_VARIANT)),top-final,top-eco) NUM_CORES=$(GRADE_FOOTPRINT_CORES) && \
+	     $(grade_flow) -j1 $(GRADE_TOP_TARGET) views-grade-top NUM_CORES=$(GRADE_SLEW_CORES); } \
+	   2>&1 | sed -u 's/^/grade | /' ) & grade=$$!; \
+	 ( $(sub_make) -j1 views-base-partition top-slew NUM_CORES=$(TOP_CORES) 2>&1 \
 	   | sed -u 's/^/1.0   | /' ) & base=$$!; \
 	 status=0; \
 	 wait $$grade || { status=1; echo "signoff-1200-flow: the grade failed"; }; \
@@ -224,7 +237,8 @@ signoff-1200-flow: $(GRADE_STAMP)
 	 exit $$status
 
 # Each level is judged once as built and once with the release bars. The
-# top's levels check reads the partition's first run.
+# top's levels check reads the partition's first run. The project's checks
+# read only the first runs, so they run beside the top's release run.
 signoff-1200: CHECKS := $(GRADE_CHECKS)
 signoff-1200: signoff-1200-flow
 	@mkdir -p $(CHECKS)/signoff
@@ -241,13 +255,13 @@ signoff-1200: signoff-1200-flow
 	 wait $$partition || true
 	$(call verdict,mtwara_acl_1200)
 	$(call verdict,acl_partition_1200.release)
-	@echo "==== mtwara_acl_1200 release"
-	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) $(GRADE_BASE_ARGS) --release -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/mtwara_acl_1200.release > $(CHECKS)/signoff/mtwara_acl_1200.release.log 2>&1 || true
-	$(call verdict,mtwara_acl_1200.release)
+	@echo "==== mtwara_acl_1200 release, beside the project's checks"
 	@mkdir -p $(GRADE_SIGNOFF_ROOT)
 	@ln -sfn $(abspath build/signoff/acl_partition_1200) $(GRADE_SIGNOFF_ROOT)/acl_partition
 	@ln -sfn $(abspath build/signoff/mtwara_acl_1200) $(GRADE_SIGNOFF_ROOT)/mtwara_acl
+	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) $(GRADE_BASE_ARGS) --release -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/mtwara_acl_1200.release > $(CHECKS)/signoff/mtwara_acl_1200.release.log 2>&1 & \
+	 echo $$! > $(CHECKS)/signoff/mtwara_acl_1200.release.pid
 	$(call part,scan-shift,$(sub_make) scan-shift SCAN_DIR=$(CHECKS)/scan \
 	  SCAN_PARTITION_NETLIST=$(GRADE_SIGNOFF_ROOT)/acl_partition/layout/final.v \
 	  SCAN_TOP_NETLIST=$(GRADE_SIGNOFF_ROOT)/mtwara_acl/layout/final.v \
@@ -261,6 +275,9 @@ signoff-1200: signoff-1200-flow
 	$(call part,clock-report,$(sub_make) clock-report CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) \
 	  CLOCK_PERIOD=833.3 CLOCK_SUFFIX=_1200 CLOCK_VIEWS=$(GRADE_FLOW_BUILD)/acl_partition/abstract)
 	$(call part,views-check,$(sub_make) views-check-1200)
+	@pid=$$(cat $(CHECKS)/signoff/mtwara_acl_1200.release.pid); \
+	 while kill -0 $$pid 2> /dev/null; do sleep 20; done
+	$(call verdict,mtwara_acl_1200.release)
 	@echo "==== sign-off parts of the grade"
 	@cat $(CHECKS)/signoff/parts.txt
 	@! grep -v ' PASS$$' $(CHECKS)/signoff/parts.txt > /dev/null
