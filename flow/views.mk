@@ -51,7 +51,7 @@ endef
 
 views-base: views-base-partition views-base-top
 
-views-base-partition: partition-abstract partition-final
+views-base-partition: partition-insertion partition-abstract partition-final
 	$(call level_views,$(VIEWS)/base/acl_partition,acl_partition,$(call results,acl_partition))
 	$(call partition_model,$(VIEWS)/base/acl_partition,$(PARTITION_ABSTRACT))
 

@@ -183,7 +183,7 @@ views-1200: $(GRADE_STAMP)
 views-1200-partition: $(GRADE_STAMP)
 	$(grade_flow) -j1 views-grade-partition
 
-views-grade-partition: partition-abstract partition-final
+views-grade-partition: partition-insertion partition-abstract partition-final
 	$(call level_views,$(GRADE_VIEWS)/acl_partition,acl_partition,$(call results,acl_partition))
 	cp $(PROJECT_ROOT)/constraints/acl_partition_1200.func.sdc $(GRADE_VIEWS)/acl_partition/
 	$(call partition_model,$(GRADE_VIEWS)/acl_partition,$(PARTITION_ABSTRACT))
