@@ -358,14 +358,20 @@ grade's design files against their rule, with its failing case, and runs
 `signoff run --only lock,design,bench` on both grade configurations.
 `make grade-partition` and `make grade-top` run release 1.0's flow stages
 (`GRADE_PARTITION_STAGE`, `GRADE_TOP_STAGE`) in `build/flow1200`.
-`make signoff-1200` builds both grade levels on `TOP_CORES` beside release
-1.0's partition and top on `CHANGE_CORES` (the grade's frozen and
-floorplan checks compare with them), runs the sign-off command on both
-grade configurations and then with `--release`, and runs the project's
-checks on the grade: scan shift, four-state run, floorplan rules against
+`make signoff-1200` builds both grade levels beside release 1.0's
+partition and top (the grade's frozen and floorplan checks compare with
+them), runs the sign-off command on both grade configurations and then
+with `--release`, and runs the project's checks on the grade beside the
+top's release run: scan shift, four-state run, floorplan rules against
 release 1.0's SRAMs and partitions, flat timing, IR sum, clock report at
 833.3 ps and the partition's views against release 1.0's. It prints one
-line per part and fails unless each says PASS. `GRADE_REFERENCE_BUILD`
+line per part and fails unless each says PASS. Each stage is built on
+the thread count of the run whose layout it repeats, because the flow
+gives the same layout only at the same count: the grade's partition on 6
+threads (`GRADE_PARTITION_CORES`, run 48), its top on 10
+(`GRADE_TOP_CORES`, run 51), the footprint round on 12
+(`GRADE_FOOTPRINT_CORES`) and the slew round on 8 (`GRADE_SLEW_CORES`,
+run 53), and release 1.0 on `TOP_CORES` (11, as in run 39). `GRADE_REFERENCE_BUILD`
 and `GRADE_REFERENCE_VIEWS` name another build of release 1.0 to compare
 with. `make views-1200` writes the grade's hand-off views into
 `build/views/grade`. `make grade-classes` times a set of sign-off layouts
