@@ -215,6 +215,7 @@ GRADE_CHECKS      := $(CHECKS)/grade
 GRADE_BASE_ARGS    = -D base=$(GRADE_REFERENCE_BUILD)
 GRADE_SIGNOFF_ROOT = $(GRADE_CHECKS)/signoff_root
 GRADE_SCAN_REPORT  = $(GRADE_FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt
+GRADE_TOP_RESULTS  = $(GRADE_FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(GRADE_TOP_VARIANT)/$(1)
 
 GRADE_PARTITION_CORES ?= 6
 GRADE_TOP_CORES       ?= 10
@@ -268,7 +269,10 @@ signoff-1200: signoff-1200-flow
 	  SCAN_PARTITION_REPORT=$(call GRADE_SCAN_REPORT,acl_partition) \
 	  SCAN_TOP_REPORT=$(call GRADE_SCAN_REPORT,mtwara_acl))
 	$(call part,bench-icarus,$(sub_make) grade-bench-icarus)
-	$(call part,floorplan-final,$(GRADE_FLOORPLAN) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
+	$(call part,floorplan-final,$(GRADE_FLOORPLAN) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=acl_partition \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl && \
+	  $(GRADE_FLOORPLAN) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=mtwara_acl \
+	  FLOORPLAN_ODB=$(call GRADE_TOP_RESULTS,6_final.odb) \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl)
 	$(call part,flat-timing,$(sub_make) flat-timing CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) FLAT_SUFFIX=_1200)
 	$(call part,ir-sum,$(sub_make) ir-sum SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) IR_OUT=$(CHECKS)/ir_sum)

@@ -80,8 +80,12 @@ clock-report-level:
 # Floorplan targets on the routed databases
 # ==============================================================================
 
+# The top is judged on the variant that sign-off judges, because its
+# rounds swap thresholds and add cells after the route.
 floorplan-final:
-	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS="acl_partition mtwara_acl" \
+	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=acl_partition \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=mtwara_acl FLOORPLAN_ODB=$(TOP_SIGNOFF_RESULTS)/6_final.odb \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 # The late change's routed layouts, each level against the base's macros
