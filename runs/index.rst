@@ -6,7 +6,7 @@
 MTWARA-ACL run table
 ====================
 
-Every run below was made with ORFS on 2 to 10 threads, at the SS corner for
+Every run below was made with ORFS on 2 to 12 threads, at the SS corner for
 setup and FF for hold, with 5% OCV and 27 ps and 8 ps of uncertainty. Up to
 run 6 and in the placement rows, clocks are ideal and parasitics are those
 of placement, so hold there is not a sign-off figure. The stage "sign-off"
@@ -74,6 +74,17 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    52   mtwara_acl      sign-off   +4.1       0         +8.8         0         0      25,089    grade; FAIL on slew (8 pins)
    53   mtwara_acl      sign-off   +2.0       0         +8.7         0         0      25,093    grade slew round, --record; PASS
    54   mtwara_acl      release    +2.0       0         +8.7         0         0      25,093    grade; PASS
+   55   acl_partition   equiv      n/a        n/a       n/a          n/a       n/a    n/a       late change, 1.6d; OPEN on equiv (50)
+   56   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       one make signoff-1200; same layouts
+   57   acl_partition   sign-off   +21.1      0         +10.9        0         0      24,473    grade, make signoff-1200; PASS
+   58   mtwara_acl      sign-off   +2.0       0         +8.7         0         0      25,093    grade, make signoff-1200; PASS
+   59   acl_partition   release    +21.1      0         +10.9        0         0      24,473    grade, make signoff-1200; PASS
+   60   mtwara_acl      release    +2.0       0         +8.7         0         0      25,093    grade, make signoff-1200; PASS
+   61   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff after the grade
+   62   acl_partition   release    +23.5      0         +5.1         0         0      23,039    make signoff; PASS
+   63   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    late change; OPEN on equiv (50)
+   64   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    make signoff; PASS
+   65   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -160,6 +171,17 @@ its run on that layout with the release bars.
 Runs 47 and 51 to 53 are recorded in ``run47_grade_top.rst``, whose layout
 picture is ``mtwara_acl_1200_routed.png`` (run 51 after the footprint
 round).
+Run 55 is the sign-off command at version 1.6d on run 39's changed
+partition, the equiv group alone. Run 56 is one ``make signoff-1200``,
+without a restart, on a clean checkout of commit 6f0802e with an empty
+build folder, beside the locked limits: the grade's stages on 6, 10, 12
+and 8 threads as runs 48 and 51 to 53, and release 1.0's beside them on
+11. Runs 57 to 60 are the sign-off command's runs that it made, the last
+two with ``--release``. Run 61 is ``make signoff`` in the same clone
+after run 56's flow, with the late change's partition built there on 4
+threads by the command that it runs, and runs 62 to 65 are its runs of
+the command, the base ones with ``--release``. They are recorded in
+``run56_release_1_1.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item

@@ -25,7 +25,8 @@ north edge in red. The routed top of run 22 is in
 `runs/mtwara_acl_routed.png`, and the changed partition, with the cells
 of the late change in magenta, in `runs/acl_partition_eco_routed.png`.
 The 1.2 GHz grade's routed levels are in `runs/acl_partition_1200_routed.png`
-(run 48) and `runs/mtwara_acl_1200_routed.png` (run 51).
+(run 48) and `runs/mtwara_acl_1200_routed.png` (run 51, after its
+footprint round), layouts that release 1.1's build (run 56) repeated.
 
 ## Status
 
@@ -50,8 +51,14 @@ to 45 were made. The later commits add the late change's mutant test,
 documents and the 1.2 GHz grade. The grade's commits change the form of
 release 1.0's functional constraints (the period is read through a
 variable that only a grade file sets, so the timing is the same) and add
-the floorplan rules on the late change's layouts to `make signoff`;
-release 1.0 has not been rebuilt through `make signoff` since.
+the floorplan rules on the late change's layouts to `make signoff`.
+After they landed, `make signoff` ran again in the clean clone of commit
+6f0802e that made release 1.1 (run 61, on layouts that its make rebuilt
+there, see `runs/run56_release_1_1.rst`): every figure of its four
+sign-off runs (runs 62 to 65) equals run 39's but the RTL simulation
+time, the base configurations pass with the release bars, and every
+project check passes, the floorplan rules on the late change's layouts
+among them.
 
 Closed:
 
@@ -126,7 +133,7 @@ Open:
   145 cells added and 198 nets rerouted within their goals, frozen
   ports, pins, pin order, outline and placement, LVS, DRC and routing
   clean. Every check passes but equiv, which leaves 50 of 3,949
-  registers undecided (also in run 34, 55 in run 29): the hash and
+  registers undecided (also in runs 34, 55 and 63, 55 in run 29): the hash and
   SEC-DED registers, whose XOR trees the layout keeps from the base's
   synthesis while the resynthesized patched RTL associates them
   differently. The sign-off command's SAT engine cannot decide parity of
@@ -171,11 +178,12 @@ top on the changed partition is checked against the changed abstract
 only by the sign-off command's macros, routing and DRC checks, since its
 wires are not routed again; the lock check is not applicable in a clone
 without the locked folder beside it, as in continuous integration and
-run 33 (run 39's clone lay beside it and its lock check passed); the
-floorplan rules on the changed layouts (`make floorplan-final-eco`, now a
-part of `make signoff`, which also compares their SRAMs and partitions
-with the base's) passed on run 39's layouts when run by hand at commit
-1112e01, and have not yet run inside a whole `make signoff`.
+run 33 (run 39's clone lay beside it and its lock check passed); up to
+commit 6f0802e the floorplan part of `make signoff` read the top's
+routed database before its footprint and slew rounds, not the layout
+that sign-off judges, so in runs 39 and 61 it judged 25,276 cells; run by
+hand on the signed-off top of run 61 the rules pass (7.5% SLVT of 25,280
+cells), and the part reads that layout since 3bac500.
 
 ## Speed grade at 1.2 GHz (release 1.1)
 
@@ -192,33 +200,39 @@ the latency and every port, and the locked benches pass on the patched
 RTL at 833.3 ps. Release 1.0 rebuilds unchanged: its files read the
 grade's period only where a grade file sets it.
 
-Status of the grade, whose layouts are of commit 9a5e9d8 (runs 48 to 53;
-the checks ran at commit e9ad096 and after, with no flow input changed):
-both grade levels are signed off, and release 1.1 is not yet made. The
-partition ends SIGNOFF PASS (run 49, with its record) and passes the
-release bars (run 50): setup +21.1 ps at SS, hold +10.9 ps at FF. The top,
-built on that partition with its footprint and slew rounds (run 51),
-ends SIGNOFF PASS with 30 checks passed (run 53, with its record): setup
-+2.0 ps at SS, hold +8.7 ps at FF in both modes, no slew miss, the levels
-check, frozen die, ports and pin order, DRC, LVS and drop. The project's
-checks pass on runs 53 and 49: flat timing of the top with all eight
-copies in both modes at SS and FF, the drop sum, the clock report at
-833.3 ps, the scan shift through all 20 chains, the four-state run on the
-grade's RTL, the floorplan rules on both routed layouts against release
-1.0's SRAMs and partitions, and the grade partition's views against
-release 1.0's pins, pin order and LEF. These were run one by one, and
-release 1.0's layouts that they compare with are run 39's (given with `-D
-base`), not a rebuild in the same build folder. Both grade
-configurations also pass the release bars (runs 50 and 54, SIGNOFF PASS).
-Release 1.1 is not yet stated, because it must come from one `make
-signoff-1200` on a clean checkout, which has not been run.
+Release 1.1 is made at commit 6f0802e. One `make signoff-1200` on a
+clean checkout of that commit with an empty build folder, beside the
+locked limits (run 56, about 4.5 hours on 15 cores, no restart), built
+both grade levels and release 1.0's partition and top, judged both grade
+configurations as built and with the release bars, and ran every project
+check on the grade. Every part printed PASS: the partition ends SIGNOFF
+PASS with 30 checks passed and the top with 31, both as built (runs 57
+and 58) and with the release bars (runs 59 and 60). The partition has
+setup +21.1 ps at SS and hold +10.9 ps at FF; the top, built on it with
+its footprint and slew rounds, has setup +2.0 ps at SS and hold +8.7 ps
+at FF in both modes, no slew miss, the levels check, frozen die, ports
+and pin order against release 1.0's routed layouts, DRC, LVS and drop.
+The project's checks pass: flat timing of the top with all eight copies
+in both modes at SS and FF, the drop sum, the clock report at 833.3 ps,
+the scan shift through all 20 chains, the four-state run on the grade's
+RTL, the floorplan rules on both routed layouts against release 1.0's
+SRAMs and partitions, and the grade partition's views against release
+1.0's pins, pin order and LEF. Each stage ran on the thread count of the
+run that first built it, and the layouts are those of runs 48 and 53
+(the signed-off databases of both levels are equal byte for byte, and
+every sign-off figure is equal but the RTL simulation time). Commits
+after 6f0802e change documents and the floorplan part's choice of the
+top's layout only (see the weaknesses below). Nothing of the grade is
+open: being synthesized anew from the patched RTL, its partition passes
+equiv, which keeps release 1.0's late change open.
 
 Known weaknesses of the grade: the top's setup margin is thin (+2.0 ps,
 on the overflow probe key register, an SDFHx1 that drives 21 fF, and on
-the far column's key bank); `make signoff` has not been run again since
-the grade landed, so review items G4 and G5 (release 1.0 and its late
-change rebuilt with run 39's figures, base configurations with the
-release bars) are not yet covered by a run after the change; the
+the far column's key bank); in run 56 the floorplan part read the top's
+routed database before its footprint and slew rounds (7.1% SLVT of 25,089
+cells), not the signed-off layout, on which the rules passed when run by
+hand in the same build (7.2% of 25,093) and which the part reads since
+3bac500; `make checks-bad` was not run in run 56's clone; the
 designs rule check of `grade/grade.mk` repeats the shape of
 `eco/eco.mk`'s, and `scripts/load_design.tcl` repeats the unloaded-driver
 test of `scripts/clock_report.tcl`; the class table counts an endpoint in
@@ -226,24 +240,25 @@ the class of each of its ten worst paths, so class counts add up to more
 than the endpoint totals.
 
 The grade's targets against its measured results are given below, each
-with the run that made it.
+with the runs that made it. Runs 57 to 60 and the checks of run 56 are
+of commit 6f0802e and repeat the figures of runs 48 to 54.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 833.3 ps, setup slack >= 0 | +21.1 ps | sign-off, runs 49 and 50 |
-| Hold at FF, partition | >= 0 | +10.9 ps | sign-off, runs 49 and 50 |
-| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +2.0 ps | sign-off, runs 53 and 54 |
-| Hold at FF, top | >= 0 | +8.7 ps | sign-off, runs 53 and 54 |
-| AXI4-Lite and `ctl_clk_en` port items | met at SS, func mode | met (slack and port items pass) | sign-off, run 53 |
-| Slew | <= 0.32 ns | 0 pins over at both levels (the top's 8 pins at up to 0.366 ns before its slew round, run 52) | sign-off, runs 49 and 53 |
-| Flat timing, both levels | slack >= 0 | setup +2.0 ps (+17.3 ps through the partition pins) at SS, hold +8.7 ps (+10.9 ps inside each copy, +12.0 ps through the pins) at FF, both modes | `make flat-timing` on runs 53 and 49 |
-| Partition pin registers | within 41.7 ps of the top's mean | 9.0 to 18.4 ps at SS | `make clock-report` on runs 53 and 49 |
-| Outlines, pins, SRAM and partition placement | those of release 1.0 | identical | sign-off frozen checks, runs 49 and 53; views check and floorplan rules against run 39's layouts |
-| SLVT share | <= 32% per level | 10.5% partition, 7.2% top | floorplan rules on the routed layouts, runs 48 and 51 |
-| Scan shift | every chain | 20 chains pass | `make scan-shift` on runs 53 and 49 |
-| Static IR drop | 1.0% partition, 2.0% top, 3% sum per rail | VDD 0.63% + 1.42% = 2.05%, VSS 0.67% + 1.44% = 2.11% | sign-off, runs 49 and 53; `make ir-sum` |
-| Lookup rate, latency, inserts | 100%, 14 cycles fixed, <= 512 cycles | 100.0%, 14 in every run, 118 in the workload | locked benches at 0.8333 ns, sign-off goals, run 53 |
-| Power at TT (estimate) | reported | 718.4 mW, of which each partition 87.7 mW (release 1.0: 671.5 mW and 82.0 mW in the changed partition) | sign-off, runs 53 and 49 |
+| Core clock at SS, partition | 833.3 ps, setup slack >= 0 | +21.1 ps | sign-off, runs 57 and 59 (49 and 50) |
+| Hold at FF, partition | >= 0 | +10.9 ps | sign-off, runs 57 and 59 (49 and 50) |
+| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +2.0 ps | sign-off, runs 58 and 60 (53 and 54) |
+| Hold at FF, top | >= 0 | +8.7 ps | sign-off, runs 58 and 60 (53 and 54) |
+| AXI4-Lite and `ctl_clk_en` port items | met at SS, func mode | met (slack and port items pass) | sign-off, runs 58 and 60 |
+| Slew | <= 0.32 ns | 0 pins over at both levels (the top's 8 pins at up to 0.366 ns before its slew round, run 52) | sign-off, runs 57 and 58 |
+| Flat timing, both levels | slack >= 0 | setup +2.0 ps (+17.3 ps through the partition pins) at SS, hold +8.7 ps (+10.9 ps inside each copy, +12.0 ps through the pins) at FF, both modes | `make signoff-1200`, run 56 |
+| Partition pin registers | within 41.7 ps of the top's mean | 9.0 to 18.4 ps at SS | `make signoff-1200`, run 56 |
+| Outlines, pins, SRAM and partition placement | those of release 1.0 | identical | sign-off frozen checks, runs 57 and 58; views check and floorplan rules in run 56 against release 1.0's layouts built there |
+| SLVT share | <= 32% per level | 10.5% partition, 7.2% top | floorplan rules on the signed-off layouts of run 56 (the top's by hand) |
+| Scan shift | every chain | 20 chains pass | `make signoff-1200`, run 56 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% sum per rail | VDD 0.63% + 1.42% = 2.05%, VSS 0.67% + 1.44% = 2.11% | sign-off, runs 57 and 58; `make signoff-1200`, run 56 |
+| Lookup rate, latency, inserts | 100%, 14 cycles fixed, <= 512 cycles | 100.0%, 14 in every run, 118 in the workload | locked benches at 0.8333 ns, sign-off goals, run 58 |
+| Power at TT (estimate) | reported | 718.4 mW, of which each partition 87.7 mW (release 1.0: 671.5 mW and 82.0 mW in the changed partition) | sign-off, runs 58 and 57 (release 1.0: run 39) |
 
 ## Targets and results
 
