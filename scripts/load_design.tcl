@@ -199,23 +199,7 @@ proc captured {command} {
   return $text
 }
 
-# A driver whose net has no load needs no parasitics (an unused port bit).
-proc loaded {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [[sta::top_instance] find_pin $name]
-  }
-  if {$pin eq "NULL" || $pin eq ""} {
-    return 1
-  }
-  set found 0
-  set pins [$pin connected_pin_iterator]
-  while {!$found && [$pins has_next]} {
-    set found [[$pins next] is_load]
-  }
-  $pins finish
-  return $found
-}
+source [file join [file dirname [info script]] loaded_driver.tcl]
 
 set text [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || \
