@@ -212,8 +212,26 @@ equiv group alone on run 39's changed partition. It left the same 50 of
 3,949 registers undecided as runs 34 and 41 (429 s), so the tool row in
 ``signoff/pending`` stands.
 
-Not checked
------------
+Failing cases and what was not checked
+--------------------------------------
 
-``make checks-bad`` was not run in this clone. The release 1.0 record
-(``runs/signoff.csv``) was not written again, since no figure moved.
+After both makes, ``make checks-bad`` ran in the same clone, and each of
+the project's checks failed on its bad input as it must:
+
+.. code-block:: text
+
+   floorplan_slvt_bad       PASS (failed as it must: FAIL.*slvt_share)
+   ir_sum_bad               PASS (failed as it must: VDD: 3.19% over 3.0%)
+   flat_timing_bad          PASS (failed as it must: drivers lack parasitics)
+   flat_reference_bad       PASS (failed as it must: port delays of clk have 0 reference pins)
+   clock_report_bad         PASS (failed as it must: clock-tree pins over)
+   views_bad                PASS (failed as it must: pin order differs)
+   eco_mutants_bad          PASS (failed as it must: mutants caught. 1 survived)
+   cones_bad                PASS (failed as it must: DIFFERS *parity_q)
+
+The grade's own failing cases were not run in this clone:
+``grade-designs-check-bad`` is part of ``make check``, and
+``grade-floorplan-check-bad`` was run by hand afterwards on the grade's
+placed partition against release 1.0's layouts of this run, and failed
+on the turned SRAM, the keep-outs and the swapped pins as it must. No record was written (``runs/signoff.csv``), since no figure
+moved.

@@ -232,10 +232,13 @@ the far column's key bank); in run 56 the floorplan part read the top's
 routed database before its footprint and slew rounds (7.1% SLVT of 25,089
 cells), not the signed-off layout, on which the rules passed when run by
 hand in the same build (7.2% of 25,093) and which the part reads since
-3bac500; `make checks-bad` was not run in run 56's clone; the
-designs rule check of `grade/grade.mk` repeats the shape of
-`eco/eco.mk`'s, and `scripts/load_design.tcl` repeats the unloaded-driver
-test of `scripts/clock_report.tcl`; the class table counts an endpoint in
+3bac500; the grade's floorplan failing case
+(`make grade-floorplan-check-bad`) is not part of `make checks-bad` or
+`make check`, and was run by hand after run 56, against release 1.0's
+layouts of that run, where it failed as it must (`make checks-bad`,
+run in run 56's clone, passed every case); the designs rule check of
+`grade/grade.mk` repeats the shape
+of `eco/eco.mk`'s; the class table counts an endpoint in
 the class of each of its ten worst paths, so class counts add up to more
 than the endpoint totals.
 
