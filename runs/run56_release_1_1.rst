@@ -35,7 +35,7 @@ from an empty folder.
    Grade top, footprint round           12       4 min        no wire changed
    Grade top, slew round                8        61 min       0 violations
    1.0 partition, synthesis to views    11       33 min       0 violations
-   1.0 top, synthesis to slew round     11       about 2 h    0 violations
+   1.0 top, synthesis to slew round     11       134 min      0 violations
    Grade sign-off, partition            7        11 min       SIGNOFF PASS
    Grade sign-off, top and partition    7 + 7    27 min       SIGNOFF PASS twice
    Grade top release and checks         7 + 3    24 min       SIGNOFF PASS, checks pass

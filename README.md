@@ -332,9 +332,8 @@ and `signoff run --early` on the placed partition and the top's
 synthesized netlist. The simulation half and the flow half run side by
 side, each as a serial make, and every line of the output names its
 half. On a clean checkout with an empty `build/` and an empty `HOME` it
-passed in 11.1 minutes at commit fd07cdd, beside a flow run on 15
-threads (10.2 minutes at 5077f28, before the late change's mutants were
-added).
+passed in 7.3 minutes at commit a44fe88 with the machine to itself, and
+in 11.1 minutes at commit fd07cdd beside a flow run on 15 threads.
 
 `make signoff` builds the partition to GDS, then the top with its
 footprint and slew rounds (`TOP_CORES`, 11 threads) beside the late
