@@ -50,30 +50,39 @@ eco-designs:
 	  jq '$(ECO_PATH_RULE)' designs/$$design.json > $(ECO_DESIGN_DIR)/$${design}_eco.json || exit 1; \
 	done
 
-eco-designs-check:
-	@mkdir -p $(ECO_DIR)/designs
-	@for design in $(ECO_DESIGNS); do \
-	  jq -S '$(ECO_PATH_RULE)' designs/$$design.json > $(ECO_DIR)/designs/$$design.expected.json || exit 1; \
-	  jq -S . $(ECO_DESIGN_DIR)/$${design}_eco.json > $(ECO_DIR)/designs/$$design.found.json || exit 1; \
-	  if ! diff $(ECO_DIR)/designs/$$design.expected.json $(ECO_DIR)/designs/$$design.found.json; then \
-	    echo "$(ECO_DESIGN_DIR)/$${design}_eco.json differs from designs/$$design.json beyond its paths"; exit 1; \
+# Both the late change's and the grade's design files are checked against
+# their rule, and each check must fail on one bad copy.
+define designs_check
+	@mkdir -p $(1)
+	@for design in $(2); do \
+	  jq -S '$(3)' designs/$$design.json > $(1)/$$design.expected.json || exit 1; \
+	  jq -S . $(4)/$${design}_$(5).json > $(1)/$$design.found.json || exit 1; \
+	  if ! diff $(1)/$$design.expected.json $(1)/$$design.found.json; then \
+	    echo "$(4)/$${design}_$(5).json differs from its rule on designs/$$design.json"; exit 1; \
 	  fi; \
 	done
+endef
+
+define designs_check_bad
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp designs/*_$(2).json $(1)/
+	sed -i '$(3)' $(1)/acl_partition_$(2).json
+	@if cmp -s designs/acl_partition_$(2).json $(1)/acl_partition_$(2).json; then \
+	  echo "the bad case no longer changes the design file"; exit 1; fi
+	@if $(MAKE) --no-print-directory $(4) $(5)=$(1); then \
+	  echo "design file check passed $(6)"; exit 1; fi
+	@echo "design file check failed on $(6), as it must"
+endef
+
+eco-designs-check:
+	$(call designs_check,$(ECO_DIR)/designs,$(ECO_DESIGNS),$(ECO_PATH_RULE),$(ECO_DESIGN_DIR),eco)
 	@echo "ECO design files equal the base ones but for their paths"
 
 # The check must fail when the partition's ECO design names one base file.
-ECO_DESIGN_BAD = $(ECO_DIR)/designs_bad
-
 eco-designs-check-bad:
-	rm -rf $(ECO_DESIGN_BAD)
-	mkdir -p $(ECO_DESIGN_BAD)
-	cp designs/*_eco.json $(ECO_DESIGN_BAD)/
-	sed -i 's|"build/eco/src/rtl/acl_way.sv"|"rtl/acl_way.sv"|' $(ECO_DESIGN_BAD)/acl_partition_eco.json
-	@if cmp -s designs/acl_partition_eco.json $(ECO_DESIGN_BAD)/acl_partition_eco.json; then \
-	  echo "the bad case no longer changes the design file"; exit 1; fi
-	@if $(MAKE) --no-print-directory eco-designs-check ECO_DESIGN_DIR=$(ECO_DESIGN_BAD); then \
-	  echo "design file check passed a file with a base path"; exit 1; fi
-	@echo "design file check failed on a base path, as it must"
+	$(call designs_check_bad,$(ECO_DIR)/designs_bad,eco,s|"build/eco/src/rtl/acl_way.sv"|"rtl/acl_way.sv"|, \
+	  eco-designs-check,ECO_DESIGN_DIR,a file with a base path)
 
 # ------------------------------------------------------------------------------
 # Lint

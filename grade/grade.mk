@@ -55,31 +55,15 @@ grade-designs:
 	done
 
 grade-designs-check:
-	@mkdir -p $(GRADE_DIR)/designs
-	@for design in $(GRADE_DESIGNS); do \
-	  jq -S '$(GRADE_RULE)' designs/$$design.json > $(GRADE_DIR)/designs/$$design.expected.json || exit 1; \
-	  jq -S . $(GRADE_DESIGN_DIR)/$${design}_1200.json > $(GRADE_DIR)/designs/$$design.found.json || exit 1; \
-	  if ! diff $(GRADE_DIR)/designs/$$design.expected.json $(GRADE_DIR)/designs/$$design.found.json; then \
-	    echo "$(GRADE_DESIGN_DIR)/$${design}_1200.json differs from its rule"; exit 1; \
-	  fi; \
-	done
+	$(call designs_check,$(GRADE_DIR)/designs,$(GRADE_DESIGNS),$(GRADE_RULE),$(GRADE_DESIGN_DIR),1200)
 	@echo "grade design files follow the base ones"
 
 # The check must fail when the partition's grade design file keeps the
 # period of release 1.0.
-GRADE_DESIGN_BAD = $(GRADE_DIR)/designs_bad
-
 .PHONY: grade-designs-check-bad
 grade-designs-check-bad:
-	rm -rf $(GRADE_DESIGN_BAD)
-	mkdir -p $(GRADE_DESIGN_BAD)
-	cp designs/*_1200.json $(GRADE_DESIGN_BAD)/
-	sed -i 's|"period_ns": $(GRADE_PERIOD_NS)|"period_ns": 0.8888|' $(GRADE_DESIGN_BAD)/acl_partition_1200.json
-	@if cmp -s designs/acl_partition_1200.json $(GRADE_DESIGN_BAD)/acl_partition_1200.json; then \
-	  echo "the bad case no longer changes the design file"; exit 1; fi
-	@if $(MAKE) --no-print-directory grade-designs-check GRADE_DESIGN_DIR=$(GRADE_DESIGN_BAD); then \
-	  echo "grade design file check passed release 1.0's period"; exit 1; fi
-	@echo "grade design file check failed on release 1.0's period, as it must"
+	$(call designs_check_bad,$(GRADE_DIR)/designs_bad,1200,s|"period_ns": $(GRADE_PERIOD_NS)|"period_ns": 0.8888|, \
+	  grade-designs-check,GRADE_DESIGN_DIR,release 1.0's period)
 
 # ------------------------------------------------------------------------------
 # Floorplan against release 1.0
@@ -100,8 +84,8 @@ grade-floorplan-check-bad:
 	$(GRADE_FLOORPLAN) FLOORPLAN_ODB=$(GRADE_FLOW_BUILD)/floorplan_bad/3_place.odb \
 	  openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(GRADE_DIR)/floorplan_bad.log 2>&1 \
 	  && { echo "floorplan check passed a broken grade placement"; exit 1; } || true
-	@grep -q "^FAIL  acl_partition  macro_reference" $(GRADE_DIR)/floorplan_bad.log \
-	  || { echo "the broken placement did not fail on the reference macros"; exit 1; }
+	@grep -q "^FAIL  acl_partition  macro_reference .*u_way0.u_value_ram.u_macro at .* reference " $(GRADE_DIR)/floorplan_bad.log \
+	  || { echo "the broken placement did not fail on the turned SRAM against the reference"; exit 1; }
 	@grep "^FAIL" $(GRADE_DIR)/floorplan_bad.log
 	@echo "floorplan check failed on the broken grade placement, as it must"
 
@@ -239,7 +223,8 @@ signoff-1200-flow: $(GRADE_STAMP)
 
 # Each level is judged once as built and once with the release bars. The
 # top's levels check reads the partition's first run. The project's checks
-# read only the first runs, so they run beside the top's release run.
+# read only the first runs, so they run beside the top's release run. The
+# floorplan rules must also fail on a broken copy of the grade's placement.
 signoff-1200: CHECKS := $(GRADE_CHECKS)
 signoff-1200: signoff-1200-flow
 	@mkdir -p $(CHECKS)/signoff
@@ -274,6 +259,7 @@ signoff-1200: signoff-1200-flow
 	  $(GRADE_FLOORPLAN) FLOORPLAN_STAGE=6_final FLOORPLAN_LEVELS=mtwara_acl \
 	  FLOORPLAN_ODB=$(call GRADE_TOP_RESULTS,6_final.odb) \
 	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl)
+	$(call part,floorplan-bad,$(sub_make) grade-floorplan-check-bad)
 	$(call part,flat-timing,$(sub_make) flat-timing CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) FLAT_SUFFIX=_1200)
 	$(call part,ir-sum,$(sub_make) ir-sum SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) IR_OUT=$(CHECKS)/ir_sum)
 	$(call part,clock-report,$(sub_make) clock-report CHECKS=$(CHECKS) SIGNOFF_ROOT=$(GRADE_SIGNOFF_ROOT) \
