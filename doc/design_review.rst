@@ -189,24 +189,24 @@ covers it.
      - serious
      - ``ctl_clk`` shortens from 1,777.6 to 1,666.6 ps, so a control-clock path loses 111.0 ps. With 980 ps outside, an ``s_axi`` input keeps 659.6 ps inside, and the read address runs through the decode and the readback multiplexer to ``s_axi_rdata``: -51.1 ps on run 39's layouts at 833.3 ps.
      - The AXI4-Lite class is listed with its loss (specification 11.2) and closed by repair of the decode at the grade's period. A register behind ``s_axi_araddr`` stays in reserve, because it would change the port's behaviour.
-     - the port items of ``s_axi_*`` and ``ctl_clk_en`` in the grade top's sign-off at SS in func mode, which pass (runs 53 and 58); the class table (``make grade-classes`` on run 39's layouts)
+     - the port items of ``s_axi_*`` and ``ctl_clk_en`` in the grade top's sign-off at SS in func mode, which pass (runs 53, 58 and 68); the class table (``make grade-classes`` on run 39's layouts)
    * - G2
      - serious
      - Run 39's flat setup through the partition pins, +36.5 ps, becomes -19.0 ps at 833.3 ps. The worst path is the scan hop from ``u_test_ports.partition_scan_in`` into the eastern partitions' first scan flop, which the top alone times at +67.4 ps on the partition's view.
      - The flat classes are listed (specification 11.2). Flat timing of the grade with all eight copies, both modes, SS and FF, is part of ``make signoff-1200``, and the crossing is repaired on the routed top where it misses.
-     - ``flat-timing`` part of ``make signoff-1200`` (run 56, and by hand on runs 53 and 49): every boundary passes in both modes at SS and FF (+17.3 ps setup, +12.0 ps hold)
+     - ``flat-timing`` part of ``make signoff-1200`` (runs 56 and 66, and by hand on runs 53 and 49): every boundary passes in both modes at SS and FF (+17.3 ps setup, +12.0 ps hold)
    * - G3
      - minor
      - The grade carries the late change, whose worst path, ``u_way0.hit`` through the uncorrectable gate to ``rs_priority[2]``, falls from +18.6 to -36.9 ps, a class other than the update command to the hash rows (-32.0 ps).
      - Section 11.2 lists the changed partition's classes. The grade synthesizes the patched RTL at 833.3 ps, which folds the change's gates into the select.
-     - the class table on run 39's layouts; the grade partition's sign-off, which passes (runs 49, 50, 57 and 59, +21.1 ps)
+     - the class table on run 39's layouts; the grade partition's sign-off, which passes (runs 49, 50, 57, 59, 67 and 69, +21.1 ps)
    * - G4
      - minor
      - A change in ``rtl/`` would alter release 1.0's frozen base, against which the late change's patch applies exactly, and a patch in the late change's folder would be applied to release 1.0's late change.
      - The grade's patches lie in ``grade/`` and apply after the late change's to a copy of their own, with design files of their own (specification 11). The constraints of release 1.0 read the grade's period only where a grade file sets it.
-     - ``make signoff`` after the grade landed (run 61, commit 6f0802e), on release 1.0's layouts rebuilt in the clean clone of run 56: every figure of runs 62 to 65 equals run 39's
+     - ``make signoff`` after the grade landed (run 61, commit 6f0802e), on release 1.0's layouts rebuilt in the clean clone of run 56: every figure of runs 62 to 65 equals run 39's, and again at commit 6f3cd85 in the clone of run 66 (run 71, runs 72 to 75)
    * - G5
      - minor
      - The locked open-items row ``*`` would also let a row under a release 1.0 configuration pass the lock check.
      - No change. ``make signoff`` judges release 1.0's base configurations with ``--release``, which admits no open item, and the README names every row.
-     - ``make signoff`` after the grade landed (run 61): both base configurations SIGNOFF PASS with ``--release`` (runs 62 and 64)
+     - ``make signoff`` after the grade landed (run 61): both base configurations SIGNOFF PASS with ``--release`` (runs 62 and 64, and runs 72 and 74 in run 71)

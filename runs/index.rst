@@ -85,6 +85,16 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    63   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    late change; OPEN on equiv (50)
    64   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    make signoff; PASS
    65   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
+   66   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff-1200 again; same layouts
+   67   acl_partition   sign-off   +21.1      0         +10.9        0         0      24,473    grade, make signoff-1200; PASS
+   68   mtwara_acl      sign-off   +2.0       0         +8.7         0         0      25,093    grade, make signoff-1200; PASS
+   69   acl_partition   release    +21.1      0         +10.9        0         0      24,473    grade, make signoff-1200; PASS
+   70   mtwara_acl      release    +2.0       0         +8.7         0         0      25,093    grade, make signoff-1200; PASS
+   71   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff after the grade
+   72   acl_partition   release    +23.5      0         +5.1         0         0      23,039    make signoff; PASS
+   73   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    late change; OPEN on equiv (50)
+   74   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    make signoff; PASS
+   75   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -182,6 +192,15 @@ after run 56's flow, with the late change's partition built there on 4
 threads by the command that it runs, and runs 62 to 65 are its runs of
 the command, the base ones with ``--release``. They are recorded in
 ``run56_release_1_1.rst``.
+Run 66 is ``make signoff-1200`` again, without a restart, on a clean
+checkout of commit 6f3cd85 with an empty build folder, beside the locked
+limits, on the same thread counts as run 56; runs 67 to 70 are the
+sign-off command's runs that it made, the last two with ``--release``.
+Run 71 is ``make signoff`` in the same clone once release 1.0's slew
+round was done, with the late change's partition built there by hand on
+4 threads, and runs 72 to 75 are its runs of the command, the base ones
+with ``--release``. They are recorded in
+``run66_release_1_1_rebuilt.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
