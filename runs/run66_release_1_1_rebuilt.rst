@@ -124,5 +124,8 @@ Other checks
 ``make checks-bad`` ran in the clone after run 66, and each of its eight
 cases failed as it must. ``make check`` ran on a clean clone of the same
 commit with an empty ``HOME`` beside run 66's first stages, at a lower
-priority, and passed in 7.0 minutes. ``make views`` was not run in this
-clone; the grade's views are written by ``make signoff-1200`` itself.
+priority, and passed in 7.0 minutes. ``make views`` and
+``make views-1200`` then wrote the hand-off views of both releases in the
+clone from its stamps, and the views check of release 1.0 passed again
+(262 pins in the same order in base and changed partition, 264 LEF pins
+with the same shapes).
