@@ -210,7 +210,9 @@ grade's design file check, the flow through placement of the partition,
 the floorplan check and `signoff run --early` on the placed partition and
 the top's synthesized netlist, each own check with its failing case. On a
 clean checkout with an empty `build/` and an empty `HOME` it passed in
-7.0 minutes at commit 6f3cd85, beside the first stages of run 66 at a lower priority.
+7.0 minutes at commit 6f3cd85, beside the first stages of run 66 at a
+lower priority, and in 9.2 minutes at commit c9c3bf6 with the machine to
+itself.
 
 | Target | What it does |
 |---|---|
