@@ -95,6 +95,8 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    73   acl_partition   sign-off   +18.6      0         +5.1         0         0      23,183    late change; OPEN on equiv (50)
    74   mtwara_acl      release    +1.5       0         +6.1         0         0      25,280    make signoff; PASS
    75   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
+   76   mtwara_acl      eco        +15.4      0         +8.7         n/a       0      n/a       grade, footprint margin 10 ps
+   77   mtwara_acl      sign-off   +15.4      0         +8.7         0         0      25,093    grade slew10 variant; PASS
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -201,6 +203,10 @@ round was done, with the late change's partition built there by hand on
 4 threads, and runs 72 to 75 are its runs of the command, the base ones
 with ``--release``. They are recorded in
 ``run66_release_1_1_rebuilt.rst``.
+Run 76 is the grade top's footprint and slew rounds again on run 66's
+routed top, in the clone of run 66 at commit 8a2ff45, with a setup margin
+of 10 ps in the footprint round, and run 77 the sign-off command's run on
+its layout. They are recorded in ``run76_grade_top_margin.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item

@@ -94,6 +94,10 @@ Known weaknesses:
 
 * The grade's top has +2.0 ps of setup at SS, on the overflow probe key
   register (an SDFHx1 that drives 21 fF) and on the far column's key bank.
+  Its footprint round aiming at 10 ps instead of 0 gives +15.4 ps and
+  SIGNOFF PASS on the same routed top with 13 swaps (runs 76 and 77), but
+  the setting is not part of `make signoff-1200`, since release 1.1 would
+  then have to be made again from one whole run.
 * The partition-pin hold class (404 buffers) and the input-port class
   (387) of release 1.0 were not reduced.
 * Five partition mutants survive with no specified output changed. Only
