@@ -204,7 +204,7 @@ round was done, with the late change's partition built there by hand on
 with ``--release``. They are recorded in
 ``run66_release_1_1_rebuilt.rst``.
 Run 76 is the grade top's footprint and slew rounds again on run 66's
-routed top, in the clone of run 66 at commit 8a2ff45, with a setup margin
+routed top, in the clone of run 66 (commit 6f3cd85), with a setup margin
 of 10 ps in the footprint round, and run 77 the sign-off command's run on
 its layout. They are recorded in ``run76_grade_top_margin.rst``.
 Run 21's figures are of placement

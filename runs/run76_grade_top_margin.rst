@@ -37,8 +37,9 @@ violations going 404, 144, 132, 4, 2, 2 and 0 as in run 53:
 
    value                  before   repaired      final
    setup_slow              -21.1       14.3       14.3     footprint round
+   hold_fast                 8.8        8.8        8.8     footprint round
    setup_slow               14.3       14.3       15.4     slew round
-   hold_fast                 8.8        8.7        8.7
+   hold_fast                 8.8        8.8        8.7     slew round
 
 The sign-off command's run on the slew round's layout (run 77,
 ``-D variant=slew10``, 14 jobs) ended SIGNOFF PASS with 31 checks passed,
