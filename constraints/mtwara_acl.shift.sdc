@@ -37,9 +37,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM models exist only at the typical corner, so they get 10% each way.
+# Their setup and hold checks are lengthened by 10% as well, setup by the
+# late derate and hold by the early one.
 foreach sram {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$sram]
+  set_timing_derate -late  1.10 -cell_check [get_lib_cells */$sram]
 }
 
 # ==============================================================================

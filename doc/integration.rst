@@ -212,8 +212,9 @@ its LEF pins are the same in base and ECO.
 8 Estimates
 ===========
 
-The SRAMs have typical-only timing views, which the constraints derate by
-10% each way at every corner. Every slack of the block and every figure of
+The SRAMs have typical-only timing views. At every corner the constraints
+derate their delays by 10% each way and lengthen their setup and hold
+checks by 10%. Every slack of the block and every figure of
 the partition's timing model therefore rests on them and is an estimate.
 The SRAM power is estimated as 6 mW per 256x128, 2 mW per 256x34 and 1.5 mW
 per 64x64 SRAM, so the block's power (671.5 mW at the typical corner in

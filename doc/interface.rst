@@ -83,7 +83,9 @@ high and no write response is waiting, and it raises ``s_axi_awready`` and
 ``s_axi_wready`` together for that one cycle. It takes a read when
 ``s_axi_arvalid`` is high and no read response is waiting. Reads and writes
 are independent. Every ready output is low while ``s_axi_aresetn`` is low,
-while the core is in reset and during the table clear that follows.
+while the core is in reset and during the table clear that follows. The
+ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first
+``ctl_clk`` edge that samples ``s_axi_aresetn`` low.
 
 2 Registers
 ===========
@@ -93,8 +95,9 @@ while the core is in reset and during the table clear that follows.
 
 The registers are 32 bits wide at word addresses. A read of an address that
 is not listed, or a write to a read-only or unlisted address, is answered
-with SLVERR and changes nothing; such a read returns zero. Byte strobes are
-honoured on the read-write registers. The map is given below.
+with SLVERR and changes nothing; such a read returns zero. A read of
+COMMAND returns zero with OKAY. Byte strobes are honoured on the read-write
+registers. The map is given below.
 
 .. table:: Register map
 
@@ -124,24 +127,30 @@ honoured on the read-write registers. The map is given below.
    0x0064   READ_FLAGS        RO    [1:0] entry word bits 33:32, [8] correctable,
                                     [9] uncorrectable
    0x0068   PART_STATUS       RO    read partition status: [10:0] resident rules,
-                                    [31:16] uncorrectable errors (section 4.3)
+                                    holding at 2,047 until ``rst_n``, [31:16]
+                                    uncorrectable errors (section 4.3)
    =======  ================  ====  ======================================================
 
+Bits outside the listed fields read as zero, and writes to them are ignored.
 Every register resets to zero, except that STATUS reads outcome reset after
 ``rst_n``, with busy and the last command code zero. ``s_axi_aresetn`` resets CONTROL and the staging registers
 (0x0020 to 0x003C). ``rst_n`` resets STATUS, CYCLES, SEQ_ERRORS and the read
 result registers (0x0050 to 0x0068).
 
 CONTROL bit 0 reads 1 from the write that arms it until the injection is
-made on the next valid lookup to reach the distribution stage, and then
-reads 0. ``s_axi_aresetn`` disarms it.
+made, and then reads 0. The injection is made on the first valid lookup
+that the ingress registers capture at or after the edge that takes the
+CONTROL write. ``s_axi_aresetn`` disarms it.
 
 2.2 Commands
 ------------
 
 A write to COMMAND starts a command when busy is low, and is answered with
-SLVERR, changing nothing, when busy is high. Busy rises at the write's
-acceptance and falls when the outcome is written. CYCLES counts core cycles
+SLVERR, changing nothing, when busy is high. A COMMAND write without byte 0
+strobed is answered OKAY and starts nothing. Busy rises at the write's
+acceptance and falls when the outcome is written. While busy is high, the
+outcome field holds the previous command's outcome and the code field the
+running command's code. CYCLES counts core cycles
 from the acceptance edge of the COMMAND write to the edge at which busy
 falls. The controller copies KEY0 to KEY3, RULE, TARGET, RAW_LO and RAW_HI
 when it takes the command, so they may be rewritten while it runs. The
@@ -163,7 +172,8 @@ commands are listed below.
          status
    ====  =================  ===========================================  =========================
 
-Any other code ends at once with the outcome bad command. The outcome codes
+Any other code ends at once with the outcome bad command, one core cycle
+after its write is taken, with CYCLES 1. The outcome codes
 in STATUS[7:4] are listed below.
 
 .. table:: Outcomes
@@ -329,7 +339,9 @@ base design and after the late change of the specification, section 9.
    =====  ======================  ===================================================
    Bits   Base design             After the late change
    =====  ======================  ===================================================
-   10:0   resident rules          resident rules
+   10:0   resident rules,         resident rules, holding at 2,047
+          holding at 2,047        until ``rst_n``
+          until ``rst_n``
    15:11  zero                    zero
    31:16  zero                    uncorrectable error count: the way reads flagged
                                   uncorrectable in lookups since the last status

@@ -75,7 +75,8 @@ masked value that is already present replaces the priority and action of
 the stored rule.
 
 A key ``K`` matches a rule of partition ``p`` when ``(K & M[p]) == V & M[p]``.
-The result of a lookup is the matching rule that is first in the order
+The compare takes the stored value as written, so a raw entry with a bit set
+outside the care mask never matches. The result of a lookup is the matching rule that is first in the order
 below, or a miss when no rule matches.
 
 1. A larger priority comes first.
@@ -365,8 +366,10 @@ count, which reads zero in the base design and counts as section 9 gives
 after the late change.
 
 The resident rule count rises with every insert that ends as inserted and
-falls with every delete of a resident rule, never below zero. Raw writes do
-not change it. A partition refuses a care mask write while its count is not
+falls with every delete of a resident rule, never below zero. A delete
+lowers the count by one, however many equal slots it clears. Once the count
+reaches 2,047 it holds there until ``rst_n``, so it never returns to zero by
+overflow. Raw writes do not change it. A partition refuses a care mask write while its count is not
 zero, and the controller refuses it while an overflow entry is owned by that
 partition. A moved rule is written as it was read after correction, so only
 the new rule's check bits are computed.
@@ -451,7 +454,9 @@ return no result, and a key presented in the first cycle that ``rst_n`` is
 high returns its result 14 cycles later. The lookup pipeline's valid
 registers are not reset, and they are flushed by the qualified ingress
 valid. A lookup accepted before ``rst_n`` falls returns a result, which is
-either its correct result or a miss.
+either its correct result or a miss. Such a lookup can reach the overflow
+compare up to four cycles after the core reset begins, so the overflow
+valids are cleared once the core reset has ended, during the table clear.
 
 The start of the core reset is delayed three cycles behind the mouth
 register, and its end is not delayed. The core's reset and clear state reach
@@ -754,8 +759,8 @@ for such a slot are given below.
 Raw writes do not change the resident rule count (section 4.4), so after
 the slot is cleared the count stays one above the rules that the table
 holds. The partition refuses write care mask while the count is not zero,
-and ``rst_n`` brings it back to zero. Note that a delete lowers the count
-whenever it clears a table slot, whatever wrote that slot, so deletes of
+and ``rst_n`` brings it back to zero. A delete that clears table slots
+lowers the count by one (section 4.4), whatever wrote them, so deletes of
 rules written raw also lower it.
 
 9.2 Uncorrectable error count

@@ -67,14 +67,13 @@ partition-eco: partition-final
 # placement had sized on estimated wires. This round runs the resizer on
 # the footprint round's layout, with extracted parasitics, and routes the
 # nets that it changes. It repairs to the limit itself, so that it touches
-# only the nets over it. The router stopped three times on DRT-1231 at
-# u_overflow.entry[5].zeros[127]/D, whether or not the round had changed
-# that pin's net (net3969, the overflow array's write data), so that net
-# is routed afresh.
+# only the nets over it. Nets named in ECO_REROUTE_NETS are routed afresh,
+# for a pin where the router finds no access point that their old wires
+# reach (DRT-1231). The present layout needs none.
 TOP_SLEW_VARIANT     = slew
 TOP_SIGNOFF_VARIANT  = $(TOP_SLEW_VARIANT)
 ECO_SLEW_MARGIN     ?= 0
-ECO_REROUTE_NETS    ?= net3969
+ECO_REROUTE_NETS    ?=
 top_slew_settings    = resize $(ECO_HOLD_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_REROUTE_NETS)
 
 top-slew: top-eco

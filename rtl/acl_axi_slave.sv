@@ -69,6 +69,11 @@ module acl_axi_slave (
 
   // AWREADY and WREADY rise together for one cycle once both valids are
   // seen and no response waits.
+  //
+  // BVALID and RVALID see the port reset as well, so they are low from the
+  // first edge that samples s_axi_aresetn low, one edge ahead of the mouth
+  // register. A write taken at that edge still reaches the core and runs,
+  // and only its response is dropped.
   always_ff @(posedge ctl_clk) begin
     if (axi_reset) begin
       write_ready  <= 1'b0;
@@ -77,9 +82,9 @@ module acl_axi_slave (
     end else begin
       write_ready <= allowed & ~write_ready & s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid;
       if (write_enable) begin
-        s_axi_bvalid <= 1'b1;
+        s_axi_bvalid <= s_axi_aresetn;
         s_axi_bresp  <= write_error ? SLVERR : OKAY;
-      end else if (s_axi_bready) begin
+      end else if (s_axi_bready || !s_axi_aresetn) begin
         s_axi_bvalid <= 1'b0;
       end
     end
@@ -98,10 +103,10 @@ module acl_axi_slave (
     end else begin
       read_ready <= allowed & ~read_ready & s_axi_arvalid & ~s_axi_rvalid;
       if (read_enable) begin
-        s_axi_rvalid <= 1'b1;
+        s_axi_rvalid <= s_axi_aresetn;
         s_axi_rresp  <= read_error ? SLVERR : OKAY;
         s_axi_rdata  <= read_error ? 32'd0 : read_data;
-      end else if (s_axi_rready) begin
+      end else if (s_axi_rready || !s_axi_aresetn) begin
         s_axi_rvalid <= 1'b0;
       end
     end

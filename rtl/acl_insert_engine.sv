@@ -348,13 +348,16 @@ module acl_insert_engine
 
         WRITE: begin
           if (inject_write) begin
+            // The count holds once it reaches 2,047, until reset, so that
+            // raw writes beside inserts can never wrap it back to zero and
+            // let a care mask write through over resident rules.
             if (write_zero) begin
-              if (resident != 11'd0) begin
+              if (resident != 11'd0 && resident != 11'h7FF) begin
                 resident <= resident - 11'd1;
               end
               state <= RESPOND;
             end else if (!stack_victim[0]) begin
-              if (outcome == OUTCOME_INSERTED) begin
+              if (outcome == OUTCOME_INSERTED && resident != 11'h7FF) begin
                 resident <= resident + 11'd1;
               end
               state <= RESPOND;

@@ -8,6 +8,7 @@ module acl_overflow #(
   input  logic         clk,
   input  logic         scan_en,
   input  logic         core_reset,
+  input  logic         clearing,
 
   input  logic [127:0] key,
   input  logic         valid,
@@ -86,9 +87,12 @@ module acl_overflow #(
   assign write_ones  = write_value & write_care;
   assign write_zeros = ~write_value & write_care;
 
+  // The valids are cleared in the table clear after the core reset rather
+  // than in it, because lookups accepted before rst_n fell still compare
+  // against them for four cycles into the core reset.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (core_reset) begin
+      if (clearing && !core_reset) begin
         entry_valid[e] <= 1'b0;
       end else if (write_entry && write_index == 4'(e)) begin
         entry_valid[e] <= 1'b1;

@@ -82,8 +82,11 @@ module acl_sequence_check (
   // to the first valid lookup after the control register arms it.
   assign inject = inject_armed & ~inject_taken & valid;
 
+  // The core reset leaves inject_taken alone. A key in the first cycle after
+  // rst_n reaches the distribution stage while the core reset is still high,
+  // and its injection must still disarm the control register.
   always_ff @(posedge clk) begin
-    if (core_reset || !inject_armed) begin
+    if (!inject_armed) begin
       inject_taken <= 1'b0;
     end else if (inject) begin
       inject_taken <= 1'b1;

@@ -415,6 +415,7 @@ module mtwara_acl #(
     .clk             (clk),
     .scan_en         (scan_en),
     .core_reset      (core_reset),
+    .clearing        (clearing),
     .key             (ingress_key),
     .valid           (ingress_valid),
     .code            (ingress_code),
