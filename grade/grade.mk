@@ -201,6 +201,9 @@ views-check-1200:
 # make signoff builds them (run 39), because the grade's footprint is judged
 # against 1.0's routed layouts and views. The two branches hold up to 21
 # threads on 15 cores while both route; that costs time, not results.
+# On a new layout the runs as built renew runs/signoff.csv with
+# SIGNOFF_RECORD=--record, and the release runs are then held to it.
+SIGNOFF_RECORD    ?=
 GRADE_CHECKS      := $(CHECKS)/grade
 GRADE_BASE_ARGS    = -D base=$(GRADE_REFERENCE_BUILD)
 GRADE_SIGNOFF_ROOT = $(GRADE_CHECKS)/signoff_root
@@ -236,10 +239,10 @@ signoff-1200: signoff-1200-flow
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
 	@echo "==== acl_partition_1200"
-	@signoff run signoff/acl_partition_1200.toml $(GRADE_BASE_ARGS) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff/acl_partition_1200.log 2>&1 || true
+	@signoff run signoff/acl_partition_1200.toml $(GRADE_BASE_ARGS) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) > $(CHECKS)/signoff/acl_partition_1200.log 2>&1 || true
 	$(call verdict,acl_partition_1200)
 	@echo "==== mtwara_acl_1200, and acl_partition_1200 with the release bars"
-	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) $(GRADE_BASE_ARGS) -j $(SIGNOFF_JOBS) \
+	@signoff run signoff/mtwara_acl_1200.toml -D variant=$(GRADE_TOP_VARIANT) $(GRADE_BASE_ARGS) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) \
 	   > $(CHECKS)/signoff/mtwara_acl_1200.log 2>&1 & top=$$!; \
 	 signoff run signoff/acl_partition_1200.toml --release $(GRADE_BASE_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/acl_partition_1200.release \
 	   > $(CHECKS)/signoff/acl_partition_1200.release.log 2>&1 & partition=$$!; \

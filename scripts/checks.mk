@@ -142,8 +142,10 @@ endef
 
 # The base, which has no open item, is judged with the release bars. The
 # late change keeps the listed one, so it is judged without them (a
-# release run fails on any open item).
+# release run fails on any open item). On a new layout its runs renew
+# runs/signoff.csv with ECO_SIGNOFF_ARGS=--record.
 BASE_SIGNOFF_ARGS ?= --release
+ECO_SIGNOFF_ARGS  ?=
 
 # The base is judged on the top's last repair round, the late change on the
 # changed partition and the top timed again on it. A top comes after the
@@ -178,8 +180,8 @@ signoff-flow:
 signoff: signoff-flow
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/parts.txt
-	$(call verdict_pair,acl_partition,$(BASE_SIGNOFF_ARGS),acl_partition_eco,)
-	$(call verdict_pair,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT) $(BASE_SIGNOFF_ARGS),mtwara_acl_eco,)
+	$(call verdict_pair,acl_partition,$(BASE_SIGNOFF_ARGS),acl_partition_eco,$(ECO_SIGNOFF_ARGS))
+	$(call verdict_pair,mtwara_acl,-D variant=$(TOP_SIGNOFF_VARIANT) $(BASE_SIGNOFF_ARGS),mtwara_acl_eco,$(ECO_SIGNOFF_ARGS))
 	$(call part,scan-shift,$(sub_make) scan-shift)
 	$(call part,bench-icarus,$(sub_make) bench-icarus)
 	$(call part,floorplan-final,$(sub_make) floorplan-final)

@@ -23,10 +23,10 @@ gds   = "$flow/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds"
 [frozen]
 start  = "$base/acl_partition/results/asap7/acl_partition/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["place3904"]
+except = ["place3790"]
 reason = """The late change lands as an ECO on the signed-off layout, so that all \
 eight placements at the top keep their outline, pins and SRAMs. Only new \
-cells are placed, and no start cell moves. The placement buffer place3904 \
+cells are placed, and no start cell moves. The placement buffer place3790 \
 fed only the old hit inputs of the priority select and is removed with them."""
 
 [[goal]]
