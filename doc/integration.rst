@@ -159,16 +159,16 @@ puts it about 50 ps early against flat timing. The top therefore balances
 each partition branch against the mean clock arrival at the partition's
 pin registers, measured on the routed partition in a session per corner
 (``make partition-insertion``) and written beside the model. The figures
-below were measured on the partition of run 16, the layout signed off in
-run 20.
+below were measured on release 1.0's partition of run 78, the layout
+signed off in run 79.
 
-.. table:: Clock insertion at the partition's pin registers, run 16
+.. table:: Clock insertion at the partition's pin registers, run 78
 
    ========  ==============
    Corner    Insertion (ps)
    ========  ==============
-   slow      292.0
-   fast      162.5
+   slow      277.9
+   fast      153.2
    typical   not measured
    ========  ==============
 

@@ -1136,26 +1136,26 @@ or more.
 
 .. table:: Classes that miss at 833.3 ps (run 39's layouts)
 
-   =========  ====================================================  ====  ====  ======  =====  ======  =======
-   Level      Class                                                 Ends  Miss  Slack   Cells  Launch  Capture
-   =========  ====================================================  ====  ====  ======  =====  ======  =======
-   partition  ``u_way0.hit`` to ``rs_priority[*]`` (changed)        12    12    -36.9   14     315.3   276.4
-   partition  ``up_op_p0[*]`` to ``row_east_p1[*]``                 8     7     -32.0   14     314.4   273.8
-   partition  ``up_op_p0[*]`` to ``row_west_p1[*]``, ``h2_p1[*]``   16    12    -23.7   14     314.4   270.5
-   partition  ``u_way0.hit`` to ``rs_action[*]`` (changed)          6     2     -21.7   14     315.3   274.1
-   partition  ``up_op_p0``, ``up_valid_p0``, ``clearing`` and       56    21    -15.7   13     314.5   273.8
+   =========  =====================================================  ====  ====  ======  =====  ======  =======
+   Level      Class                                                  Ends  Miss  Slack   Cells  Launch  Capture
+   =========  =====================================================  ====  ====  ======  =====  ======  =======
+   partition  ``u_way0.hit`` to ``rs_priority[*]`` (changed)         12    12    -36.9   14     315.3   276.4
+   partition  ``up_op_p0[*]`` to ``row_east_p1[*]``                  8     7     -32.0   14     314.4   273.8
+   partition  ``up_op_p0[*]`` to ``row_west_p1[*]``, ``h2_p1[*]``    16    12    -23.7   14     314.4   270.5
+   partition  ``u_way0.hit`` to ``rs_action[*]`` (changed)           6     2     -21.7   14     315.3   274.1
+   partition  ``up_op_p0``, ``up_valid_p0``, ``clearing`` and        56    21    -15.7   13     314.5   273.8
               ``u_engine.state`` to the hash rows
-   top        ``u_ingress.valid`` to ``column[*]...kb_data[*]``     74    30    -54.0   8      638.2   518.4
-   top        ``s_axi_araddr[*]`` to ``u_axi_slave.s_axi_rdata[*]`` 32    27    -51.1   10     641.9   561.2
-   top        ``u_overflow.probe_key[*]`` to ``match[*]``           5     1     -40.0   13     625.9   562.0
-   top        ``command_op[*]`` to ``column[*]...up_data[*]``       15    6     -23.7   9      636.9   518.6
-   top        ``u_ingress.valid`` to ``column[*]...kb_tag[*]``      5     2     -21.5   10     638.2   518.0
-   top        ``inject_armed`` (``ctl_clk``) to ``kb_tag[*]``       2     1     -17.8   8      647.2   518.0
-   top        ``s_axi_araddr[*]`` to ``s_axi_rresp[*]``             1     1     -15.1   9      641.9   558.1
-   top        ``write_entry`` to the pattern clock gates            10    4     -8.6    4      645.0   380.1
-   top        ``key_tag[*]`` to ``u_ingress.code[*]``               3     1     -6.3    11     633.0   552.1
-   flat       ``partition_scan_in[*]`` to ``u_part7/...SI``         2     1     -19.7   6      634.2   462.3
-   =========  ====================================================  ====  ====  ======  =====  ======  =======
+   top        ``u_ingress.valid`` to ``column[*]...kb_data[*]``      74    30    -54.0   8      638.2   518.4
+   top        ``s_axi_araddr[*]`` to ``u_axi_slave.s_axi_rdata[*]``  32    27    -51.1   10     641.9   561.2
+   top        ``u_overflow.probe_key[*]`` to ``match[*]``            5     1     -40.0   13     625.9   562.0
+   top        ``command_op[*]`` to ``column[*]...up_data[*]``        15    6     -23.7   9      636.9   518.6
+   top        ``u_ingress.valid`` to ``column[*]...kb_tag[*]``       5     2     -21.5   10     638.2   518.0
+   top        ``inject_armed`` (``ctl_clk``) to ``kb_tag[*]``        2     1     -17.8   8      647.2   518.0
+   top        ``s_axi_araddr[*]`` to ``s_axi_rresp[*]``              1     1     -15.1   9      641.9   558.1
+   top        ``write_entry`` to the pattern clock gates             10    4     -8.6    4      645.0   380.1
+   top        ``key_tag[*]`` to ``u_ingress.code[*]``                3     1     -6.3    11     633.0   552.1
+   flat       ``partition_scan_in[*]`` to ``u_part7/...SI``          2     1     -19.7   6      634.2   462.3
+   =========  =====================================================  ====  ====  ======  =====  ======  =======
 
 Slacks, launch and capture clock arrivals are in ps, and Cells counts the
 data path. The flat design repeats the two levels' classes in every copy.

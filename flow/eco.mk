@@ -19,9 +19,12 @@ ECO_HOLD_SLACK_MARGIN ?= 5
 # paths and keeps every wire, so the router does not run. It serves a routed
 # level whose last misses are few, where the resizer's buffers would send
 # the whole level through the router again (two hours at the top). ECO_MODE
-# resize runs the resizer and the router instead.
+# resize runs the resizer and the router instead. The round repairs setup
+# to 10 ps, since the slew round after it costs a few picoseconds: at 0 the
+# grade's top stopped at +4.1 ps and ended at +2.0 ps (run 56), and at 10 it
+# ended at +15.4 ps on the same layout (run 76).
 ECO_MODE              ?= footprint
-ECO_SETUP_MARGIN      ?= 0
+ECO_SETUP_MARGIN      ?= 10
 ECO_SETUP_FLOOR       ?= 5
 
 eco_summary  = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$(ECO_VARIANT)/6_eco_summary.txt

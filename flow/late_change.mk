@@ -54,10 +54,10 @@ eco-partition-synth: $(ECO_SOURCES)
 # ==============================================================================
 
 # New scan hops and the rewired compare are held this far above a hold miss
-# at the fast corner, where the signed-off base has 5.1 ps. The new nets
-# are timed on their wire capacitance alone before routing, which read the
-# gated select 14 ps better than its routed slack, so setup is repaired to
-# 30 ps.
+# at the fast corner, where the signed-off base has 6.7 ps (run 79). The
+# new nets are timed on their wire capacitance alone before routing, which
+# read the gated select 14 ps better than its routed slack, so setup is
+# repaired to 30 ps.
 ECO_CHANGE_HOLD_MARGIN  ?= 10
 ECO_CHANGE_SETUP_MARGIN ?= 30
 
@@ -98,8 +98,9 @@ eco-partition: eco-partition-synth $(eco_base_stage)
 # wires that its own check finds but may no longer act on (3 in run 28).
 # This stage checks the routed change again and runs up to
 # ECO_POLISH_PASSES more passes from it, each with the keep-outs of all
-# the passes before.
-ECO_POLISH_PASSES ?= 3
+# the passes before. On the base layout of run 78 three passes left 5, 2
+# and 9 markers, so up to eight are run.
+ECO_POLISH_PASSES ?= 8
 
 eco_route_pass  = $(orfs_eco) ECO_ROUTE_PASSES=$(1) \
   run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$(2)

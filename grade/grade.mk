@@ -132,17 +132,11 @@ grade-bench-icarus: $(GRADE_STAMP)
 # ------------------------------------------------------------------------------
 
 # Both levels run release 1.0's stages in a build folder of their own, on
-# the grade's design files, settings and constraints. The top's footprint
-# and slew rounds repair setup to 10 ps. At 0 the footprint round stopped
-# at +4.1 ps and the slew round took 2.1 ps of it (run 56), and at 10 the
-# same layout reached +15.4 ps (run 76).
-GRADE_SETUP_MARGIN ?= 10
-
+# the grade's design files, settings and constraints.
 grade_flow = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW_BUILD) \
   PARTITION_JSON=$(PROJECT_ROOT)/designs/acl_partition_1200.json \
   TOP_JSON=$(PROJECT_ROOT)/designs/mtwara_acl_1200.json \
   PARTITION_FLOW=acl_partition_1200 TOP_FLOW=mtwara_acl_1200 ECO_REROUTE_NETS= \
-  ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) \
   PARTITION_SDC="$(PROJECT_ROOT)/constraints/acl_partition_1200.func.sdc $(PROJECT_ROOT)/constraints/acl_partition.func.sdc" \
   TOP_SDC="$(PROJECT_ROOT)/constraints/mtwara_acl_1200.func.sdc $(PROJECT_ROOT)/constraints/mtwara_acl.func.sdc"
 
