@@ -97,6 +97,22 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    75   mtwara_acl      sign-off   +1.5       0         +6.1         0         0      25,280    late change; OPEN on levels
    76   mtwara_acl      eco        +15.4      0         +8.7         n/a       0      n/a       grade, footprint margin 10 ps
    77   mtwara_acl      sign-off   +15.4      0         +8.7         0         0      25,093    grade slew10 variant; PASS
+   78   all             rebuild    n/a        n/a       n/a          0         0      n/a       repaired RTL laid out again
+   79   acl_partition   sign-off   +31.4      0         +6.7         0         0      22,925    repaired 1.0; PASS, recorded
+   80   acl_partition   sign-off   +8.7       0         +10.7        0         0      24,473    repaired grade; PASS, recorded
+   81   acl_partition   sign-off   +1.5       0         +6.5         0         9      23,080    late change; 9 corner pairs
+   82   acl_partition   sign-off   +1.5       0         +6.5         0         4      23,080    late change polished; 4 EOL
+   83   acl_partition   eco        n/a        n/a       n/a          n/a       n/a    n/a       release at new cells; stopped
+   84   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff, recording
+   85   acl_partition   sign-off   +31.4      0         +6.7         0         0      22,925    make signoff; PASS, recorded
+   86   acl_partition   sign-off   +1.5       0         +6.5         0         4      23,080    late change; OPEN
+   87   mtwara_acl      sign-off   +13.5      0         +5.4         0         0      25,181    make signoff; FAIL clock slew TT
+   88   mtwara_acl      sign-off   +13.5      0         +5.4         0         0      25,181    late change; FAIL clock slew TT
+   89   both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff-1200, recording
+   90   acl_partition   sign-off   +8.7       0         +10.7        0         0      24,473    grade; PASS
+   91   mtwara_acl      sign-off   +11.7      0         +7.5         0         0      25,256    grade; PASS, recorded
+   92   acl_partition   release    +8.7       0         +10.7        0         0      24,473    grade, release bars; PASS
+   93   mtwara_acl      release    n/a        n/a       n/a          n/a       n/a    n/a       grade, release bars; unfinished
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -207,14 +223,24 @@ Run 76 is the grade top's footprint and slew rounds again on run 66's
 routed top, in the clone of run 66 (commit 6f3cd85), with a setup margin
 of 10 ps in the footprint round, and run 77 the sign-off command's run on
 its layout. They are recorded in ``run76_grade_top_margin.rst``.
+Run 78 is every level laid out again from the repaired RTL of commit
+52994ae, stage by stage in one clone at commits 49b55fd and 328c7d2, on
+the thread counts of the two makes. Runs 79 to 82 are the sign-off
+command's runs on its partitions by hand, with ``--record``, and run 83 a
+try of the late change with held nets released at new cells, in a clone
+of its own, stopped after two passes for lack of time. Run 84 is ``make
+signoff`` on run 78's layouts with its runs recording (85 to 88), and run
+89 ``make signoff-1200`` with its runs as built recording (90 and 91) and
+its release runs (92 and 93). They are recorded in
+``run78_reset_repair.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
 failed. The layout pictures ``acl_partition_placed.png`` and
-``mtwara_acl_placed.png`` are of runs 5 and 6, ``acl_partition_routed.png``
-is of run 16, ``mtwara_acl_routed.png`` of run 22 and
-``acl_partition_eco_routed.png`` of run 28, the same picture as run
-33's, and ``acl_partition_1200_routed.png`` of run 48 (blue SRAMs and partitions,
+``mtwara_acl_placed.png`` are of runs 5 and 6, and the routed ones
+(``acl_partition_routed.png``, ``acl_partition_eco_routed.png``,
+``acl_partition_1200_routed.png``, ``mtwara_acl_routed.png`` and
+``mtwara_acl_1200_routed.png``) of run 78 (blue SRAMs and partitions,
 orange flops, green logic, red pins, magenta the cells that the late
 change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.
