@@ -167,11 +167,17 @@ passes so that the sign-off runs had the cores.
 Slacks are in ps, setup at SS and hold at FF, and the hold figures after
 the repair include the lengthened SRAM hold checks.
 
-Not run or not finished at the time of this record: the grade top's run
-with the release bars (run 93), the release bars on release 1.0's base
-(which ``make signoff`` judged with ``--record`` in their place), and the
-project's checks of both makes (scan shift, four-state run, floorplan
-rules, flat timing, IR drop sums, clock report, views check and, for the
-late change, the cone proof). Their figures on the earlier layouts are in
-the records of runs 39 and 66. The grade's top reads 719.7 mW at TT and
-its static drop 1.59%, with the partition's 0.63%.
+The project's checks that had finished when this record was written all
+passed: in run 84 scan shift, the four-state run, the floorplan rules
+(SLVT 13.0% and 7.4%), flat timing of both levels in both modes at SS and
+FF, the IR drop sum (VDD 1.92%, VSS 2.02% against 3%) and the clock
+report; in run 89 scan shift, the four-state run, the floorplan rules
+(SLVT 9.7% and 6.7%) and the floorplan failing case.
+
+Not finished at the time of this record: the grade top's run with the
+release bars (run 93), the grade's flat timing, drop sum, clock report
+and views check, and release 1.0's late change checks and views check.
+The release bars on release 1.0's base were not run, since ``make
+signoff`` judged the base with ``--record`` in their place. The grade's
+top reads 719.7 mW at TT and its static drop 1.59%, with the partition's
+0.63%.

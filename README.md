@@ -156,12 +156,12 @@ run 89).
 | Lookup rate, latency, inserts | 100%, 14 cycles fixed, <= 512 cycles | 100.0%, 14 in every run, 118 in the workload | locked benches at 0.8333 ns, sign-off goals, runs 90 and 91 |
 | Power at TT (estimate) | reported | partition 87.9 mW, block 719.7 mW | sign-off, runs 90 and 91 |
 
-The project's own checks of the grade on these layouts (scan shift, the
-four-state run, floorplan rules and SLVT share, flat timing across both
-levels, the IR drop sum per rail, the clock report and the views check)
-run inside `make signoff-1200` (run 89), which had not finished them
-when these figures were taken; their figures on the layouts of commit
-6f3cd85 are in `runs/run66_release_1_1_rebuilt.rst`.
+In `make signoff-1200` (run 89) the project's scan shift through all 20
+chains, four-state run, floorplan rules (SLVT 9.7% of 24,473 partition
+cells and 6.7% of 25,256 top cells) and the floorplan failing case pass.
+Its flat timing, IR drop sum, clock report and views check, and the top's
+run with the release bars (run 93), had not finished when these figures
+were taken.
 
 ## Targets and results of release 1.0
 
@@ -202,9 +202,12 @@ the changed partition, run 86 the changed partition's, and run 84 the
 | DRC and LVS, top | clean | clean | sign-off, run 87 |
 | Power, block | reported | 673.7 mW at TT | sign-off, run 87 |
 
-The project's own checks of release 1.0 on these layouts run inside
-`make signoff` (run 84), which had not finished them when these figures
-were taken.
+In `make signoff` (run 84) the project's scan shift, four-state run,
+floorplan rules (SLVT 13.0% of 22,925 partition cells and 7.4% of 25,181
+top cells), flat timing of both levels in both modes at SS and FF, IR
+drop sum (VDD 0.59% + 1.33% = 1.92%, VSS 0.60% + 1.42% = 2.02%, against
+3%) and clock report pass on the base design. The late change's checks
+and the views check had not finished when these figures were taken.
 
 ## Build and test
 
