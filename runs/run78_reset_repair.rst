@@ -170,14 +170,15 @@ the repair include the lengthened SRAM hold checks.
 The project's checks that had finished when this record was written all
 passed: in run 84 scan shift, the four-state run, the floorplan rules
 (SLVT 13.0% and 7.4%), flat timing of both levels in both modes at SS and
-FF, the IR drop sum (VDD 1.92%, VSS 2.02% against 3%) and the clock
-report; in run 89 scan shift, the four-state run, the floorplan rules
-(SLVT 9.7% and 6.7%) and the floorplan failing case.
+FF, the IR drop sum (VDD 1.92%, VSS 2.02% against 3%), the clock report,
+and on the late change scan shift, the four-state run, the floorplan
+rules and the cone proof; in run 89 every part: scan shift, the
+four-state run, the floorplan rules (SLVT 9.7% and 6.7%) and their
+failing case, flat timing, the IR drop sum (VDD 2.05%, VSS 2.12%), the
+clock report and the views check.
 
 Not finished at the time of this record: the grade top's run with the
-release bars (run 93), the grade's flat timing, drop sum, clock report
-and views check, and release 1.0's late change checks and views check.
-The release bars on release 1.0's base were not run, since ``make
-signoff`` judged the base with ``--record`` in their place. The grade's
-top reads 719.7 mW at TT and its static drop 1.59%, with the partition's
-0.63%.
+release bars (run 93), and the late change's flat timing, drop sum and
+clock report and the views check of run 84. The release bars on release
+1.0's base were not run, since ``make signoff`` judged the base with
+``--record`` in their place. The grade's top reads 719.7 mW at TT.

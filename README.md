@@ -45,10 +45,9 @@ judges it.
 
 Release 1.1 (1.2 GHz grade) is signed off as built at both levels: the
 partition and the top end SIGNOFF PASS (runs 90 and 91), and the
-partition also with the release bars (run 92). The top's run with the
-release bars (run 93) and the project's checks of `make signoff-1200`
-(run 89) were still running when these figures were taken, so they are
-not yet confirmed on the new layout.
+partition also with the release bars (run 92), and every project check of `make signoff-1200` (run 89)
+passes. The top's run with the release bars (run 93) was still running
+when these figures were taken.
 
 The grade is the function of release 1.0 with its late change,
 synthesized anew from the patched RTL with one grade patch of its own
@@ -158,10 +157,11 @@ run 89).
 
 In `make signoff-1200` (run 89) the project's scan shift through all 20
 chains, four-state run, floorplan rules (SLVT 9.7% of 24,473 partition
-cells and 6.7% of 25,256 top cells) and the floorplan failing case pass.
-Its flat timing, IR drop sum, clock report and views check, and the top's
-run with the release bars (run 93), had not finished when these figures
-were taken.
+cells and 6.7% of 25,256 top cells), floorplan failing case, flat timing
+of both levels in both modes at SS and FF, IR drop sum (VDD 0.63% +
+1.42% = 2.05%, VSS 0.53% + 1.59% = 2.12%, against 3%), clock report and
+views check pass. The top's run with the release bars (run 93) had not
+finished when these figures were taken.
 
 ## Targets and results of release 1.0
 
@@ -206,8 +206,10 @@ In `make signoff` (run 84) the project's scan shift, four-state run,
 floorplan rules (SLVT 13.0% of 22,925 partition cells and 7.4% of 25,181
 top cells), flat timing of both levels in both modes at SS and FF, IR
 drop sum (VDD 0.59% + 1.33% = 1.92%, VSS 0.60% + 1.42% = 2.02%, against
-3%) and clock report pass on the base design. The late change's checks
-and the views check had not finished when these figures were taken.
+3%) and clock report pass on the base design, and on the late change
+its scan shift, four-state run, floorplan rules and cone proof. The late
+change's flat timing, drop sum, clock report and the views check had not
+finished when these figures were taken.
 
 ## Build and test
 
