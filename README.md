@@ -45,8 +45,8 @@ judges it.
 
 Release 1.1 (1.2 GHz grade) is signed off as built at both levels: the
 partition and the top end SIGNOFF PASS (runs 90 and 91), and the
-partition also with the release bars (run 92), and every project check of `make signoff-1200` (run 89)
-passes. The top's run with the release bars (run 93) was still running
+partition also with the release bars (run 92), and every project check
+of `make signoff-1200` (run 89) passes. The top's run with the release bars (run 93) was still running
 when these figures were taken.
 
 The grade is the function of release 1.0 with its late change,
