@@ -2,7 +2,7 @@
 # eco.mk : repair rounds on a routed level
 # ==============================================================================
 
-.PHONY: top-eco top-slew top-late-change partition-eco
+.PHONY: top-eco top-slew top-clock top-late-change partition-eco
 
 ECO_SCRIPT             = $(FLOW_DIR)/scripts/eco.tcl
 ECO_FOOTPRINT          = $(FLOW_DIR)/scripts/eco_footprint.tcl
@@ -74,7 +74,6 @@ partition-eco: partition-final
 # for a pin where the router finds no access point that their old wires
 # reach (DRT-1231). The present layout needs none.
 TOP_SLEW_VARIANT     = slew
-TOP_SIGNOFF_VARIANT  = $(TOP_SLEW_VARIANT)
 ECO_SLEW_MARGIN     ?= 0
 ECO_REROUTE_NETS    ?=
 top_slew_settings    = resize $(ECO_HOLD_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_REROUTE_NETS)
@@ -95,11 +94,38 @@ top-slew: top-eco
 	  cat $(FLOW_BUILD)/mtwara_acl/reports/asap7/mtwara_acl/$(TOP_SLEW_VARIANT)/6_eco_summary.txt)
 
 # ==============================================================================
+# Clock round of the top
+# ==============================================================================
+
+# The slew round's router left the probe key's leaf net of run 78 with a
+# 16 um detour, and two of its clock pins at 83.6 ps of slew at the typical
+# corner, over the kit's 60 ps (run 87). This round splits each leaf net
+# with a sink over ECO_CLOCK_SLEW (ps, slow corner) and routes the changed
+# nets. Sign-off judges this round's layout.
+TOP_CLOCK_VARIANT    = clock
+TOP_SIGNOFF_VARIANT  = $(TOP_CLOCK_VARIANT)
+ECO_CLOCK_SLEW      ?= 60
+ECO_CLOCK_REACH     ?= 30
+
+top-clock: top-slew
+	$(call stage,$(STAMPS)/mtwara_acl.$(TOP_CLOCK_VARIANT), \
+	  $(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT) $(FLOW_DIR)/scripts/eco_clock.tcl $(TOP_CONFIG) $(TOP_BACKEND) \
+	  $(FLOW_DIR)/mtwara_acl/final_rc.tcl $(PARTITION_GDS) $(TOP_REPORT), \
+	  $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH), \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) ECO_SOURCE_VARIANT=$(TOP_SLEW_VARIANT) \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=6_clock && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-6_report && \
+	  $(orfs_top) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) do-gds && \
+	  $(call gds_dedupe,$(TOP_CLOCK_VARIANT)) && \
+	  $(call top_report,6_final) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) && \
+	  cat $(FLOW_BUILD)/mtwara_acl/reports/asap7/mtwara_acl/$(TOP_CLOCK_VARIANT)/6_clock_summary.txt)
+
+# ==============================================================================
 # Top on the changed partition
 # ==============================================================================
 
 # The late change keeps the partition's outline and pins, so the top keeps
-# its routed layout. Its variant reads the slew round's DEF with the changed
+# its routed layout. Its variant reads the clock round's DEF with the changed
 # partition's abstract and merges the changed partition's GDS; sign-off
 # times it with the changed partition's Liberty. The flow's own stages do
 # not run in the variant, so its log folder is made here.
@@ -107,17 +133,17 @@ TOP_CHANGE_VARIANT   = late_change
 ECO_PARTITION_GDS    = $(FLOW_BUILD)/acl_partition_eco/results/asap7/acl_partition/eco/6_final.gds
 top_variant_results  = $(FLOW_BUILD)/mtwara_acl/results/asap7/mtwara_acl/$(1)
 
-top-late-change: top-slew eco-partition-views
+top-late-change: top-clock eco-partition-views
 	$(call stage,$(STAMPS)/mtwara_acl.$(TOP_CHANGE_VARIANT), \
-	  $(STAMPS)/mtwara_acl.$(TOP_SLEW_VARIANT) $(STAMPS)/acl_partition_eco.views $(ECO_PARTITION_GDS) \
+	  $(STAMPS)/mtwara_acl.$(TOP_SIGNOFF_VARIANT) $(STAMPS)/acl_partition_eco.views $(ECO_PARTITION_GDS) \
 	  $(FLOW_DIR)/scripts/gds_dedupe.py $(FLOW_DIR)/scripts/late_change_odb.tcl, \
 	  , \
 	  mkdir -p $(call top_variant_results,$(TOP_CHANGE_VARIANT)) \
 	    $(subst /results/,/logs/,$(call top_variant_results,$(TOP_CHANGE_VARIANT))) && \
-	  cp $(addprefix $(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.,def v sdc spef) \
+	  cp $(addprefix $(call top_variant_results,$(TOP_SIGNOFF_VARIANT))/6_final.,def v sdc spef) \
 	    $(call top_variant_results,$(TOP_CHANGE_VARIANT))/ && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_VIEWS=$(ECO_VIEWS) \
-	    LATE_CHANGE_START=$(call top_variant_results,$(TOP_SLEW_VARIANT))/6_final.odb \
+	    LATE_CHANGE_START=$(call top_variant_results,$(TOP_SIGNOFF_VARIANT))/6_final.odb \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/late_change_odb.tcl RUN_LOG_NAME_STEM=6_late_change_odb && \
 	  $(orfs_top) FLOW_VARIANT=$(TOP_CHANGE_VARIANT) PARTITION_VIEWS=$(ECO_VIEWS) PARTITION_GDS=$(ECO_PARTITION_GDS) do-gds && \
 	  $(call gds_dedupe,$(TOP_CHANGE_VARIANT),$(ECO_PARTITION_GDS)))

@@ -55,7 +55,7 @@ views-base-partition: partition-insertion partition-abstract partition-final
 	$(call level_views,$(VIEWS)/base/acl_partition,acl_partition,$(call results,acl_partition))
 	$(call partition_model,$(VIEWS)/base/acl_partition,$(PARTITION_ABSTRACT))
 
-views-base-top: top-slew
+views-base-top: top-clock
 	$(call level_views,$(VIEWS)/base/mtwara_acl,mtwara_acl,$(TOP_SIGNOFF_RESULTS))
 
 # ==============================================================================

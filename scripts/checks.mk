@@ -168,7 +168,7 @@ CHANGE_CORES ?= 4
 
 signoff-flow:
 	$(sub_make) -j1 partition-final NUM_CORES=$(TOP_CORES)
-	@( $(sub_make) -j1 top-slew NUM_CORES=$(TOP_CORES) 2>&1 | sed -u 's/^/top    | /' ) & top=$$!; \
+	@( $(sub_make) -j1 top-clock NUM_CORES=$(TOP_CORES) 2>&1 | sed -u 's/^/top    | /' ) & top=$$!; \
 	 ( $(sub_make) -j1 eco-partition-views eco_base_stage= NUM_CORES=$(CHANGE_CORES) 2>&1 \
 	   | sed -u 's/^/change | /' ) & change=$$!; \
 	 status=0; \

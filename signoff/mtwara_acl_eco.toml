@@ -11,7 +11,7 @@ patience = 4
 flow = "build/flow"
 
 # The late change keeps the partition's outline and pins, so the top keeps
-# the routed layout of its slew round. Its database takes the changed
+# the routed layout of its clock round. Its database takes the changed
 # partition's abstract and its GDS the changed partition's GDS.
 [files]
 synth = "$flow/mtwara_acl/results/asap7/mtwara_acl/base/1_2_yosys.v"
@@ -19,7 +19,7 @@ odb   = "$flow/mtwara_acl/results/asap7/mtwara_acl/late_change/6_final.odb"
 gds   = "$flow/mtwara_acl/results/asap7/mtwara_acl/late_change/6_final.gds"
 
 [frozen]
-start  = "$flow/mtwara_acl/results/asap7/mtwara_acl/slew/6_final.odb"
+start  = "$flow/mtwara_acl/results/asap7/mtwara_acl/clock/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "netlist"]
 reason = "the top is timed again on the changed partition's views and keeps its signed-off layout"
 

@@ -6,6 +6,7 @@ set released_file $::env(OBJECTS_DIR)/6_eco_released.txt
 set pass_file     $::env(OBJECTS_DIR)/6_eco_pass.txt
 set again_file    $::env(OBJECTS_DIR)/6_eco_again
 set keepout_file  $::env(OBJECTS_DIR)/6_eco_keepouts.txt
+set new_cell_file $::env(OBJECTS_DIR)/6_eco_new_cells.txt
 
 proc read_list {file_name} {
   if {![file exists $file_name]} {
@@ -23,20 +24,25 @@ proc write_list {file_name names} {
   close $file
 }
 
-# Markers of a report as type, signal nets, layer and box in microns. The
-# reports print a register's bus net without the escapes that its name
-# has in the database (row_east_p1[7]), and such a net was left out of
-# its marker, which left two pairs in run 28's layout.
+# Markers of a report as type, signal nets, layer, box in microns and the
+# instances named. The reports print a register's bus net without the
+# escapes that its name has in the database (row_east_p1[7]), and such a
+# net was left out of its marker, which left two pairs in run 28's layout.
+# Sources are split on spaces, so an instance keeps the escapes that the
+# list of new cells has.
 proc read_markers {report} {
   set block   [ord::get_db_block]
   set markers {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set nets {}
+      set nets  {}
+      set insts {}
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^inst:(.+)$} $source -> name]} {
+          lappend insts $name
+        } elseif {[regexp {^net:(.+)$} $source -> name]} {
           set net [$block findNet $name]
           if {$net eq "NULL"} {
             set net [$block findNet [string map {[ \\[ ] \\]} $name]]
@@ -47,7 +53,7 @@ proc read_markers {report} {
         }
       }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list [string trim $type] $nets $layer $x1 $y1 $x2 $y2]
+      lappend markers [list [string trim $type] $nets $layer $x1 $y1 $x2 $y2 $insts]
     }
   }
   close $file
@@ -78,19 +84,30 @@ proc held_in_markers {report free} {
 }
 
 # A check of the whole layout also reports the base's own single-net
-# markers at the SRAM pins, so only markers that pair a rerouted net with a
-# held one count. A corner spacing marker becomes a keep-out for the
-# rerouted wire, and any other marker releases the held net.
+# markers at the SRAM pins, so only markers that pair a held net with a
+# rerouted net or a new cell count. A corner spacing marker between two
+# wires becomes a keep-out for the rerouted one, and any other marker
+# releases the held net. A held wire's end within the end-of-line keep-out
+# of a new flop's pin is not within plain spacing of it, so it passes the
+# check on new cells' shapes and only this marker finds it (_00139_ at
+# u_engine.error_count[11], run 82).
 proc paired_markers {report free} {
+  set new_cells [lsort [read_list $::new_cell_file]]
   set names    {}
   set keepouts {}
   foreach marker [read_markers $report] {
-    lassign $marker type nets layer x1 y1 x2 y2
+    lassign $marker type nets layer x1 y1 x2 y2 insts
     lassign [split_nets $nets $free] with_free held
-    if {!$with_free || ![llength $held]} {
+    set on_new_cell 0
+    foreach inst $insts {
+      if {[lsearch -sorted -exact $new_cells $inst] >= 0} {
+        set on_new_cell 1
+      }
+    }
+    if {!($with_free || $on_new_cell) || ![llength $held]} {
       continue
     }
-    if {$type eq "Corner Spacing"} {
+    if {$type eq "Corner Spacing" && $with_free} {
       lappend keepouts [list $layer $x1 $y1 $x2 $y2]
     } else {
       lappend names {*}$held
