@@ -52,7 +52,7 @@ misses meanwhile, and the AXI ready outputs stay low until the clear ends.
 The port budgets below count from the mean clock arrival at the block's own
 registers. The port registers all sit at the strip's mouth on the west
 edge, within 44.4 ps of that mean for ``clk`` and 88.9 ps for ``ctl_clk``
-(14.0 ps and 7.0 ps at SS in sign-off run 87).
+(14.0 ps and 7.0 ps at SS in sign-off run 103).
 
 .. table:: Port budgets of the block
 
@@ -218,4 +218,4 @@ checks by 10%. Every slack of the block and every figure of
 the partition's timing model therefore rests on them and is an estimate.
 The SRAM power is estimated as 6 mW per 256x128, 2 mW per 256x34 and 1.5 mW
 per 64x64 SRAM, so the block's power (673.7 mW at the typical corner in
-run 87) and the drop figures that follow from it are estimates too.
+run 103) and the drop figures that follow from it are estimates too.

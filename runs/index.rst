@@ -113,6 +113,17 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    91   mtwara_acl      sign-off   +11.7      0         +7.5         0         0      25,256    grade; PASS, recorded
    92   acl_partition   release    +8.7       0         +10.7        0         0      24,473    grade, release bars; PASS
    93   mtwara_acl      release    n/a        n/a       n/a          n/a       n/a    n/a       grade, release bars; unfinished
+   94   mtwara_acl      release    +11.7      0         +7.5         0         0      25,256    grade, release bars; PASS
+   95   mtwara_acl      eco        -10.5      n/a       -5.7         n/a       0      25,184    clock round by reach; not kept
+   96   mtwara_acl      eco        +11.0      n/a       +5.4         n/a       0      25,182    clock round by slew; kept
+   97   acl_partition   eco        +1.7       n/a       +6.5         n/a       0      23,080    late change, release at new cells
+   98   mtwara_acl      sign-off   +13.5      0         +5.4         0         0      25,182    clock round, recorded; stale rows
+   99   acl_partition   sign-off   +1.7       0         +6.5         0         0      23,080    late change, recorded; stale rows
+   100  both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff, change recording
+   101  acl_partition   release    +31.4      0         +6.7         0         0      22,925    make signoff, release bars; PASS
+   102  acl_partition   sign-off   +1.7       0         +6.5         0         0      23,080    late change, recorded; OPEN
+   103  mtwara_acl      release    +13.5      0         +5.4         0         0      25,182    make signoff, release bars; PASS
+   104  mtwara_acl      sign-off   +13.5      0         +5.4         0         0      25,182    late change, recorded; OPEN
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -233,6 +244,14 @@ signoff`` on run 78's layouts with its runs recording (85 to 88), and run
 89 ``make signoff-1200`` with its runs as built recording (90 and 91) and
 its release runs (92 and 93). They are recorded in
 ``run78_reset_repair.rst``.
+Run 94 is the grade top's run with the release bars again, by hand on
+run 78's layout. Runs 95 and 96 are release 1.0's clock round on the
+top's slew round of run 78, at commit 0308e66 and before it, on 11
+threads; run 97 is the late change laid out again on run 78's base on 4
+threads, beside them; runs 98 and 99 are the sign-off command's runs on
+runs 96 and 97 with ``--record``; run 100 is ``make signoff`` with the
+late change recording, and runs 101 to 104 its runs of the command. They
+are recorded in ``run94_clock_round.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item

@@ -36,27 +36,27 @@ acl_partition_eco,excepted_endpoints,0
 acl_partition_eco,exceptions,4
 acl_partition_eco,hold_slack_ns,0.006541
 acl_partition_eco,period_ns,0.8888
-acl_partition_eco,power_mw,82.3004
-acl_partition_eco,setup_slack_ns,0.001532
+acl_partition_eco,power_mw,82.3008
+acl_partition_eco,setup_slack_ns,0.001676
 acl_partition_eco,synth_cells,20635
 acl_partition_eco,timed_endpoints,17536
-acl_partition_eco,wire_length_um,233349
+acl_partition_eco,wire_length_um,233345
 mtwara_acl,bench_insert_cycles,118
 mtwara_acl,bench_latency_cycles,14
 mtwara_acl,bench_lookup_rate_pct,100
-mtwara_acl,cell_area_um2,4223.33
+mtwara_acl,cell_area_um2,4223.59
 mtwara_acl,core_area_um2,187394
 mtwara_acl,die_area_um2,187394
 mtwara_acl,excepted_endpoints,0
 mtwara_acl,exceptions,4
-mtwara_acl,hold_slack_ns,0.005432
+mtwara_acl,hold_slack_ns,0.005409
 mtwara_acl,latency_spread_cycles,0
 mtwara_acl,period_ns,0.8888
 mtwara_acl,power_mw,673.663
-mtwara_acl,setup_slack_ns,0.013477
+mtwara_acl,setup_slack_ns,0.013539
 mtwara_acl,synth_cells,19068
 mtwara_acl,timed_endpoints,29972
-mtwara_acl,wire_length_um,378905
+mtwara_acl,wire_length_um,378921
 mtwara_acl_1200,bench_insert_cycles,118
 mtwara_acl_1200,bench_latency_cycles,14
 mtwara_acl_1200,bench_lookup_rate_pct,100
@@ -76,16 +76,16 @@ mtwara_acl_1200,wire_length_um,382798
 mtwara_acl_eco,bench_insert_cycles,118
 mtwara_acl_eco,bench_latency_cycles,14
 mtwara_acl_eco,bench_lookup_rate_pct,100
-mtwara_acl_eco,cell_area_um2,4223.33
+mtwara_acl_eco,cell_area_um2,4223.59
 mtwara_acl_eco,core_area_um2,187394
 mtwara_acl_eco,die_area_um2,187394
 mtwara_acl_eco,excepted_endpoints,0
 mtwara_acl_eco,exceptions,4
-mtwara_acl_eco,hold_slack_ns,0.005432
+mtwara_acl_eco,hold_slack_ns,0.005409
 mtwara_acl_eco,latency_spread_cycles,0
 mtwara_acl_eco,period_ns,0.8888
-mtwara_acl_eco,power_mw,673.967
-mtwara_acl_eco,setup_slack_ns,0.013477
+mtwara_acl_eco,power_mw,673.969
+mtwara_acl_eco,setup_slack_ns,0.013539
 mtwara_acl_eco,synth_cells,19068
 mtwara_acl_eco,timed_endpoints,29972
-mtwara_acl_eco,wire_length_um,378905
+mtwara_acl_eco,wire_length_um,378921

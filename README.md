@@ -33,21 +33,26 @@ has a record there.
 Both releases are laid out from the RTL of commit 52994ae, which repairs
 four faults at the resets and in the resident rule count and derates the
 SRAMs' setup and hold checks (run 78, record
-`runs/run78_reset_repair.rst`). The figures below are of commit
-the landing commit, whose layouts are those of run 78, unless a row
-names another.
+`runs/run78_reset_repair.rst`). On run 78's databases, release 1.0's
+top has since had a clock round (run 96) and its late change has been
+laid out again (run 97), both at commit 0308e66 (record
+`runs/run94_clock_round.rst`).
+The figures below come from the flow and scripts of commit 0308e66 on
+the layouts of runs 78, 96 and 97 (sign-off runs 94 to 104), unless a
+row names another.
 
-Release 1.0 (1.125 GHz) is not signed off on the new layout. Its
-partition ends SIGNOFF PASS (runs 79 and 85). Its top fails the clock
-slew limit at the typical corner at two pins (run 87), and its late
-change stays open (see Open below). `make signoff` (run 84) builds and
-judges it.
+Release 1.0 (1.125 GHz) is signed off without its late change. In `make
+signoff` (run 100) its partition and top end SIGNOFF PASS with the
+release bars (runs 101 and 103), and every project check on the base
+design passes. The late change is not signed off: the changed partition
+ends SIGNOFF OPEN on its equiv tool row and its rerouted-net goal (run
+102), and the top on it ends OPEN only on the levels item, which follows
+the partition (run 104).
 
-Release 1.1 (1.2 GHz grade) is signed off as built at both levels: the
-partition and the top end SIGNOFF PASS (runs 90 and 91), and the
-partition also with the release bars (run 92), and every project check
-of `make signoff-1200` (run 89) passes. The top's run with the release bars (run 93) was still running
-when these figures were taken.
+Release 1.1 (1.2 GHz grade) is signed off at both levels: the partition
+and the top end SIGNOFF PASS as built (runs 90 and 91) and with the
+release bars (runs 92 and 94), and every project check of `make
+signoff-1200` (run 89) passes.
 
 The grade is the function of release 1.0 with its late change,
 synthesized anew from the patched RTL with one grade patch of its own
@@ -68,42 +73,40 @@ Closed:
   each with a directed test in the top-level bench that fails on the RTL
   before the repair and passes after it (commit cddb2fe), and the SRAMs'
   setup and hold checks are derated by 10% in every mode and corner.
-* Release 1.0's partition, with the figures of the second table below
-  (runs 79 and 85).
-* Both levels of release 1.1 as built, with the figures of the first
-  table below (runs 90 and 91), the partition also with the release bars
-  (run 92).
+* Release 1.0's base design at both levels, with the figures of the
+  second table below (runs 101 and 103). The top's clock slew at the
+  typical corner, 83.6 ps at two probe key flops in run 87, is 35.9 ps at
+  most after the clock round split their leaf net (run 103).
+* Both levels of release 1.1, with the figures of the first table below
+  (runs 90, 91, 92 and 94).
 * The late change's design and its own checks: RTL, model and bench
   changes as patches in `eco/`, 156 cells added in the partition with
   every base cell locked, outline and all pins equal to the base's, setup
-  +1.5 ps and hold +6.5 ps (run 86). `make eco-cones` proves on BDDs the
-  registers that the sign-off command's equiv leaves undecided, and
-  `make eco-mutants` catches all 16 hand-made mutants of the change.
+  +1.7 ps and hold +6.5 ps, no router or DRC marker (run 102). `make
+  eco-cones` proves on BDDs the registers that the sign-off command's
+  equiv leaves undecided, and `make eco-mutants` catches all 16 hand-made
+  mutants of the change.
 
 Open:
 
-* Release 1.0's top misses the clock slew limit of 60 ps at the typical
-  corner at two clock pins of the gated overflow probe key register
-  (83.6 ps, runs 87 and 88). The slow and fast corners pass. The item
-  stands in `signoff/pending`; it has not been repaired.
-* The changed partition of release 1.0 stays open on three items (run
-  86). Its equiv leaves 48 of 3,949 registers undecided, the hash and
+* The changed partition of release 1.0 stays open on two items (run
+  102). Its equiv leaves 48 of 3,949 registers undecided, the hash and
   SEC-DED registers, because the layout keeps their XOR trees from the
   base's synthesis while the resynthesized patched RTL associates them
   differently; this is a tool row, with `make eco-cones` in its place.
-  It reroutes 217 nets against its goal of 200 on the new base. A held
-  base wire ends beside one new flop on M2, which the router's rules
-  report four times, because the change's routing passes release only
-  held nets that meet a rerouted one. Releasing held nets that meet a new
-  cell was tried in a clone (run 83) and stopped after two passes for
-  lack of time.
-* The top on the changed partition follows these rows (run 88).
+  It reroutes 219 nets against its goal of 200 on the new base (217 in
+  run 86, before a held wire at a new flop was released). Both layouts
+  on this base came from the same method, so the goal has not yet had
+  three different attempts.
+* The top on the changed partition follows the partition's open items
+  through its levels check (run 104).
 
 Known weaknesses:
 
 * Each routing pass of the late change reroutes all its free nets, so a
   keep-out can move a corner spacing pair elsewhere rather than settle it
-  (28, 6, 1, 5, 2, 9, 4 and 0 pairs in passes 2 to 9 of run 78).
+  (29, 11, 5, 5, 3, 1, 1, 4, 2 and 0 markers after passes 2 to 11 of
+  run 97), and it needed 11 of its 12 passes.
   The router's first pass at the top takes 20 to 40 minutes however small
   an ECO is.
 * The partition-pin hold class and the input-port class of release 1.0
@@ -119,9 +122,12 @@ Known weaknesses:
   failing run; the runner is a locked file.
 * Code that repeats itself: `flow/scripts/pin_insertion.tcl` and
   `scripts/clock_report.tcl` search the port registers each, the clock
-  gate walk of `flow/mtwara_acl/post_cts.tcl` repeats its branch walk, and
-  the ECO route scripts read the DEF's nets section in two places and
-  repeat the router arguments of the top's ECO round.
+  gate walk of `flow/mtwara_acl/post_cts.tcl` repeats its branch walk, the
+  ECO route scripts read the DEF's nets section in two places and repeat
+  the router arguments of the top's ECO round, and the clock round
+  (`flow/scripts/eco_clock.tcl`) repeats that round's router arguments,
+  fill and extraction, because a change to `flow/scripts/eco.tcl` would
+  lay out both tops' footprint and slew rounds again.
 * The top on the changed partition is checked against the changed
   abstract by the sign-off command's macros, routing and DRC checks only,
   since its wires are not routed again.
@@ -138,15 +144,15 @@ patches.
 ## Targets and results of release 1.1
 
 The table gives the grade's targets against its measured results on the
-layouts of run 78, each with its run (runs 80, 90 to 93 and the checks of
-run 89).
+layouts of run 78, each with its run (runs 80, 90 to 92 and 94, and the
+checks of run 89).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, partition | 833.3 ps, setup slack >= 0 | +8.7 ps | sign-off, runs 80, 90 and 92 |
 | Hold at FF, partition | >= 0 | +10.7 ps (SRAM checks derated) | sign-off, runs 80, 90 and 92 |
-| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +11.7 ps | sign-off, run 91 |
-| Hold at FF, top | >= 0 | +7.5 ps | sign-off, run 91 |
+| Core clock at SS, top | 833.3 ps, setup slack >= 0 | +11.7 ps | sign-off, runs 91 and 94 |
+| Hold at FF, top | >= 0 | +7.5 ps | sign-off, runs 91 and 94 |
 | Slew | <= 0.32 ns | 0 pins over at both levels (the top's 7 pins before its slew round, run 78) | sign-off, runs 90 and 91 |
 | Clock slew, top | 60 ps at TT | met | sign-off, run 91 |
 | Outlines, pins, SRAM and partition placement | those of release 1.0 | identical | sign-off frozen checks, runs 90 and 91 |
@@ -160,56 +166,61 @@ chains, four-state run, floorplan rules (SLVT 9.7% of 24,473 partition
 cells and 6.7% of 25,256 top cells), floorplan failing case, flat timing
 of both levels in both modes at SS and FF, IR drop sum (VDD 0.63% +
 1.42% = 2.05%, VSS 0.53% + 1.59% = 2.12%, against 3%), clock report and
-views check pass. The top's run with the release bars (run 93) had not
-finished when these figures were taken.
+views check pass. The top passed with the release bars in run 94, by hand,
+after run 93 had been stopped unfinished.
 
 ## Targets and results of release 1.0
 
 The table gives each target of the specification against the measured
-figure of release 1.0 on the layouts of run 78, with its run: runs 79 and
-85 are the partition's sign-off, runs 87 and 88 the top's on the base and
-the changed partition, run 86 the changed partition's, and run 84 the
-`make signoff` that made runs 85 to 88 and the project's checks.
+figure of release 1.0 on the layouts of runs 78, 96 (the top's clock
+round) and 97 (the late change), with its run: runs 101 and 103 are the
+partition's and the top's sign-off with the release bars, runs 102 and
+104 the changed partition's and the top's on it, and run 100 the `make
+signoff` that made them and the project's checks.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +31.4 ps | sign-off, runs 79 and 85 |
-| Hold at FF, partition | >= 0 | +6.7 ps (SRAM checks derated) | sign-off, runs 79 and 85 |
-| Late change, partition setup and hold | >= 0 at SS and FF | +1.5 ps and +6.5 ps | sign-off, run 86 |
-| Late change, cells added | <= 160 in the partition, 0 in the top | 156 and 0 | sign-off, runs 86 and 88 |
-| Late change, nets rerouted | <= 200 | 217 (missed, listed) | sign-off, run 86 |
-| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 86 |
-| Late change, equivalence | every register proved | 3,901 by the sign-off command, 48 undecided (tool row) | sign-off, run 86 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.5 ps | sign-off, runs 87 and 88 |
-| Hold at FF, top | >= 0 | +5.4 ps | sign-off, runs 87 and 88 |
-| Clock slew, top | 60 ps at TT | 83.6 ps at two pins (missed, listed); SS and FF met | sign-off, run 87 |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload`, runs 85 and 87 |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 87 |
-| Insert, command to done | <= 512 cycles | 118 in the workload | bench, run 87 |
-| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | sign-off, run 85 |
-| Cells, partition | about 21,000 | 20,358 synthesized, 22,925 placed | sign-off, run 85 |
-| Coverage, partition | >= 90% lines and branches | 99.5% and 99.5% | sign-off, run 85 |
-| Mutants, partition draw | 85% and 70% | 90% and 90% on the partition bench alone | sign-off, run 85 |
-| Static IR drop, partition share | 1.0% per rail | 0.60% | sign-off, run 85 |
-| Slew, partition | <= 0.32 ns | 0.266 ns worst | sign-off, run 85 |
-| Routing layers | M1 to M6, top M7 | partition M2 to M6 | sign-off, run 85 |
-| DRC and LVS, partition | clean | clean | sign-off, run 85 |
-| Power, partition | reported | 82.3 mW at TT | sign-off, run 85 |
-| Cells, top own logic | about 18,000 | 19,068 synthesized, 17,873 without buffers and ties, 25,181 placed | sign-off, run 87 |
-| Coverage and mutants, top | >= 90%; 85% and 70% | 99.1% lines, 97.4% branches; 100% and 100% | sign-off, run 87 |
-| Static IR drop, top share | 2.0% per rail | 1.41% | sign-off, run 87 |
-| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.0 ps and 7.0 ps at SS | sign-off, run 87 |
-| DRC and LVS, top | clean | clean | sign-off, run 87 |
-| Power, block | reported | 673.7 mW at TT | sign-off, run 87 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +31.4 ps | sign-off, runs 85 and 101 |
+| Hold at FF, partition | >= 0 | +6.7 ps (SRAM checks derated) | sign-off, runs 85 and 101 |
+| Late change, partition setup and hold | >= 0 at SS and FF | +1.7 ps and +6.5 ps | sign-off, run 102 |
+| Late change, cells added | <= 160 in the partition, 0 in the top | 156 and 0 | sign-off, runs 102 and 104 |
+| Late change, nets rerouted | <= 200 | 219 (missed, listed) | sign-off, run 102 |
+| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 102 |
+| Late change, equivalence | every register proved | 3,901 by the sign-off command, 48 undecided (tool row) | sign-off, run 102 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.5 ps | sign-off, runs 103 and 104 |
+| Hold at FF, top | >= 0 | +5.4 ps | sign-off, runs 103 and 104 |
+| Clock slew, top | 60 ps at TT | 35.9 ps worst (83.6 ps at two pins before the clock round, run 87) | sign-off, run 103 |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload`, runs 101 and 103 |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 103 |
+| Insert, command to done | <= 512 cycles | 118 in the workload | bench, run 103 |
+| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | sign-off, run 101 |
+| Cells, partition | about 21,000 | 20,358 synthesized, 22,925 placed | sign-off, run 101 |
+| Coverage, partition | >= 90% lines and branches | 99.5% and 99.5% | sign-off, run 101 |
+| Mutants, partition draw | 85% and 70% | 90% and 90% on the partition bench alone | sign-off, run 101 |
+| Static IR drop, partition share | 1.0% per rail | 0.60% | sign-off, run 101 |
+| Slew, partition | <= 0.32 ns | 0.266 ns worst | sign-off, run 101 |
+| Routing layers | M1 to M6, top M7 | partition M2 to M6 | sign-off, run 101 |
+| DRC and LVS, partition | clean | clean | sign-off, run 101 |
+| Power, partition | reported | 82.3 mW at TT | sign-off, run 101 |
+| Cells, top own logic | about 18,000 | 19,068 synthesized, 17,873 without buffers and ties, 25,182 placed | sign-off, run 103 |
+| Coverage and mutants, top | >= 90%; 85% and 70% | 99.1% lines, 97.4% branches; 100% and 100% | sign-off, run 103 |
+| Static IR drop, top share | 2.0% per rail | 1.41% | sign-off, run 103 |
+| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.0 ps and 7.0 ps at SS | sign-off, run 103 |
+| DRC and LVS, top | clean | clean | sign-off, run 103 |
+| Power, block | reported | 673.7 mW at TT | sign-off, run 103 |
 
-In `make signoff` (run 84) the project's scan shift, four-state run,
-floorplan rules (SLVT 13.0% of 22,925 partition cells and 7.4% of 25,181
-top cells), flat timing of both levels in both modes at SS and FF, IR
-drop sum (VDD 0.59% + 1.33% = 1.92%, VSS 0.60% + 1.42% = 2.02%, against
-3%) and clock report pass on the base design, and on the late change
-its scan shift, four-state run, floorplan rules and cone proof. The late
-change's flat timing, drop sum, clock report and the views check had not
-finished when these figures were taken.
+In `make signoff` (run 100) the project's scan shift through all 20
+chains, four-state run, floorplan rules (SLVT 13.0% of 22,925 partition
+cells and 7.4% of 25,182 top cells), flat timing of both levels in both
+modes at SS and FF (setup +13.5 ps, hold +5.4 ps, hold inside each
+partition copy equal to the partition alone), IR drop sum (VDD 0.59% +
+1.33% = 1.92%, VSS 0.60% + 1.42% = 2.02%, against 3%) and clock report
+pass on the base design. On the late change its scan shift, four-state
+run, floorplan rules (SLVT 13.1% of 23,080 partition cells) and cone
+proof (48 registers proved) pass, and so do its flat timing (setup
++1.8 ps, hold +5.4 ps), IR drop sum (VDD 1.92%, VSS 2.02%) and clock
+report, and the views check of its partition against the base's. `make
+signoff` fails only on the two OPEN lines of the late change.
 
 ## Build and test
 
@@ -231,12 +242,12 @@ of run 78 (7.0 minutes at commit 6f3cd85 beside the first stages of run
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Builds release 1.0 from a clean checkout to GDS (partition on `TOP_CORES`, 11 threads, then the top's footprint and slew rounds beside the late change on `CHANGE_CORES`, 4, then the top on the changed partition), runs the sign-off command on its four configurations (the base ones with `--release`) and the project's checks on base and changed design, and prints one line per part. It fails unless every line says PASS, so it fails while the late change is open. On a new layout `BASE_SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Builds release 1.0 from a clean checkout to GDS (partition on `TOP_CORES`, 11 threads, then the top's footprint, slew and clock rounds beside the late change on `CHANGE_CORES`, 4, then the top on the changed partition), runs the sign-off command on its four configurations (the base ones with `--release`) and the project's checks on base and changed design, and prints one line per part. It fails unless every line says PASS, so it fails while the late change is open. On a new layout `BASE_SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `make signoff-1200` | Builds both grade levels beside release 1.0's partition and top, which its frozen and floorplan checks compare with, runs the sign-off command on both grade configurations as built and with `--release`, and the project's checks on the grade. Each stage runs on the thread count of the run whose layout it repeats (partition 6, top 10, footprint round 12, slew round 8), since the flow gives the same layout only at the same count. On a new layout `SIGNOFF_RECORD=--record` has the runs as built renew `runs/signoff.csv`. |
 | `make views`, `make views-1200` | Hand-off views of release 1.0 (base and late change) and of the grade, in `build/views`: GDS, netlist, SPEF per corner, SDC per mode and pin order per level, with the partition's LEF and Liberty per corner. |
 | `make checks-bad` | Each of the project's own checks on its bad input, which it must fail. |
 | `make partition-abstract`, `make top-final` | Build a level stage by stage. A stage reruns only when the content of one of its inputs changes. |
-| `make top-eco`, `make top-slew` | The top's footprint round (threshold-voltage swaps, no wire changed) and slew round (resizer, only changed nets routed). |
+| `make top-eco`, `make top-slew`, `make top-clock` | The top's footprint round (threshold-voltage swaps, no wire changed), slew round (resizer, only changed nets routed) and clock round (leaf clock nets with a sink over 60 ps at SS split, only changed nets routed). Release 1.0 is judged on the clock round, the grade on its slew round. |
 | `make grade-partition`, `make grade-top` | The grade's flow stages in `build/flow1200`. |
 | `make grade-bench`, `make grade-bench-partition`, `make grade-bench-icarus` | The locked benches and the four-state run on the grade's patched RTL at 0.8333 ns. |
 | `make -f tb/bench.mk bench`, `bench-partition` | The two benches of release 1.0 outside the sign-off command. |
