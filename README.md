@@ -97,7 +97,11 @@ Open:
   It reroutes 219 nets against its goal of 200 on the new base (217 in
   run 86, before a held wire at a new flop was released). Both layouts
   on this base came from the same method, so the goal has not yet had
-  three different attempts.
+  three different attempts. Of the 219, 47 are the patch's start nets,
+  156 the nets of its new cells (14 of them buffers for far loads, which
+  setup needs) and 16 released held nets (13 on new cells' shapes, 3 at
+  router markers). Fewer patch cells, or new cells placed clear of held
+  M1 and M2 wires, have not been tried.
 * The top on the changed partition follows the partition's open items
   through its levels check (run 104).
 
@@ -235,9 +239,10 @@ shift check on small netlists, the cone proof on small netlists, the
 grade's design file check, the flow through placement of the partition,
 the floorplan check and `signoff run --early` on the placed partition and
 the top's synthesized netlist, each own check with its failing case. On a
-clean checkout of commit 49b55fd with an empty `build/` and an empty
-`HOME` it passed in 37 minutes, at a low priority beside the layout runs
-of run 78 (7.0 minutes at commit 6f3cd85 beside the first stages of run
+clean checkout of commit 0308e66 with an empty `build/` and an empty
+`HOME` it passed in 31 minutes, at a low priority beside the project
+checks of run 100 (37 minutes at commit 49b55fd beside the layout runs
+of run 78, 7.0 minutes at commit 6f3cd85 beside the first stages of run
 66, 9.2 minutes at commit c9c3bf6 with the machine to itself).
 
 | Target | What it does |
