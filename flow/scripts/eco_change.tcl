@@ -47,9 +47,11 @@ foreach inst [$block getInsts] {
   dict set placements [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set connections {}
+set old_points {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set connections [$net getName] [net_pins $net]
+    dict set old_points [$net getName] [lmap iterm [$net getITerms] {[$iterm getInst] getLocation}]
   }
 }
 
@@ -248,9 +250,12 @@ legalize_new
 # Clock and scan enable of the new flops
 # ==============================================================================
 
-# A new flop joins the clock leaf and the scan enable branch whose driver
-# stands nearest to it. Taken from the nearest flop instead, one new flop
-# hung on a leaf buffer 38 um away.
+# The new flops share the scan enable branch whose driver stands nearest
+# to their centre, and a leaf buffer of their own, a copy of the nearest
+# leaf buffer driven from its parent net and placed at their centre. Each
+# hung on its nearest leaf and branch, they changed six leaf nets and four
+# scan enable nets in run 97. Scan enable is timed in shift mode alone, at
+# 10 ns.
 set branches {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $added_flops $inst] >= 0} {
@@ -266,8 +271,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc nearest_branch {pin inst} {
-  lassign [$inst getLocation] x y
+proc nearest_branch {pin x y} {
   set best ""
   set reach 0
   dict for {name location} [dict get $::branches $pin] {
@@ -281,10 +285,40 @@ proc nearest_branch {pin inst} {
   return [$::block findNet $best]
 }
 
-foreach flop $added_flops {
-  foreach pin {CLK SE} {
-    [$flop findITerm $pin] connect [nearest_branch $pin $flop]
+if {[llength $added_flops]} {
+  set x 0
+  set y 0
+  foreach flop $added_flops {
+    lassign [$flop getLocation] fx fy
+    incr x $fx
+    incr y $fy
   }
+  set x [expr {$x / [llength $added_flops]}]
+  set y [expr {$y / [llength $added_flops]}]
+
+  set enable [nearest_branch SE $x $y]
+  set leaf   [nearest_branch CLK $x $y]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_leaf]
+  set clock_net    [odb::dbNet_create $block eco_clock_net]
+  $clock_net setSigType CLOCK
+  if {[$leaf getNonDefaultRule] ne "NULL"} {
+    $clock_net setNonDefaultRule [$leaf getNonDefaultRule]
+  }
+  [$clock_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$clock_buffer findITerm Y] connect $clock_net
+  $clock_buffer setLocation $x $y
+  $clock_buffer setPlacementStatus PLACED
+  lappend added_cells $clock_buffer
+  foreach flop $added_flops {
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm CLK] connect $clock_net
+  }
+  utl::info FLW 613 "new flops on [$enable getName] and on a copy of [$leaf_buffer getName]"
 }
 
 # ==============================================================================
@@ -424,10 +458,23 @@ if {[llength $added_flops]} {
 # Far loads of start nets
 # ==============================================================================
 
-# A start net that gains loads far from its driver passes them through a
-# new buffer beside the driver, which the resizer may then size. Hung on a
-# flag register directly, the counter's loads 40 um off gave its hit gate
-# beside the select 214 ps of input slew and -43.6 ps at SS.
+# A start net that gains loads far from its driver and from every pin
+# that it had passes them through a new buffer beside the driver, which the
+# resizer may then size. Hung on a flag register directly, the counter's
+# loads 40 um off gave its hit gate beside the select 214 ps of input slew
+# and -43.6 ps at SS. A new load beside an old pin adds little wire, and a
+# buffer there only split the old route (seven of the status bits' merge
+# gates, each beside the flop that it feeds).
+proc far_from_all {points x y limit} {
+  foreach point $points {
+    lassign $point px py
+    if {abs($px - $x) + abs($py - $y) <= $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
 set far_buffers 0
 set sta_nets {}
@@ -455,7 +502,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $old [$iterm getName]] < 0} {
       lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+      if {abs($x - $dx) + abs($y - $dy) > $far_limit && [far_from_all [dict get $old_points $name] $x $y $far_limit]} {
         lappend far $iterm
       }
     }
@@ -560,10 +607,12 @@ source $::env(FLOW_DIR)/scripts/eco_footprint.tcl
 # Hold on the new flop inputs
 # ==============================================================================
 
-# The new scan hops run from flop to flop. Each flop input on a new or
-# rewired net that lies under the margin at the fast corner gets a buffer
-# beside it, as often as needed. repair_timing would also try the start
-# nets, whose loads it may not touch (RSZ-3009).
+# The new scan hops run from flop to flop. Each flop input that the change
+# connects, and that lies under the margin at the fast corner, gets a
+# buffer beside it, as often as needed. A start input left on its own net
+# keeps its signed-off hop and gets none (run 97 buffered the hop from
+# u_way2.hit, whose net had only lost a load). repair_timing would also
+# try the start nets, whose loads it may not touch (RSZ-3009).
 proc hold_slack {pin} {
   set slack [get_property $pin slack_min]
   return [expr {[string is double -strict $slack] ? $slack : 1e9}]
@@ -581,7 +630,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set dbnet [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set name  [$dbnet getName]
-    if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $dbnet]} {
+    if {[dict exists $connections $name] && [[sta::sta_to_db_pin $pin] getName] in [dict get $connections $name]} {
       continue
     }
     if {[hold_slack $pin] < $::env(ECO_HOLD_MARGIN)} {
@@ -612,10 +661,13 @@ legalize_new
 # ==============================================================================
 
 # The router cannot reach a pin under a held M2 wire, so each new cell
-# goes, within 10 rows and 80 sites of its legal place, where the fewest
+# goes, within 20 rows and 160 sites of its legal place, where the fewest
 # unchanged nets run over it, a net counting as 5 um of its nets' half
-# perimeter. In run 25, 137 unchanged nets ran over the new cells as
-# legalized, and 44 of them had to be rerouted with the change. Moved by
+# perimeter, and 20 um more where it comes within spacing of the cell's
+# M2 pin shapes, since eco_route.tcl then releases it. In run 25, 137
+# unchanged nets ran over the new cells as legalized, and 44 of them had to
+# be rerouted with the change. In run 97, with 10 rows and 80 sites and no
+# count of pin shapes, 13 were released on the new flops' pins. Moved by
 # net count and distance alone, the counter's cells took 65 ps of setup
 # after routing.
 proc changed_nets {} {
@@ -645,7 +697,7 @@ exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/scripts/eco_clear.py \
   --lef {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
   --new $::env(OBJECTS_DIR)/6_eco_new_cells.txt \
   --changed $::env(OBJECTS_DIR)/6_eco_changed.txt \
-  --rows 10 --sites 80 --net-cost 5 \
+  --rows 20 --sites 160 --net-cost 5 --touch-cost 20 \
   --out $::env(OBJECTS_DIR)/6_eco_clear.txt \
   --report $::env(REPORTS_DIR)/6_eco_clear.txt >@ stdout 2>@ stderr
 
