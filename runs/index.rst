@@ -124,6 +124,12 @@ buffers, not fill. The SRAM timing rests on typical-only views derated by
    102  acl_partition   sign-off   +1.7       0         +6.5         0         0      23,080    late change, recorded; OPEN
    103  mtwara_acl      release    +13.5      0         +5.4         0         0      25,182    make signoff, release bars; PASS
    104  mtwara_acl      sign-off   +13.5      0         +5.4         0         0      25,182    late change, recorded; OPEN
+   105  acl_partition   eco        +4.2       n/a       +6.1         n/a       0      23,071    late change, 187 nets rerouted
+   106  both            rebuild    n/a        n/a       n/a          n/a       n/a    n/a       make signoff, change recording
+   107  acl_partition   release    +31.4      0         +6.7         0         0      22,925    make signoff, release bars; PASS
+   108  acl_partition   sign-off   +4.2       0         +6.1         0         0      23,071    late change, recorded; OPEN
+   109  mtwara_acl      release    +13.5      0         +5.4         0         0      25,182    make signoff, release bars; PASS
+   110  mtwara_acl      sign-off   +13.5      0         +5.4         0         0      25,182    late change, recorded; OPEN
    ===  ==============  =========  =========  ========  ===========  ========  =====  ========  ===============================
 
 Runs 5 and 6 are of commit 8d8a2d2, runs 7 and 8 of commit 06f1da7, run 10
@@ -252,6 +258,10 @@ threads, beside them; runs 98 and 99 are the sign-off command's runs on
 runs 96 and 97 with ``--record``; run 100 is ``make signoff`` with the
 late change recording, and runs 101 to 104 its runs of the command. They
 are recorded in ``run94_clock_round.rst``.
+Run 105 is the late change laid out again on run 78's base at commit
+6652fd8 on 4 threads, with the top on it, and run 106 ``make signoff``
+with the late change recording, whose runs of the command are 107 to
+110. They are recorded in ``run105_late_change_nets.rst``.
 Run 21's figures are of placement
 parasitics on the global-route database. Run 12 is the sign-off command's
 partial run on run 11; its setup column says only that no setup item
@@ -259,7 +269,7 @@ failed. The layout pictures ``acl_partition_placed.png`` and
 ``mtwara_acl_placed.png`` are of runs 5 and 6, and the routed ones
 (``acl_partition_routed.png``, ``acl_partition_eco_routed.png``,
 ``acl_partition_1200_routed.png``, ``mtwara_acl_routed.png`` and
-``mtwara_acl_1200_routed.png``) of run 78 (blue SRAMs and partitions,
-orange flops, green logic, red pins, magenta the cells that the late
-change added), drawn by
+``mtwara_acl_1200_routed.png``) of run 78, the changed partition's of
+run 105 (blue SRAMs and partitions, orange flops, green logic, red pins,
+magenta the cells that the late change added), drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.

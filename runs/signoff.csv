@@ -29,18 +29,18 @@ acl_partition_1200,timed_endpoints,17536
 acl_partition_1200,wire_length_um,234761
 acl_partition_eco,bench_command_cycles,88
 acl_partition_eco,bench_key_slots_pct,93.8
-acl_partition_eco,cell_area_um2,3404.87
+acl_partition_eco,cell_area_um2,3404.05
 acl_partition_eco,core_area_um2,19958.6
 acl_partition_eco,die_area_um2,19958.6
 acl_partition_eco,excepted_endpoints,0
 acl_partition_eco,exceptions,4
-acl_partition_eco,hold_slack_ns,0.006541
+acl_partition_eco,hold_slack_ns,0.006055
 acl_partition_eco,period_ns,0.8888
-acl_partition_eco,power_mw,82.3008
-acl_partition_eco,setup_slack_ns,0.001676
+acl_partition_eco,power_mw,82.306
+acl_partition_eco,setup_slack_ns,0.004225
 acl_partition_eco,synth_cells,20635
 acl_partition_eco,timed_endpoints,17536
-acl_partition_eco,wire_length_um,233345
+acl_partition_eco,wire_length_um,233042
 mtwara_acl,bench_insert_cycles,118
 mtwara_acl,bench_latency_cycles,14
 mtwara_acl,bench_lookup_rate_pct,100
@@ -84,7 +84,7 @@ mtwara_acl_eco,exceptions,4
 mtwara_acl_eco,hold_slack_ns,0.005409
 mtwara_acl_eco,latency_spread_cycles,0
 mtwara_acl_eco,period_ns,0.8888
-mtwara_acl_eco,power_mw,673.969
+mtwara_acl_eco,power_mw,674.01
 mtwara_acl_eco,setup_slack_ns,0.013539
 mtwara_acl_eco,synth_cells,19068
 mtwara_acl_eco,timed_endpoints,29972

@@ -17,9 +17,9 @@ AXI4-Lite slave at half the core clock.
 
 The routed partition of release 1.0 (run 78: SRAMs in blue, flops in
 orange, logic in green, pins on the north edge in red). The other levels
-are drawn in `runs/`: the top, the changed partition with the late
-change's cells in magenta, and the grade's partition and top, all of
-run 78.
+are drawn in `runs/`: the top and the grade's partition and top, of
+run 78, and the changed partition with the late change's cells in
+magenta, of run 105.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes are in
@@ -34,20 +34,20 @@ Both releases are laid out from the RTL of commit 52994ae, which repairs
 four faults at the resets and in the resident rule count and derates the
 SRAMs' setup and hold checks (run 78, record
 `runs/run78_reset_repair.rst`). On run 78's databases, release 1.0's
-top has since had a clock round (run 96) and its late change has been
-laid out again (run 97), both at commit 0308e66 (record
-`runs/run94_clock_round.rst`).
-The figures below come from the flow and scripts of commit 0308e66 on
-the layouts of runs 78, 96 and 97 (sign-off runs 94 to 104), unless a
-row names another.
+top has since had a clock round (run 96, commit 0308e66, record
+`runs/run94_clock_round.rst`), and its late change has been laid out
+again with fewer rerouted nets (run 105, commit 6652fd8, record
+`runs/run105_late_change_nets.rst`). The figures below come from the
+flow and scripts of commit 6652fd8 on the layouts of runs 78, 96 and 105
+(sign-off runs 94 and 106 to 110), unless a row names another.
 
 Release 1.0 (1.125 GHz) is signed off without its late change. In `make
-signoff` (run 100) its partition and top end SIGNOFF PASS with the
-release bars (runs 101 and 103), and every project check on the base
+signoff` (run 106) its partition and top end SIGNOFF PASS with the
+release bars (runs 107 and 109), and every project check on the base
 design passes. The late change is not signed off: the changed partition
-ends SIGNOFF OPEN on its equiv tool row and its rerouted-net goal (run
-102), and the top on it ends OPEN only on the levels item, which follows
-the partition (run 104).
+ends SIGNOFF OPEN on its equiv tool row alone (run 108), and the top on
+it ends OPEN only on the levels item, which follows the partition (run
+110).
 
 Release 1.1 (1.2 GHz grade) is signed off at both levels: the partition
 and the top end SIGNOFF PASS as built (runs 90 and 91) and with the
@@ -80,37 +80,30 @@ Closed:
 * Both levels of release 1.1, with the figures of the first table below
   (runs 90, 91, 92 and 94).
 * The late change's design and its own checks: RTL, model and bench
-  changes as patches in `eco/`, 156 cells added in the partition with
-  every base cell locked, outline and all pins equal to the base's, setup
-  +1.7 ps and hold +6.5 ps, no router or DRC marker (run 102). `make
-  eco-cones` proves on BDDs the registers that the sign-off command's
-  equiv leaves undecided, and `make eco-mutants` catches all 16 hand-made
-  mutants of the change.
+  changes as patches in `eco/`, 147 cells added in the partition with
+  every base cell locked, 187 nets rerouted against the goal of 200,
+  outline and all pins equal to the base's, setup +4.2 ps and hold
+  +6.1 ps, no router or DRC marker (run 108). `make eco-cones` proves on
+  BDDs the registers that the sign-off command's equiv leaves undecided,
+  and `make eco-mutants` catches all 16 hand-made mutants of the change.
 
 Open:
 
-* The changed partition of release 1.0 stays open on two items (run
-  102). Its equiv leaves 48 of 3,949 registers undecided, the hash and
+* The changed partition of release 1.0 stays open on one item (run
+  108). Its equiv leaves 48 of 3,949 registers undecided, the hash and
   SEC-DED registers, because the layout keeps their XOR trees from the
   base's synthesis while the resynthesized patched RTL associates them
   differently; this is a tool row, with `make eco-cones` in its place.
-  It reroutes 219 nets against its goal of 200 on the new base (217 in
-  run 86, before a held wire at a new flop was released). Both layouts
-  on this base came from the same method, so the goal has not yet had
-  three different attempts. Of the 219, 47 are the patch's start nets,
-  156 the nets of its new cells (14 of them buffers for far loads, which
-  setup needs) and 16 released held nets (13 on new cells' shapes, 3 at
-  router markers). Fewer patch cells, or new cells placed clear of held
-  M1 and M2 wires, have not been tried.
-* The top on the changed partition follows the partition's open items
-  through its levels check (run 104).
+  The command at version 1.6d left the same registers undecided again.
+* The top on the changed partition follows the partition's open item
+  through its levels check (run 110).
 
 Known weaknesses:
 
 * Each routing pass of the late change reroutes all its free nets, so a
-  keep-out can move a corner spacing pair elsewhere rather than settle it
-  (29, 11, 5, 5, 3, 1, 1, 4, 2 and 0 markers after passes 2 to 11 of
-  run 97), and it needed 11 of its 12 passes.
+  keep-out can move a corner spacing pair elsewhere rather than settle it.
+  Run 97 needed 11 of its 12 passes; run 105 needed 3 (23, 3 and 0
+  markers after passes 1 to 3).
   The router's first pass at the top takes 20 to 40 minutes however small
   an ECO is.
 * The partition-pin hold class and the input-port class of release 1.0
@@ -177,52 +170,52 @@ after run 93 had been stopped unfinished.
 
 The table gives each target of the specification against the measured
 figure of release 1.0 on the layouts of runs 78, 96 (the top's clock
-round) and 97 (the late change), with its run: runs 101 and 103 are the
-partition's and the top's sign-off with the release bars, runs 102 and
-104 the changed partition's and the top's on it, and run 100 the `make
+round) and 105 (the late change), with its run: runs 107 and 109 are the
+partition's and the top's sign-off with the release bars, runs 108 and
+110 the changed partition's and the top's on it, and run 106 the `make
 signoff` that made them and the project's checks.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +31.4 ps | sign-off, runs 85 and 101 |
-| Hold at FF, partition | >= 0 | +6.7 ps (SRAM checks derated) | sign-off, runs 85 and 101 |
-| Late change, partition setup and hold | >= 0 at SS and FF | +1.7 ps and +6.5 ps | sign-off, run 102 |
-| Late change, cells added | <= 160 in the partition, 0 in the top | 156 and 0 | sign-off, runs 102 and 104 |
-| Late change, nets rerouted | <= 200 | 219 (missed, listed) | sign-off, run 102 |
-| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 102 |
-| Late change, equivalence | every register proved | 3,901 by the sign-off command, 48 undecided (tool row) | sign-off, run 102 |
-| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.5 ps | sign-off, runs 103 and 104 |
-| Hold at FF, top | >= 0 | +5.4 ps | sign-off, runs 103 and 104 |
-| Clock slew, top | 60 ps at TT | 35.9 ps worst (83.6 ps at two pins before the clock round, run 87) | sign-off, run 103 |
-| Lookup rate | 100% | 100.0% | bench, `+test=workload`, runs 101 and 103 |
-| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 103 |
-| Insert, command to done | <= 512 cycles | 118 in the workload | bench, run 103 |
-| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | sign-off, run 101 |
-| Cells, partition | about 21,000 | 20,358 synthesized, 22,925 placed | sign-off, run 101 |
-| Coverage, partition | >= 90% lines and branches | 99.5% and 99.5% | sign-off, run 101 |
-| Mutants, partition draw | 85% and 70% | 90% and 90% on the partition bench alone | sign-off, run 101 |
-| Static IR drop, partition share | 1.0% per rail | 0.60% | sign-off, run 101 |
-| Slew, partition | <= 0.32 ns | 0.266 ns worst | sign-off, run 101 |
-| Routing layers | M1 to M6, top M7 | partition M2 to M6 | sign-off, run 101 |
-| DRC and LVS, partition | clean | clean | sign-off, run 101 |
-| Power, partition | reported | 82.3 mW at TT | sign-off, run 101 |
-| Cells, top own logic | about 18,000 | 19,068 synthesized, 17,873 without buffers and ties, 25,182 placed | sign-off, run 103 |
-| Coverage and mutants, top | >= 90%; 85% and 70% | 99.1% lines, 97.4% branches; 100% and 100% | sign-off, run 103 |
-| Static IR drop, top share | 2.0% per rail | 1.41% | sign-off, run 103 |
-| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.0 ps and 7.0 ps at SS | sign-off, run 103 |
-| DRC and LVS, top | clean | clean | sign-off, run 103 |
-| Power, block | reported | 673.7 mW at TT | sign-off, run 103 |
+| Core clock at SS, partition | 888.8 ps, setup slack >= 0 | +31.4 ps | sign-off, runs 85 and 107 |
+| Hold at FF, partition | >= 0 | +6.7 ps (SRAM checks derated) | sign-off, runs 85 and 107 |
+| Late change, partition setup and hold | >= 0 at SS and FF | +4.2 ps and +6.1 ps | sign-off, run 108 |
+| Late change, cells added | <= 160 in the partition, 0 in the top | 147 and 0 | sign-off, runs 108 and 110 |
+| Late change, nets rerouted | <= 200 | 187 (219 in run 97) | sign-off, run 108 |
+| Late change, partition outline and pins | identical to the base | identical | sign-off frozen check, run 108 |
+| Late change, equivalence | every register proved | 3,901 by the sign-off command, 48 undecided (tool row) | sign-off, run 108 |
+| Core clock at SS, top | 888.8 ps, setup slack >= 0 | +13.5 ps | sign-off, runs 109 and 110 |
+| Hold at FF, top | >= 0 | +5.4 ps | sign-off, runs 109 and 110 |
+| Clock slew, top | 60 ps at TT | 35.9 ps worst (83.6 ps at two pins before the clock round, run 87) | sign-off, run 109 |
+| Lookup rate | 100% | 100.0% | bench, `+test=workload`, runs 107 and 109 |
+| Key-to-result latency | 14 cycles, fixed | 14 in every run | bench, run 109 |
+| Insert, command to done | <= 512 cycles | 118 in the workload | bench, run 109 |
+| Partition width to height | about 0.6 | 0.601 (109.512 x 182.25 um) | sign-off, run 107 |
+| Cells, partition | about 21,000 | 20,358 synthesized, 22,925 placed | sign-off, run 107 |
+| Coverage, partition | >= 90% lines and branches | 99.5% and 99.5% | sign-off, run 107 |
+| Mutants, partition draw | 85% and 70% | 90% and 90% on the partition bench alone | sign-off, run 107 |
+| Static IR drop, partition share | 1.0% per rail | 0.60% | sign-off, run 107 |
+| Slew, partition | <= 0.32 ns | 0.266 ns worst | sign-off, run 107 |
+| Routing layers | M1 to M6, top M7 | partition M2 to M6 | sign-off, run 107 |
+| DRC and LVS, partition | clean | clean | sign-off, run 107 |
+| Power, partition | reported | 82.3 mW at TT | sign-off, run 107 |
+| Cells, top own logic | about 18,000 | 19,068 synthesized, 17,873 without buffers and ties, 25,182 placed | sign-off, run 109 |
+| Coverage and mutants, top | >= 90%; 85% and 70% | 99.1% lines, 97.4% branches; 100% and 100% | sign-off, run 109 |
+| Static IR drop, top share | 2.0% per rail | 1.41% | sign-off, run 109 |
+| Port register skew, top | 44.4 ps (clk), 88.9 ps (ctl_clk) | 14.0 ps and 7.0 ps at SS | sign-off, run 109 |
+| DRC and LVS, top | clean | clean | sign-off, run 109 |
+| Power, block | reported | 673.7 mW at TT | sign-off, run 109 |
 
-In `make signoff` (run 100) the project's scan shift through all 20
+In `make signoff` (run 106) the project's scan shift through all 20
 chains, four-state run, floorplan rules (SLVT 13.0% of 22,925 partition
 cells and 7.4% of 25,182 top cells), flat timing of both levels in both
 modes at SS and FF (setup +13.5 ps, hold +5.4 ps, hold inside each
 partition copy equal to the partition alone), IR drop sum (VDD 0.59% +
 1.33% = 1.92%, VSS 0.60% + 1.42% = 2.02%, against 3%) and clock report
 pass on the base design. On the late change its scan shift, four-state
-run, floorplan rules (SLVT 13.1% of 23,080 partition cells) and cone
+run, floorplan rules (SLVT 13.1% of 23,071 partition cells) and cone
 proof (48 registers proved) pass, and so do its flat timing (setup
-+1.8 ps, hold +5.4 ps), IR drop sum (VDD 1.92%, VSS 2.02%) and clock
++4.3 ps, hold +5.4 ps), IR drop sum (VDD 1.92%, VSS 2.02%) and clock
 report, and the views check of its partition against the base's. `make
 signoff` fails only on the two OPEN lines of the late change.
 
@@ -239,11 +232,10 @@ shift check on small netlists, the cone proof on small netlists, the
 grade's design file check, the flow through placement of the partition,
 the floorplan check and `signoff run --early` on the placed partition and
 the top's synthesized netlist, each own check with its failing case. On a
-clean checkout of commit 0308e66 with an empty `build/` and an empty
-`HOME` it passed in 31 minutes, at a low priority beside the project
-checks of run 100 (37 minutes at commit 49b55fd beside the layout runs
-of run 78, 7.0 minutes at commit 6f3cd85 beside the first stages of run
-66, 9.2 minutes at commit c9c3bf6 with the machine to itself).
+clean checkout of commit 6652fd8 with an empty `build/` and an empty
+`HOME` it passed in 9 minutes, at a low priority beside the project
+checks of run 106 (31 minutes at commit 0308e66 beside the checks of run
+100, 37 minutes at commit 49b55fd beside the layout runs of run 78).
 
 | Target | What it does |
 |---|---|
