@@ -74,9 +74,9 @@ Closed:
   before the repair and passes after it (commit cddb2fe), and the SRAMs'
   setup and hold checks are derated by 10% in every mode and corner.
 * Release 1.0's base design at both levels, with the figures of the
-  second table below (runs 101 and 103). The top's clock slew at the
+  second table below (runs 107 and 109). The top's clock slew at the
   typical corner, 83.6 ps at two probe key flops in run 87, is 35.9 ps at
-  most after the clock round split their leaf net (run 103).
+  most after the clock round split their leaf net (run 109).
 * Both levels of release 1.1, with the figures of the first table below
   (runs 90, 91, 92 and 94).
 * The late change's design and its own checks: RTL, model and bench
